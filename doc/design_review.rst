@@ -1,0 +1,50 @@
+=============================================
+Ecru-PRC precoder slice: design review
+=============================================
+
+1 Architecture review
+=====================
+
+The architecture plan was checked against the statement of work before
+design work began, by working concrete cases through it and recomputing its
+budgets. Every finding is listed below with its failing case, its severity,
+the change made or the reason for none, and the test or run that covers it.
+Section numbers refer to the specification (spec) and the interface
+specification (interface).
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "R1", "A select waits for the next symbol, a set started meanwhile goes into the buffer about to go live, and a slow set still running at the swap keeps writing the live buffer.", "high", "Select held pending to the next symbol's first data beat, set target latched at beat 0 as the non-live buffer, a new set held off while a select is pending, a swap onto a set in flight postponed (spec 4.3, interface 6).", "+test=swap, select before, during and after a set"
+   "R2", "A set without weight_tlast writes word 552 into the live buffer. A core reset at beat 1,002 shifts every later word by four antennas. A cal_clk reset inside a capture set pairs y of one antenna with x of the next.", "high", "Buffer k starts at row 128k, writes stop at word 551, framing restarts after every tlast, reset and BIST, and the count is checked at tlast (interface 5.2, 7).", "+test=reset with the partner mid-set on each stream, +test=framing"
+   "R3", "With cal_clk stopped the first capture buffer write is never acknowledged and BIST hangs with every ready low. BIST also leaves zeroed weights in a buffer still marked valid.", "medium", "Time-out of 64 core cycles per capture buffer write, reported as untested. BIST clears every valid flag and drops interrupted sets (interface 8).", "+test=bist, with cal_clk stopped and in mid-traffic"
+   "R4", "The cell ceiling of 100,000 accepts a design far above the 50,000 cells planned.", "medium", "None. The ceiling is set at twice the estimate because synthesis settings alone move the count by half. The size is held by the placed cell count against 50,000 and by LANE_MULTIPLIERS.", "first synthesis and placement runs in runs/"
+   "R5", "IR drop judged at TT. At 0.63 V the fixed macro power draws more current, and a grid at 2.4% at TT reads about 2.8% at SS.", "medium", "IR judged at SS. The limit is 15.1 mV, split 5.5, 5.5 and 4.1 mV (spec 9.2).", "signoff ir at SS on the virus"
+   "R6", "Stepping one bank per read takes group 1's word at subcarrier 1 of group 0, wrong for 47 of 48 subcarriers.", "medium", "Group base reloaded at layer 0 of every subcarrier, advanced by 8 words per group and reset per symbol (spec 4.2).", "+test=virus reads every group of both buffers against the model"
+   "R7", "Random captures drive c toward 0.07, so stored weights lose four bits and the lanes stop toggling. An unreset or zero c breaks the sustained run, and the bench cannot force clock gates open.", "medium", "c resets to 1 and P to 0x1000. Virus captures follow y = c x plus noise with unit-magnitude c and full-scale x, so the virus is defined by its traffic (spec 6.2).", "+test=virus and +test=sustained, with stored weight magnitude and lane toggling checked"
+   "R8", "Timed from reset with a weight load first, the sustained run reads 98.0 against 106.0, with 0.24% of margin at best.", "medium", "Figure taken over antenna beats from first to last, weights loaded before the window, antenna_tready high, configuration between symbols (spec 3.4).", "+test=sustained, bench_subcarriers_per_us"
+   "R9", "3,500 um2 of lane cells in 5,460 um2 start at 64% and reach 73 to 84% after scan and repair, under about 480 read-bus and 128 output wires.", "medium", "Lane band widened to x 55 to 181 (53%), output region moved beside the antenna pins, every region at or below 55% at start (spec 8.2).", "scripts/check_floorplan.py in CI, placement runs in runs/"
+   "R10", "A pre-addition and a 17 x 13 multiply in one stage take about 1,150 ps against about 970 ps available at SS with RVT, on 46% of the cells, which also strains the 32% SLVT limit.", "medium", "Pre-additions moved into the bank-select stage, products kept as split partial products across their register, post-addition merged into the accumulation (spec 3.2).", "placement and timing runs at SS in runs/, SLVT share"
+
+The review found the macro areas, the core size, the keep-out clearance, the
+pins per edge, the clock periods and uncertainties, the IR derivation, the
+capture half turnaround, one clock per scan chain, the RLS loop within 16
+cycles, the accumulator widths and the weight set length sound.
+
+2 Review of the framing and select rules
+========================================
+
+The rules for malformed sets, buffer select and the RLS state were checked in
+the same way once they were written. The cases and their resolution as the
+specification now states it are listed below.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Resolution", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "S1", "Dropping beats up to the next weight_tlast after a bad set also throws away the good set that follows. If the dropped beats are not counted, no set is ever accepted.", "high", "The first beat after a reset, a BIST or any weight_tlast is beat 0. Only beats after the 2,208th are dropped to their tlast, and the count check rejects the rest of a cut set. Capture sets follow the same rule (interface 5.2, 7).", "+test=framing, +test=reset"
+   "S2", "A SELECT redirects a set in flight into the live buffer, also when it comes just after weight_tlast while word 551 is still being calibrated.", "high", "The target buffer is latched at the set's first beat and carried with each word. The set is in flight, and its buffer invalid, until word 551 is written (interface 5.1, 6).", "+test=swap"
+   "S3", "After a core reset inside a subcarrier the layer count is off, and the symbol ends without antenna_tlast.", "medium", "layer_tlast at any layer count closes the subcarrier, sends it with antenna_tlast, restarts the counters and sets the framing error (interface 3.3).", "+test=reset, +test=framing"
+   "S4", "P has no bounds and zero is a state it cannot leave, for example a muted antenna with lambda = 1.", "medium", "P is clamped to [0x0010, 0xFFFF] at each write-back and lambda to [0.75, 1.0] (spec 6.2, 6.3).", "+test=rls, long muted and lambda = 1 runs"
+   "S5", "The symbol after a postponed swap has no defined outcome.", "medium", "The symbol starts on the old buffer, the select stays pending and status reports swap postponed (interface 6).", "+test=swap"

@@ -1,0 +1,577 @@
+==========================================
+Ecru-PRC precoder slice: specification
+==========================================
+
+1 Design
+========
+
+The precoder slice ``precoder`` is one flat block in ASAP7. It serves 8
+antennas of one 100 MHz carrier. Layer symbols arrive on a 32-bit stream at
+one per core cycle, eight lanes multiply each symbol by one complex weight per
+antenna and accumulate the eight layers of a subcarrier, and one 256-bit beat
+of eight antenna samples leaves the block every 8 cycles.
+
+The weights are held in a double-buffered memory of ten single-port macros,
+five ``fakeram_256x128`` and five ``fakeram_256x64``. One buffer is read while
+the other is loaded. A write path takes uncalibrated weights on a 64-bit
+stream, multiplies each by its antenna's reciprocity coefficient and stores
+the result. The coefficients are tracked by a recursive-least-squares (RLS)
+engine from mutual-coupling captures, which arrive on the calibration clock
+and are held in a two-clock ``fakeregfile_128x64``. Configuration travels in
+band on the layer stream, and status returns in band on the antenna stream.
+
+The block is hardened as a single level. Its ports, packets and status
+fields are given in the interface specification.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. Their constraints are
+listed below.
+
+============  ==========  ==========  ===========  ===========  =========================================
+Clock         Frequency   Period      Setup        Hold         Logic
+                                      uncertainty  uncertainty
+============  ==========  ==========  ===========  ===========  =========================================
+core_clk      850 MHz     1176.47 ps  35.3 ps      8 ps         everything except the capture write side
+cal_clk       491.52 MHz  2034.5 ps   61.1 ps      8 ps         capture input, capture write port, BIST
+                                                                write agent
+both (shift)  100 MHz     10 ns       300 ps       8 ps         scan chains
+============  ==========  ==========  ===========  ===========  =========================================
+
+Signals cross between the clocks only through the two-flip-flop synchronizer
+``prc_sync``. The crossings are listed below.
+
+* From cal_clk to core_clk: the half-full toggles and the capture set error
+  toggle of the capture buffer, the BIST write acknowledge and the reset.
+* From core_clk to cal_clk: the half-free toggles, the BIST active level, the
+  BIST write request with its address and data bit, and the reset.
+
+Every crossing is a toggle or a level. The BIST write address and data are
+set one core cycle before the request toggles and held until the acknowledge
+returns. They are therefore stable whenever the agent sees the request.
+
+2.2 Resets
+----------
+
+Each domain has an asynchronous active-low reset pin (``core_rst_n``,
+``cal_rst_n``), synchronized in its own domain by ``prc_reset_sync``. No
+flip-flop has an asynchronous reset, because the ASAP7 scan flip-flop has
+none. The synchronized reset of each domain is forwarded to the other domain
+through ``prc_sync``, and the reset that a domain acts on is its own or the
+forwarded one. A reset at either pin therefore resets the whole block, and the
+far domain follows a few cycles later. Valid flags, counters, the RLS state
+and every handshake register take the reset. Datapath registers without a
+reset are flushed because the pipelines keep running with no valid input
+while the reset is held.
+
+The minimum reset pulse is 40 ns at either pin, with both clocks running. The
+pulse must outlast every delay in the table below. A pulse loses up to one
+cycle of each clock it passes through, because its edges are sampled.
+
+==============================================  =========================  ==========
+Step                                            Cycles                     Time (ns)
+==============================================  =========================  ==========
+own synchronizer and reset register, pin edge   4 core or 4 cal            4.71, 8.14
+to domain in reset
+forwarding synchronizer and reset register      4 of the receiving clock   8.14, 4.71
+into the other domain
+pulse lost in the two synchronizers             1 core + 1 cal             3.21
+longest pipeline flush (RLS loop bound)         16 core                    18.82
+crossing toggles and BIST handshake settle      3 of the receiving clock   3.53, 6.10
+==============================================  =========================  ==========
+
+The longest requirement is the core domain under ``cal_rst_n`` alone. The
+forwarded reset must still cover the RLS flush and the settling of the toggles
+that arrive from the calibration side:
+
+   3.21 + 18.82 + 3.53 = 25.6 ns
+
+Under ``core_rst_n`` alone the core domain needs 1.18 + 18.82 + 3.53 = 23.5 ns.
+The calibration side under ``core_rst_n`` alone needs 3.21 ns plus its own
+flush of at most 3 cal cycles and 3 cal cycles of settling, 15.4 ns in all.
+The 40 ns figure leaves at least 14.4 ns of margin. The forwarded reset leaves
+from the far domain's synchronizer, ahead of its reset register, so the two
+domains enter and leave reset at most 3 cycles of one clock and 4 of the
+other apart, 11.7 ns when ``core_rst_n`` leads and 10.8 ns when ``cal_rst_n``
+leads. No port accepts a transfer while the logic behind it is in reset.
+
+2.3 Modes
+---------
+
+The block is timed in two modes, listed below.
+
+=====  ======================  ================================  ==============
+Mode   Constraints             Clocks                            Case analysis
+=====  ======================  ================================  ==============
+func   constraints/func.sdc    core_clk 1176.47 ps, cal_clk      scan_en = 0
+                               2034.5 ps
+shift  constraints/shift.sdc   core_clk and cal_clk at 10 ns     scan_en = 1
+=====  ======================  ================================  ==============
+
+3 Precoding
+===========
+
+3.1 Lane arithmetic
+-------------------
+
+For subcarrier *s* with layer symbols x(l), antenna *a* sends the sum over the
+received layers of w(g, l, a) x(l), where g is the four-PRB group of the
+subcarrier. Symbols are signed Q1.15, stored weights signed Q1.11. Each lane
+forms the exact complex products and sums them in a 32-bit signed
+accumulator. A product is at most 2^26 in magnitude, a complex component sums
+two of them and a subcarrier sums eight. The accumulator stays below 2^30 and
+never overflows.
+
+The output is rounded to nearest with ties toward positive infinity and
+saturated, separately for I and Q:
+
+   out = sat16((acc + 2^10) >>> 11)
+
+where ``>>>`` is an arithmetic shift and sat16 limits to [-32768, 32767]. The
+result is again Q1.15.
+
+3.2 Pipeline
+------------
+
+Because the read address depends only on the layer and subcarrier counters,
+the weight read is issued when a symbol is accepted and the symbol is delayed
+to meet its weight at the lane. The stages of the core pipeline are listed below.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+0      input register, configuration beats removed, layer and subcarrier counted,
+       bank and row formed
+1      address and enables registered at the macro pins
+2      macro read (220 ps clock to output), data registered beside the macro
+3      symbol and bank selects registered beside the lanes
+4      bank select (AND-OR over five banks) and pre-additions, registered in
+       each lane
+5      complex multiply, products held as split partial products
+6      partial products merged into the accumulation, cleared at layer 0
+7      round and saturate
+8      antenna register, the head of the output FIFO
+=====  ==========================================================================
+
+A subcarrier's last layer beat reaches the antenna register 8 cycles after it
+is loaded into the input register. The latency from that beat's acceptance
+to its antenna beat is thus 8 core cycles with an empty FIFO. The lane
+covers stages 4 to 7, the 4 cycles of the ``LATENCY`` parameter of
+``prc_lane``, and takes its inputs from the stage 3 registers. The streams are
+flow-controlled, and the testbench checks order and content, not a latency.
+
+3.3 Output FIFO
+---------------
+
+The output FIFO has four places, three entries of 258 bits (data,
+``antenna_tuser``, ``antenna_tlast``) and the antenna register at its head.
+It never overflows, because every beat that will produce an antenna beat
+reserves a place before it leaves the input register. A subcarrier reserves
+one place when its layer 0 leaves, a STATUS request reserves two, and a place
+is returned when its antenna beat is taken. A layer 0 waits in the input
+register while all four places are reserved. The pipeline behind the input
+register never stalls.
+
+The depth follows from the time a subcarrier holds its place. Its layer 0
+leaves the input register in cycle t, layer 7 in cycle t + 7, and its antenna
+beat is in the antenna register in cycle t + 15. With ``antenna_tready`` high
+the beat is taken in that cycle, and the place is free again in cycle t + 16.
+One subcarrier starts every 8 cycles, so at full rate two places are held:
+
+   places = 16 / 8 + 2 (status pair) = 4
+
+A STATUS request is issued only at a subcarrier boundary and only while at
+most two places are reserved, so a status pair never stalls full-rate data.
+The worst case for the reserve is a ``layer_tlast`` on every data beat, which
+makes one-layer subcarriers. Each then holds its place for 9 cycles. Such
+traffic runs at 4 subcarriers in 9 cycles and slows down the layer stream
+instead of overflowing the FIFO. With ``antenna_tready`` low, ``layer_tready``
+falls once all four places are reserved and the input register and its skid
+register are full.
+
+3.4 Throughput
+--------------
+
+A lane takes one layer symbol a cycle with no bubble at ``layer_tlast``, so
+the block delivers 850 MHz / 8 = 106.25 M subcarriers/s. The carrier needs
+3,276 subcarriers per symbol at 28,000 symbols/s, 91.7 M subcarriers/s, and
+the block has 15.8% in hand. A symbol of 3,276 subcarriers spans 69 groups of
+48 (68.25, the last group partial), 26,208 core cycles (30.8 us).
+
+The testbench reports ``bench_subcarriers_per_us``, the number of antenna
+beats divided by the time from the first to the last of them, over at least
+one symbol. Weights are loaded before the window, ``antenna_tready`` stays
+high and configuration beats fall only between symbols. The figure must be
+at least 106.0.
+
+4 Weight memory
+===============
+
+4.1 Word layout
+---------------
+
+A 192-bit word holds one layer's eight weights for one group. The fields of
+antenna *a* (0 to 7) are given below.
+
+=====================  ======  =====================================
+Field                  Format  Bits
+=====================  ======  =====================================
+I weight of antenna a  Q1.11   [24a+11:24a]
+Q weight of antenna a  Q1.11   [24a+23:24a+12]
+=====================  ======  =====================================
+
+Bank *b* (0 to 4) is one ``fakeram_256x128`` and one ``fakeram_256x64``
+macro at the same row. The upper 8 bits of every weight lie in the wide macro
+and the lower 4 bits in the narrow one, as listed below. Every lane takes
+16 bits from one macro and 8 from the other.
+
+=================  =========================  ==========================
+Macro              I of antenna a             Q of antenna a
+=================  =========================  ==========================
+fakeram_256x128    [16a+7:16a] holds I[11:4]  [16a+15:16a+8] holds Q[11:4]
+fakeram_256x64     [8a+3:8a] holds I[3:0]     [8a+7:8a+4] holds Q[3:0]
+=================  =========================  ==========================
+
+4.2 Bank and row mapping
+------------------------
+
+A buffer holds 69 groups of 8 layers, 552 words. Word w = 8g + l of buffer
+*k* lies in bank w mod 5 at row 128k + (w div 5). Buffer 0 uses rows 0 to 110
+and buffer 1 rows 128 to 238, so the top row bit is the buffer and no count
+error in one buffer can reach the other. Banks 0 and 1 hold 111 words of a
+buffer, banks 2 to 4 hold 110.
+
+The address generators never divide. A group base (bank, row) is reset to
+(0, 128k) at the first data beat of a symbol and advanced by 8 words at each
+new group: the bank by 3 modulo 5, the row by 1, and the row by one more when
+the bank wraps. The base is reloaded at layer 0 of every subcarrier, and each
+further layer moves to the next bank, with a row step when the bank wraps.
+The group counter saturates at 68.
+
+Two reads in a row hit the same bank only when a symbol ends and the next
+begins, because the last word read and word 0 may share a bank. A write is
+issued in the first cycle its bank is not read, which is at most 2 cycles
+after it is ready. The eight reads of a subcarrier touch three banks twice
+and two banks once, and the base bank rotates from group to group, so the
+SRAM current is spread over all ten macros.
+
+4.3 Buffers and select
+----------------------
+
+Each buffer has a valid flag. The live buffer is 0 after reset. A SELECT
+request names a buffer, and if that differs from the live buffer the select
+is pending until the first data beat of the next symbol, where the live
+buffer changes. Weight sets always go to the other buffer, latched at a set's
+first beat. A swap onto a buffer whose set is still in flight is postponed
+to a later symbol. A new set is held off while a select is pending. The
+outcomes of every such meeting are given in the interface specification,
+section 6.
+
+5 Write path and calibration
+============================
+
+A weight beat carries two uncalibrated weights (signed Q1.15) for antennas 2j
+and 2j + 1. Four beats make a word and 552 words, 2,208 beats, make a set.
+Beat *b* of a set belongs to word b div 4 with j = b mod 4. The path makes two
+complex products a cycle and writes at most one word every 4 cycles. A write
+delay of 2 cycles therefore never builds a backlog.
+
+The coefficients of all eight antennas are copied at a set's first beat and
+the whole set is calibrated with that copy. With weight w = wr + j wi (Q1.15)
+and coefficient c = cr + j ci (signed Q2.14), the exact integer products are
+
+   re = wr cr - wi ci,   im = wr ci + wi cr
+
+Each has 29 fractional bits. The stored weight is rounded to 11 fractional
+bits and saturated to 12 bits:
+
+   w_cal = sat12((v + 2^17) >>> 18)
+
+for v = re and v = im, with sat12 limiting to [-2048, 2047].
+
+A set's buffer stays invalid while the set is in flight. The flag is set when
+word 551 of a set that ended at the right count has been written into the
+macros. The framing rule for malformed sets is given in the interface
+specification, section 5.
+
+6 Capture buffer and RLS engine
+===============================
+
+6.1 Capture buffer
+------------------
+
+The capture buffer is one ``fakeregfile_128x64``, written on cal_clk and read
+on core_clk, and used as two halves. Half *h* occupies addresses 64h to
+64h + 63. A capture set of 64 words fills one half. Its word 2a + 16r is the
+sample x of antenna *a* in round *r* (0 to 3), and word 2a + 1 + 16r is the
+matching sample y. The write side passes a full half to the core side by a
+toggle, and the core side replays it one word a cycle in address order into
+the RLS engine and returns it by another toggle. A half is owned by exactly
+one side at a time, and the two ports never meet on one address.
+
+Replay visits each antenna every 16 cycles, also from one half into the next,
+because an antenna's pair of words recurs every 16 addresses.
+
+6.2 RLS formats
+---------------
+
+Each antenna's state is its coefficient *c* and its inverse correlation *P*,
+held in flip-flops. The formats are listed below.
+
+=============  ======================  ==============  =======================
+Quantity       Format                  Reset           Range
+=============  ======================  ==============  =======================
+c (I and Q)    signed Q2.14            0x4000 + j0     sat16 at each update
+P              unsigned Q4.12          0x1000 (P0)     [0x0010, 0xFFFF]
+lambda         unsigned Q1.15          0x7EB8 (0.99)   [0x6000, 0x8000]
+x, y           signed Q1.15            none            full scale
+=============  ======================  ==============  =======================
+
+With c = 1 and no captures, uncalibrated weights pass unchanged apart from
+rounding. The lower bound on P keeps the state out of zero, from which the
+update could not leave. The upper bound holds P finite on a muted antenna,
+where each update divides P by lambda.
+
+6.3 Update
+----------
+
+For antenna *a* and one measurement (x, y), the update uses only exact
+integers. ``>>>`` is an arithmetic (floor) shift and the division is unsigned
+and rounds down.
+
+::
+
+   m   = xi*xi + xq*xq
+   cxi = (ci*xi - cq*xq) >>> 14
+   cxq = (ci*xq + cq*xi) >>> 14
+   ei  = yi - cxi
+   eq  = yq - cxq
+   d   = (lambda << 1) + ((P * m) >> 26)
+   g   = min(0xFFFF, (P << 16) / d)
+   Pn  = max(0x0010, g)
+   hi  = (xi*ei + xq*eq) >>> 15
+   hq  = (xi*eq - xq*ei) >>> 15
+   ci' = sat16(ci + ((g*hi + 2^12) >>> 13))
+   cq' = sat16(cq + ((g*hq + 2^12) >>> 13))
+
+This is the scalar RLS for y = c x. d carries 16 fractional bits, g is
+``P / (lambda + P |x|^2)`` in the Q4.12 format of P, and the new P equals g.
+Since lambda is at least 0x6000, d is at least 0xC000 and never zero. The quotient
+reaches 0x10000 exactly when P >= d. One comparison gives the saturation,
+and the divider needs only 16 quotient bits. Updates of one antenna are
+applied in capture order.
+
+6.4 Update pipeline
+-------------------
+
+One pipeline serves the eight antennas and accepts one update every 2 cycles.
+An antenna's state must be written back before the antenna returns 16 cycles
+later, and an RTL assertion checks this. The chain is listed below. Stage 1
+is loaded in the cycle the x word arrives, together with the antenna's c and
+P.
+
+==========  ================================================================
+Stage       Work
+==========  ================================================================
+1           x, c and P registered
+2           y registered, partial products of m and c x
+3           m and c x summed
+4           e formed, partial products of P m
+5           d formed, partial products of conj(x) e
+6           h formed, P >= d compared, quotient bits 15 to 13
+7 to 10     quotient bits 12 to 1, three a stage
+11          quotient bit 0, g saturated, Pn clamped
+12          partial products of g h
+13          c' rounded and saturated, c' and Pn written
+==========  ================================================================
+
+The state read into stage 1 is written back 12 cycles later, 4 cycles inside
+the bound, and no bypass is needed. An x word not followed by the y word of
+the same antenna starts no update.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Scan insertion maps every flip-flop to an SDFH cell and orders 16 chains by
+placement. Chains 0 to 14 hold core_clk flip-flops and chain 15 holds the
+cal_clk flip-flops, which keeps one clock per chain and needs no lockup
+latch. A synchronizer's first stage is never the last cell of a chain. The RTL
+carries ``scan_en``, ``scan_in`` and ``scan_out`` as ports, with ``scan_out``
+tied low until the chains are stitched.
+
+7.2 Clock gating
+----------------
+
+Clock gates are ICG cells behind ``prc_clock_gate``, with SE driven by
+``scan_en`` so that every gated register shifts in scan mode. The lanes, the
+write path, the RLS engine, the capture replay and the BIST each gate their
+registers on their own valid or active signal.
+
+7.3 Memory BIST
+---------------
+
+The BIST runs March C- over all eleven macros with solid data backgrounds:
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+The ten weight macros are tested first, together on core_clk, 10 operations
+on each of 256 rows. The capture buffer follows. It is read on core_clk and
+written by a cal_clk agent through a request and acknowledge handshake, with
+5 writes and 5 reads on each of 128 addresses. Each write takes about 12
+core cycles, because its handshake crosses the clocks twice. A BIST therefore
+takes about 2,600 + 640 x 12 + 640 = 11,000 core cycles or 13 us, an
+estimate until the BIST run measures it. Each step of a write handshake waits
+at most 64 core cycles. A write not acknowledged by then ends the BIST with
+the capture buffer reported untested, and a stopped cal_clk cannot hang it. Its start, hold-off and results are
+given in the interface specification, section 8. The BIST run of the
+testbench passes on the final netlist.
+
+8 Floorplan and clocking
+========================
+
+8.1 Core size
+-------------
+
+The outline is near square at 54% starting utilization, counting cells, taps
+and macros over the core. The macro areas are listed below.
+
+=====================  =====  ===============  ===========
+Macro                  Count  Size (um)        Area (um2)
+=====================  =====  ===============  ===========
+fakeram_256x128        5      16.72 x 84.0     7,022.4
+fakeram_256x64         5      16.72 x 42.0     3,511.2
+fakeregfile_128x64     1      8.36 x 33.6      280.9
+total                  11                      10,814.5
+=====================  =====  ===============  ===========
+
+With the planned 8,000 um2 of cells, the core area is
+(8,000 + 10,814.5) / 0.54 = 34,842 um2, a square of 186.7 um. The floorplan
+below is drawn for a 186 um core (54.4%). The cell area is an estimate until trial
+synthesis, which fixes the figure, and the outline is frozen at RTL freeze.
+
+8.2 Regions
+-----------
+
+The regions follow the data flow from west to east. Their places on a 186 um
+core are given below.
+
+================  ===============================  ==============================================
+Region            Place (um)                       Contents
+================  ===============================  ==============================================
+north macro row   x 25 to 151, y 102 to 186        five fakeram_256x128, flush with the north edge
+south macro row   x 55 to 181, y 0 to 42           five fakeram_256x64, flush with the south edge
+capture corner    x 0 to 55, y 0 to 70             capture buffer, cal_clk logic, RLS engine
+west strip        x 0 to 55 from y 70, and x 0 to  input stage, configuration, sequencer, BIST,
+                  25 beside the north row          write path
+lane band         x 55 to 181, y 46 to 98          eight lanes, each fed from all five banks
+output region     x 151 to 186, y 102 to 156       output FIFO and antenna register
+keep-out          north-east 30 x 30 of the die    no cells, no routing below M6
+================  ===============================  ==============================================
+
+The lane band holds about 3,500 um2 of lane cells in 6,552 um2 (53%). The west
+strip and capture corner hold about 3,300 um2 in 7,700 um2 (43%). No region
+starts above 55% cell density, and a CI script (``scripts/check_floorplan.py``)
+measures each region after scan insertion. About 480 read-bus wires and 128
+output wires cross the lane band's midline, which is why it is kept at this
+density.
+
+8.3 Macro placement
+-------------------
+
+A macro has all its signal pins on its west side in R0. Four macros of a row
+are placed as two pairs, the west one of each pair in MY with its pins turned
+east and the east one in R0. The two share one pin channel of about 14 um. The fifth macro is in R0 with a channel of its own on its west
+side. A row is then 5 x 16.72 + 3 x 14 = 125.6 um wide, inside its 126 um
+span. The read registers stand in the channels next to their macro, and there
+is room beside each macro input for five hold buffers. A soft placement
+blockage over every channel keeps its entrance clear of other cells. The
+capture buffer stands at the south-west corner of the core in MY, with its
+pins turned east toward the capture corner logic.
+
+8.4 Pins and keep-out
+---------------------
+
+The pin edges are listed below.
+
+===========================================  ==========  ======================================
+Pins                                         Edge        Place
+===========================================  ==========  ======================================
+layer, weight, core_clk, core_rst_n, scan    west        level with the lane band and write path
+antenna                                      east        below the keep-out
+capture, cal_clk, cal_rst_n                  south       under the capture corner
+===========================================  ==========  ======================================
+
+The keep-out is a hard placement blockage with routing blockages on M1 to M5,
+and the power grid leaves it free below M6. Signals route on M1 to M7, and M8
+and M9 carry only power.
+
+8.5 Clock structure
+-------------------
+
+Each clock has its own tree, core_clk from the west edge and cal_clk from the
+south edge. cal_clk reaches only the capture corner. Clock gates are placed
+beside the registers they drive, and the tree is built after placement on
+the gated clocks. The synchronizers sit at the boundary of the capture
+corner, each pair of flip-flops abutted.
+
+8.6 Outline at RTL freeze
+-------------------------
+
+The outline and the region coordinates are to be fixed at RTL freeze.
+
+9 Power grid and IR drop
+========================
+
+9.1 Grid
+--------
+
+The supply enters only through bumps on a 50 um checkerboard. The first row
+and column lie 25 um from the south-west corner of the die, and a site is VDD
+when its row and column indices sum to an even number, VSS otherwise. A die
+of up to 225 um has sites at 25, 75, 125 and 175 um in each direction, 16
+bumps with 8 on each net. The bump's 16 um square covers an M9 strap of its
+net, and the IR analysis takes the strap points inside the square as its
+sources. A flow script computes the sites from the outline.
+
+Current flows from the M8 and M9 mesh, which runs under the bump rows and
+columns, through straps on M7, M6 and M5 down to the rails on M1 and M2. The
+M5 straps cross the M4 supply pins of every macro. The kit limits an M8 strap to 2 um,
+and under a 16 um bump each net's M9 strap is about 7.5 um wide, so part of
+the horizontal spread is carried on M6.
+
+9.2 IR budget
+-------------
+
+Static IR drop is judged at the slow corner (SS, 0.63 V, 100 C) on the power
+virus. Static drop scales with current, so a limit of 3% at 1.25 times the
+virus power becomes 3% / 1.25 = 2.4% at the virus power, which is
+0.024 x 0.63 V = 15.1 mV per rail. The budget is split as listed below.
+
+======================  ==========
+Part of the grid        Drop (mV)
+======================  ==========
+M8 and M9 mesh          5.5
+M5 to M7 straps         5.5
+vias and rails          4.1
+total                   15.1
+======================  ==========
+
+The macros have no power model and are counted at 2.4 mW per
+``fakeram_256x128``, 1.4 mW per ``fakeram_256x64`` and 0.8 mW for the
+``fakeregfile_128x64`` at one access a cycle, 19.8 mW in all. With an
+estimated 20 to 40 mW of cells, the virus draws 40 to 60 mW, 63 to 95 mA at
+0.63 V, or 1.2 to 1.7 W/mm2 over the core. These figures rest on estimated
+macro power.
+
+9.3 Threshold voltage mix
+-------------------------
+
+Cells use RVT first, with LVT and SLVT for timing repair. SLVT stays at or
+below 32% of cells.
