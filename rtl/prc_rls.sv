@@ -1,0 +1,520 @@
+// ----------------------------------------------------------------------------
+// prc_rls.sv
+// Per-antenna RLS reciprocity coefficient tracker
+// ----------------------------------------------------------------------------
+module prc_rls (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         scan_en,
+    input  logic [15:0]  lambda,
+    input  logic         in_valid,
+    input  logic [5:0]   in_index,
+    input  logic [31:0]  in_data,
+    output logic [255:0] coef
+);
+
+    // ------------------------------------------------------------------------
+    // Divider step
+    // ------------------------------------------------------------------------
+    // One restoring step: shift the remainder, subtract the divisor if it fits.
+    function automatic logic [22:0] divide_step(input logic [21:0] remainder, input logic [21:0] divisor);
+        logic [22:0] shifted;
+        logic [23:0] difference;
+        shifted    = {remainder, 1'b0};
+        difference = {1'b0, shifted} - {2'b00, divisor};
+        if (difference[23]) begin
+            divide_step = {shifted[21:0], 1'b0};
+        end else begin
+            divide_step = {difference[21:0], 1'b1};
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // State read
+    // ------------------------------------------------------------------------
+    logic [7:0][15:0] p_state;
+    logic             launch;
+    logic [2:0]       launch_antenna;
+    logic [31:0]      coef_read;
+    logic [15:0]      p_read;
+
+    assign launch         = in_valid & ~in_index[0];
+    assign launch_antenna = in_index[3:1];
+    assign coef_read      = coef[32*launch_antenna +: 32];
+    assign p_read         = p_state[launch_antenna];
+
+    // ------------------------------------------------------------------------
+    // Pipeline clock gate
+    // ------------------------------------------------------------------------
+    logic [12:1] stage_valid;
+    logic        pipe_clk;
+
+    prc_clock_gate u_pipe_gate (
+        .clk       (clk),
+        .enable    (rst | in_valid | (|stage_valid)),
+        .scan_en   (scan_en),
+        .gated_clk (pipe_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Stage 1: x and state registered
+    // ------------------------------------------------------------------------
+    logic [2:0]         s1_antenna;
+    logic signed [15:0] s1_xi;
+    logic signed [15:0] s1_xq;
+    logic signed [15:0] s1_ci;
+    logic signed [15:0] s1_cq;
+    logic [15:0]        s1_p;
+
+    always_ff @(posedge pipe_clk) begin
+        if (rst) begin
+            stage_valid[1] <= 1'b0;
+        end else begin
+            stage_valid[1] <= launch;
+        end
+        s1_antenna <= launch_antenna;
+        s1_xi      <= in_data[15:0];
+        s1_xq      <= in_data[31:16];
+        s1_ci      <= coef_read[15:0];
+        s1_cq      <= coef_read[31:16];
+        s1_p       <= p_read;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: y registered, partial products of |x|^2 and c x
+    // ------------------------------------------------------------------------
+    // Every 16x16 product is split by the second operand's bytes and summed in
+    // the next stage, because a whole product does not fit one cycle.
+    logic               y_match;
+    logic signed [7:0]  s1_xi_high;
+    logic signed [8:0]  s1_xi_low;
+    logic signed [7:0]  s1_xq_high;
+    logic signed [8:0]  s1_xq_low;
+
+    assign y_match    = in_valid & in_index[0] & (in_index[3:1] == s1_antenna);
+    assign s1_xi_high = s1_xi[15:8];
+    assign s1_xi_low  = {1'b0, s1_xi[7:0]};
+    assign s1_xq_high = s1_xq[15:8];
+    assign s1_xq_low  = {1'b0, s1_xq[7:0]};
+
+    logic [2:0]         s2_antenna;
+    logic signed [15:0] s2_xi;
+    logic signed [15:0] s2_xq;
+    logic signed [15:0] s2_yi;
+    logic signed [15:0] s2_yq;
+    logic [15:0]        s2_p;
+    logic signed [23:0] s2_xixi_high;
+    logic signed [23:0] s2_xixi_low;
+    logic signed [23:0] s2_xqxq_high;
+    logic signed [23:0] s2_xqxq_low;
+    logic signed [23:0] s2_cixi_high;
+    logic signed [23:0] s2_cixi_low;
+    logic signed [23:0] s2_cqxq_high;
+    logic signed [23:0] s2_cqxq_low;
+    logic signed [23:0] s2_cixq_high;
+    logic signed [23:0] s2_cixq_low;
+    logic signed [23:0] s2_cqxi_high;
+    logic signed [23:0] s2_cqxi_low;
+
+    always_ff @(posedge pipe_clk) begin
+        if (rst) begin
+            stage_valid[2] <= 1'b0;
+        end else begin
+            stage_valid[2] <= stage_valid[1] & y_match;
+        end
+        s2_antenna   <= s1_antenna;
+        s2_xi        <= s1_xi;
+        s2_xq        <= s1_xq;
+        s2_yi        <= in_data[15:0];
+        s2_yq        <= in_data[31:16];
+        s2_p         <= s1_p;
+        s2_xixi_high <= s1_xi * s1_xi_high;
+        s2_xixi_low  <= s1_xi * s1_xi_low;
+        s2_xqxq_high <= s1_xq * s1_xq_high;
+        s2_xqxq_low  <= s1_xq * s1_xq_low;
+        s2_cixi_high <= s1_ci * s1_xi_high;
+        s2_cixi_low  <= s1_ci * s1_xi_low;
+        s2_cqxq_high <= s1_cq * s1_xq_high;
+        s2_cqxq_low  <= s1_cq * s1_xq_low;
+        s2_cixq_high <= s1_ci * s1_xq_high;
+        s2_cixq_low  <= s1_ci * s1_xq_low;
+        s2_cqxi_high <= s1_cq * s1_xi_high;
+        s2_cqxi_low  <= s1_cq * s1_xi_low;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: |x|^2 and c x summed
+    // ------------------------------------------------------------------------
+    logic signed [33:0] magnitude_sum;
+    logic signed [33:0] cx_real_sum;
+    logic signed [33:0] cx_imag_sum;
+
+    assign magnitude_sum = ((34'(s2_xixi_high) + 34'(s2_xqxq_high)) <<< 8) + 34'(s2_xixi_low) + 34'(s2_xqxq_low);
+    assign cx_real_sum   = ((34'(s2_cixi_high) - 34'(s2_cqxq_high)) <<< 8) + 34'(s2_cixi_low) - 34'(s2_cqxq_low);
+    assign cx_imag_sum   = ((34'(s2_cixq_high) + 34'(s2_cqxi_high)) <<< 8) + 34'(s2_cixq_low) + 34'(s2_cqxi_low);
+
+    logic [2:0]         s3_antenna;
+    logic signed [15:0] s3_xi;
+    logic signed [15:0] s3_xq;
+    logic signed [15:0] s3_yi;
+    logic signed [15:0] s3_yq;
+    logic [15:0]        s3_p;
+    logic [31:0]        s3_magnitude;
+    logic signed [19:0] s3_cxi;
+    logic signed [19:0] s3_cxq;
+
+    always_ff @(posedge pipe_clk) begin
+        if (rst) begin
+            stage_valid[3] <= 1'b0;
+        end else begin
+            stage_valid[3] <= stage_valid[2];
+        end
+        s3_antenna   <= s2_antenna;
+        s3_xi        <= s2_xi;
+        s3_xq        <= s2_xq;
+        s3_yi        <= s2_yi;
+        s3_yq        <= s2_yq;
+        s3_p         <= s2_p;
+        s3_magnitude <= magnitude_sum[31:0];
+        s3_cxi       <= cx_real_sum[33:14];
+        s3_cxq       <= cx_imag_sum[33:14];
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: error e = y - c x, partial products of P |x|^2
+    // ------------------------------------------------------------------------
+    logic [2:0]         s4_antenna;
+    logic signed [15:0] s4_xi;
+    logic signed [15:0] s4_xq;
+    logic [15:0]        s4_p;
+    logic signed [19:0] s4_ei;
+    logic signed [19:0] s4_eq;
+    logic [23:0]        s4_pm_high_high;
+    logic [23:0]        s4_pm_high_low;
+    logic [23:0]        s4_pm_low_high;
+    logic [23:0]        s4_pm_low_low;
+
+    always_ff @(posedge pipe_clk) begin
+        if (rst) begin
+            stage_valid[4] <= 1'b0;
+        end else begin
+            stage_valid[4] <= stage_valid[3];
+        end
+        s4_antenna      <= s3_antenna;
+        s4_xi           <= s3_xi;
+        s4_xq           <= s3_xq;
+        s4_p            <= s3_p;
+        s4_ei           <= 20'(s3_yi) - s3_cxi;
+        s4_eq           <= 20'(s3_yq) - s3_cxq;
+        s4_pm_high_high <= s3_magnitude[31:16] * s3_p[15:8];
+        s4_pm_high_low  <= s3_magnitude[31:16] * s3_p[7:0];
+        s4_pm_low_high  <= s3_magnitude[15:0] * s3_p[15:8];
+        s4_pm_low_low   <= s3_magnitude[15:0] * s3_p[7:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 5: divisor d, partial products of conj(x) e
+    // ------------------------------------------------------------------------
+    // lambda << 27 is added before the shift by 26, which equals adding
+    // lambda << 1 after it because the low 26 bits of that term are zero.
+    logic [47:0]        divisor_total;
+    logic signed [7:0]  s4_xi_high;
+    logic signed [8:0]  s4_xi_low;
+    logic signed [7:0]  s4_xq_high;
+    logic signed [8:0]  s4_xq_low;
+
+    assign divisor_total = (48'(s4_pm_high_high) << 24) + (48'(s4_pm_high_low) << 16) + (48'(s4_pm_low_high) << 8)
+                         + 48'(s4_pm_low_low) + (48'(lambda) << 27);
+    assign s4_xi_high    = s4_xi[15:8];
+    assign s4_xi_low     = {1'b0, s4_xi[7:0]};
+    assign s4_xq_high    = s4_xq[15:8];
+    assign s4_xq_low     = {1'b0, s4_xq[7:0]};
+
+    logic [2:0]         s5_antenna;
+    logic [15:0]        s5_p;
+    logic [21:0]        s5_divisor;
+    logic signed [27:0] s5_eixi_high;
+    logic signed [27:0] s5_eixi_low;
+    logic signed [27:0] s5_eqxq_high;
+    logic signed [27:0] s5_eqxq_low;
+    logic signed [27:0] s5_eqxi_high;
+    logic signed [27:0] s5_eqxi_low;
+    logic signed [27:0] s5_eixq_high;
+    logic signed [27:0] s5_eixq_low;
+
+    always_ff @(posedge pipe_clk) begin
+        if (rst) begin
+            stage_valid[5] <= 1'b0;
+        end else begin
+            stage_valid[5] <= stage_valid[4];
+        end
+        s5_antenna   <= s4_antenna;
+        s5_p         <= s4_p;
+        s5_divisor   <= divisor_total[47:26];
+        s5_eixi_high <= s4_ei * s4_xi_high;
+        s5_eixi_low  <= s4_ei * s4_xi_low;
+        s5_eqxq_high <= s4_eq * s4_xq_high;
+        s5_eqxq_low  <= s4_eq * s4_xq_low;
+        s5_eqxi_high <= s4_eq * s4_xi_high;
+        s5_eqxi_low  <= s4_eq * s4_xi_low;
+        s5_eixq_high <= s4_ei * s4_xq_high;
+        s5_eixq_low  <= s4_ei * s4_xq_low;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: h = conj(x) e, saturation test and quotient bits 15 to 13
+    // ------------------------------------------------------------------------
+    // The quotient (P << 16) / d reaches 0x10000 exactly when P >= d, so that
+    // compare stands for its top bit and the remaining 16 bits are restoring
+    // steps from a remainder of P.
+    logic signed [36:0] h_real_sum;
+    logic signed [36:0] h_imag_sum;
+    logic [22:0]        step_15;
+    logic [22:0]        step_14;
+    logic [22:0]        step_13;
+
+    assign h_real_sum = ((37'(s5_eixi_high) + 37'(s5_eqxq_high)) <<< 8) + 37'(s5_eixi_low) + 37'(s5_eqxq_low);
+    assign h_imag_sum = ((37'(s5_eqxi_high) - 37'(s5_eixq_high)) <<< 8) + 37'(s5_eqxi_low) - 37'(s5_eixq_low);
+    assign step_15    = divide_step(22'(s5_p), s5_divisor);
+    assign step_14    = divide_step(step_15[22:1], s5_divisor);
+    assign step_13    = divide_step(step_14[22:1], s5_divisor);
+
+    logic [2:0]         s6_antenna;
+    logic signed [21:0] s6_hi;
+    logic signed [21:0] s6_hq;
+    logic [21:0]        s6_divisor;
+    logic [21:0]        s6_remainder;
+    logic [2:0]         s6_quotient;
+    logic               s6_saturate;
+
+    always_ff @(posedge pipe_clk) begin
+        if (rst) begin
+            stage_valid[6] <= 1'b0;
+        end else begin
+            stage_valid[6] <= stage_valid[5];
+        end
+        s6_antenna   <= s5_antenna;
+        s6_hi        <= h_real_sum[36:15];
+        s6_hq        <= h_imag_sum[36:15];
+        s6_divisor   <= s5_divisor;
+        s6_remainder <= step_13[22:1];
+        s6_quotient  <= {step_15[0], step_14[0], step_13[0]};
+        s6_saturate  <= 22'(s5_p) >= s5_divisor;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stages 7 to 10: quotient bits 12 to 1, three a stage
+    // ------------------------------------------------------------------------
+    logic [2:0]         divide_antenna   [6:10];
+    logic signed [21:0] divide_hi        [6:10];
+    logic signed [21:0] divide_hq        [6:10];
+    logic [21:0]        divide_divisor   [6:10];
+    logic [21:0]        divide_remainder [6:10];
+    logic [14:0]        divide_quotient  [6:10];
+    logic               divide_saturate  [6:10];
+
+    assign divide_antenna[6]   = s6_antenna;
+    assign divide_hi[6]        = s6_hi;
+    assign divide_hq[6]        = s6_hq;
+    assign divide_divisor[6]   = s6_divisor;
+    assign divide_remainder[6] = s6_remainder;
+    assign divide_quotient[6]  = {12'd0, s6_quotient};
+    assign divide_saturate[6]  = s6_saturate;
+
+    for (genvar stage = 7; stage <= 10; stage++) begin : g_divide
+        logic [22:0] step_first;
+        logic [22:0] step_second;
+        logic [22:0] step_third;
+
+        assign step_first  = divide_step(divide_remainder[stage-1], divide_divisor[stage-1]);
+        assign step_second = divide_step(step_first[22:1], divide_divisor[stage-1]);
+        assign step_third  = divide_step(step_second[22:1], divide_divisor[stage-1]);
+
+        always_ff @(posedge pipe_clk) begin
+            if (rst) begin
+                stage_valid[stage] <= 1'b0;
+            end else begin
+                stage_valid[stage] <= stage_valid[stage-1];
+            end
+            divide_antenna[stage]   <= divide_antenna[stage-1];
+            divide_hi[stage]        <= divide_hi[stage-1];
+            divide_hq[stage]        <= divide_hq[stage-1];
+            divide_divisor[stage]   <= divide_divisor[stage-1];
+            divide_remainder[stage] <= step_third[22:1];
+            divide_quotient[stage]  <= {divide_quotient[stage-1][11:0], step_first[0], step_second[0], step_third[0]};
+            divide_saturate[stage]  <= divide_saturate[stage-1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 11: quotient bit 0, gain g and new P
+    // ------------------------------------------------------------------------
+    logic [22:0] step_0;
+    logic [15:0] gain;
+
+    assign step_0 = divide_step(divide_remainder[10], divide_divisor[10]);
+    assign gain   = divide_saturate[10] ? 16'hFFFF : {divide_quotient[10], step_0[0]};
+
+    logic [2:0]         s11_antenna;
+    logic signed [21:0] s11_hi;
+    logic signed [21:0] s11_hq;
+    logic [15:0]        s11_gain;
+    logic [15:0]        s11_p;
+
+    always_ff @(posedge pipe_clk) begin
+        if (rst) begin
+            stage_valid[11] <= 1'b0;
+        end else begin
+            stage_valid[11] <= stage_valid[10];
+        end
+        s11_antenna <= divide_antenna[10];
+        s11_hi      <= divide_hi[10];
+        s11_hq      <= divide_hq[10];
+        s11_gain    <= gain;
+        s11_p       <= (gain < 16'h0010) ? 16'h0010 : gain;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 12: partial products of g h
+    // ------------------------------------------------------------------------
+    logic signed [8:0]  s11_gain_high;
+    logic signed [8:0]  s11_gain_low;
+
+    assign s11_gain_high = {1'b0, s11_gain[15:8]};
+    assign s11_gain_low  = {1'b0, s11_gain[7:0]};
+
+    logic [2:0]         s12_antenna;
+    logic [15:0]        s12_p;
+    logic signed [30:0] s12_ghi_high;
+    logic signed [30:0] s12_ghi_low;
+    logic signed [30:0] s12_ghq_high;
+    logic signed [30:0] s12_ghq_low;
+
+    always_ff @(posedge pipe_clk) begin
+        if (rst) begin
+            stage_valid[12] <= 1'b0;
+        end else begin
+            stage_valid[12] <= stage_valid[11];
+        end
+        s12_antenna  <= s11_antenna;
+        s12_p        <= s11_p;
+        s12_ghi_high <= s11_hi * s11_gain_high;
+        s12_ghi_low  <= s11_hi * s11_gain_low;
+        s12_ghq_high <= s11_hq * s11_gain_high;
+        s12_ghq_low  <= s11_hq * s11_gain_low;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 13: coefficient update and state write
+    // ------------------------------------------------------------------------
+    // c is read again here instead of being carried from stage 1. No other
+    // update of the same antenna is in flight, so the state still holds the
+    // value read at stage 1. c << 13 joins the sum before the shift, which
+    // equals adding c after it and keeps the update to one carry-propagate add.
+    logic [31:0]        coef_current;
+    logic signed [15:0] current_ci;
+    logic signed [15:0] current_cq;
+    logic signed [39:0] update_real;
+    logic signed [39:0] update_imag;
+    logic signed [26:0] rounded_real;
+    logic signed [26:0] rounded_imag;
+    logic [15:0]        write_ci;
+    logic [15:0]        write_cq;
+    logic [7:0]         write_enable;
+
+    assign coef_current = coef[32*s12_antenna +: 32];
+    assign current_ci   = coef_current[15:0];
+    assign current_cq   = coef_current[31:16];
+    assign update_real  = (40'(s12_ghi_high) <<< 8) + 40'(s12_ghi_low) + (40'(current_ci) <<< 13) + 40'sd4096;
+    assign update_imag  = (40'(s12_ghq_high) <<< 8) + 40'(s12_ghq_low) + (40'(current_cq) <<< 13) + 40'sd4096;
+    assign rounded_real = update_real[39:13];
+    assign rounded_imag = update_imag[39:13];
+
+    always_comb begin
+        if (rounded_real > 27'sd32767) begin
+            write_ci = 16'h7FFF;
+        end else if (rounded_real < -27'sd32768) begin
+            write_ci = 16'h8000;
+        end else begin
+            write_ci = rounded_real[15:0];
+        end
+        if (rounded_imag > 27'sd32767) begin
+            write_cq = 16'h7FFF;
+        end else if (rounded_imag < -27'sd32768) begin
+            write_cq = 16'h8000;
+        end else begin
+            write_cq = rounded_imag[15:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Antenna state
+    // ------------------------------------------------------------------------
+    // Each antenna's registers sit behind their own clock gate, opened only by
+    // the write of that antenna or by reset.
+    for (genvar antenna = 0; antenna < 8; antenna++) begin : g_state
+        logic        state_clk;
+        logic [31:0] coef_register;
+        logic [15:0] p_register;
+
+        assign write_enable[antenna] = stage_valid[12] & (s12_antenna == antenna);
+
+        prc_clock_gate u_state_gate (
+            .clk       (clk),
+            .enable    (rst | write_enable[antenna]),
+            .scan_en   (scan_en),
+            .gated_clk (state_clk)
+        );
+
+        always_ff @(posedge state_clk) begin
+            if (rst) begin
+                coef_register <= 32'h0000_4000;
+                p_register    <= 16'h1000;
+            end else begin
+                coef_register <= {write_cq, write_ci};
+                p_register    <= s12_p;
+            end
+        end
+
+        assign coef[32*antenna +: 32] = coef_register;
+        assign p_state[antenna]       = p_register;
+    end
+
+    // ------------------------------------------------------------------------
+    // Write-back check
+    // ------------------------------------------------------------------------
+    // An update read at cycle t must write its state by cycle t + 15, because
+    // the same antenna is read again at t + 16. An update dropped for want of
+    // its y word ends its read without a write.
+    logic [7:0]      read_open;
+    logic [7:0][3:0] read_age;
+
+    for (genvar antenna = 0; antenna < 8; antenna++) begin : g_check
+        logic read_strobe;
+        logic drop_strobe;
+
+        assign read_strobe = launch & (launch_antenna == antenna);
+        assign drop_strobe = stage_valid[1] & ~y_match & (s1_antenna == antenna);
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                read_open[antenna] <= 1'b0;
+                read_age[antenna]  <= 4'd0;
+            end else if (read_strobe) begin
+                read_open[antenna] <= 1'b1;
+                read_age[antenna]  <= 4'd0;
+            end else if (write_enable[antenna] | drop_strobe) begin
+                read_open[antenna] <= 1'b0;
+            end else if (read_open[antenna]) begin
+                read_age[antenna]  <= read_age[antenna] + 4'd1;
+            end
+        end
+
+        assert property (@(posedge clk) disable iff (rst) !read_open[antenna] || read_age[antenna] < 4'd15)
+            else $error("prc_rls: antenna %0d state not written back within 16 cycles of its read", antenna);
+
+        assert property (@(posedge clk) disable iff (rst) !(read_strobe && read_open[antenna]))
+            else $error("prc_rls: antenna %0d read again before its write-back", antenna);
+    end
+
+endmodule
