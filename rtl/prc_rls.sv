@@ -16,16 +16,25 @@ module prc_rls (
     // ------------------------------------------------------------------------
     // Divider step
     // ------------------------------------------------------------------------
-    // One restoring step: shift the remainder, subtract the divisor if it fits.
-    function automatic logic [22:0] divide_step(input logic [21:0] remainder, input logic [21:0] divisor);
-        logic [22:0] shifted;
-        logic [23:0] difference;
-        shifted    = {remainder, 1'b0};
-        difference = {1'b0, shifted} - {2'b00, divisor};
-        if (difference[23]) begin
-            divide_step = {shifted[21:0], 1'b0};
+    // Two restoring steps at once: 4r is tested against d, 2d and 3d in
+    // parallel, so a stage holds one subtraction delay instead of two.
+    function automatic logic [23:0] divide_step(input logic [21:0] remainder, input logic [21:0] divisor);
+        logic [23:0] shifted;
+        logic [25:0] difference_1;
+        logic [25:0] difference_2;
+        logic [25:0] difference_3;
+        shifted      = {remainder, 2'b00};
+        difference_1 = {2'b00, shifted} - {4'b0000, divisor};
+        difference_2 = {2'b00, shifted} - {3'b000, divisor, 1'b0};
+        difference_3 = {2'b00, shifted} - {4'b0000, divisor} - {3'b000, divisor, 1'b0};
+        if (!difference_3[25]) begin
+            divide_step = {difference_3[21:0], 2'd3};
+        end else if (!difference_2[25]) begin
+            divide_step = {difference_2[21:0], 2'd2};
+        end else if (!difference_1[25]) begin
+            divide_step = {difference_1[21:0], 2'd1};
         end else begin
-            divide_step = {difference[21:0], 1'b1};
+            divide_step = {shifted[21:0], 2'd0};
         end
     endfunction
 
@@ -46,7 +55,7 @@ module prc_rls (
     // ------------------------------------------------------------------------
     // Pipeline clock gate
     // ------------------------------------------------------------------------
-    logic [12:1] stage_valid;
+    logic [14:1] stage_valid;
     logic        pipe_clk;
 
     prc_clock_gate u_pipe_gate (
@@ -102,6 +111,8 @@ module prc_rls (
     logic signed [15:0] s2_xq;
     logic signed [15:0] s2_yi;
     logic signed [15:0] s2_yq;
+    logic signed [15:0] s2_ci;
+    logic signed [15:0] s2_cq;
     logic [15:0]        s2_p;
     logic signed [23:0] s2_xixi_high;
     logic signed [23:0] s2_xixi_low;
@@ -127,6 +138,8 @@ module prc_rls (
         s2_xq        <= s1_xq;
         s2_yi        <= in_data[15:0];
         s2_yq        <= in_data[31:16];
+        s2_ci        <= s1_ci;
+        s2_cq        <= s1_cq;
         s2_p         <= s1_p;
         s2_xixi_high <= s1_xi * s1_xi_high;
         s2_xixi_low  <= s1_xi * s1_xi_low;
@@ -158,6 +171,8 @@ module prc_rls (
     logic signed [15:0] s3_xq;
     logic signed [15:0] s3_yi;
     logic signed [15:0] s3_yq;
+    logic signed [15:0] s3_ci;
+    logic signed [15:0] s3_cq;
     logic [15:0]        s3_p;
     logic [31:0]        s3_magnitude;
     logic signed [19:0] s3_cxi;
@@ -174,6 +189,8 @@ module prc_rls (
         s3_xq        <= s2_xq;
         s3_yi        <= s2_yi;
         s3_yq        <= s2_yq;
+        s3_ci        <= s2_ci;
+        s3_cq        <= s2_cq;
         s3_p         <= s2_p;
         s3_magnitude <= magnitude_sum[31:0];
         s3_cxi       <= cx_real_sum[33:14];
@@ -186,6 +203,8 @@ module prc_rls (
     logic [2:0]         s4_antenna;
     logic signed [15:0] s4_xi;
     logic signed [15:0] s4_xq;
+    logic signed [15:0] s4_ci;
+    logic signed [15:0] s4_cq;
     logic [15:0]        s4_p;
     logic signed [19:0] s4_ei;
     logic signed [19:0] s4_eq;
@@ -203,6 +222,8 @@ module prc_rls (
         s4_antenna      <= s3_antenna;
         s4_xi           <= s3_xi;
         s4_xq           <= s3_xq;
+        s4_ci           <= s3_ci;
+        s4_cq           <= s3_cq;
         s4_p            <= s3_p;
         s4_ei           <= 20'(s3_yi) - s3_cxi;
         s4_eq           <= 20'(s3_yq) - s3_cxq;
@@ -231,6 +252,8 @@ module prc_rls (
     assign s4_xq_low     = {1'b0, s4_xq[7:0]};
 
     logic [2:0]         s5_antenna;
+    logic signed [15:0] s5_ci;
+    logic signed [15:0] s5_cq;
     logic [15:0]        s5_p;
     logic [21:0]        s5_divisor;
     logic signed [27:0] s5_eixi_high;
@@ -249,6 +272,8 @@ module prc_rls (
             stage_valid[5] <= stage_valid[4];
         end
         s5_antenna   <= s4_antenna;
+        s5_ci        <= s4_ci;
+        s5_cq        <= s4_cq;
         s5_p         <= s4_p;
         s5_divisor   <= divisor_total[47:26];
         s5_eixi_high <= s4_ei * s4_xi_high;
@@ -262,29 +287,27 @@ module prc_rls (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 6: h = conj(x) e, saturation test and quotient bits 15 to 13
+    // Stage 6: h = conj(x) e, saturation test and quotient bits 15 and 14
     // ------------------------------------------------------------------------
     // The quotient (P << 16) / d reaches 0x10000 exactly when P >= d, so that
     // compare stands for its top bit and the remaining 16 bits are restoring
     // steps from a remainder of P.
     logic signed [36:0] h_real_sum;
     logic signed [36:0] h_imag_sum;
-    logic [22:0]        step_15;
-    logic [22:0]        step_14;
-    logic [22:0]        step_13;
+    logic [23:0]        step_15;
 
     assign h_real_sum = ((37'(s5_eixi_high) + 37'(s5_eqxq_high)) <<< 8) + 37'(s5_eixi_low) + 37'(s5_eqxq_low);
     assign h_imag_sum = ((37'(s5_eqxi_high) - 37'(s5_eixq_high)) <<< 8) + 37'(s5_eqxi_low) - 37'(s5_eixq_low);
     assign step_15    = divide_step(22'(s5_p), s5_divisor);
-    assign step_14    = divide_step(step_15[22:1], s5_divisor);
-    assign step_13    = divide_step(step_14[22:1], s5_divisor);
 
     logic [2:0]         s6_antenna;
+    logic signed [15:0] s6_ci;
+    logic signed [15:0] s6_cq;
     logic signed [21:0] s6_hi;
     logic signed [21:0] s6_hq;
     logic [21:0]        s6_divisor;
     logic [21:0]        s6_remainder;
-    logic [2:0]         s6_quotient;
+    logic [1:0]         s6_quotient;
     logic               s6_saturate;
 
     always_ff @(posedge pipe_clk) begin
@@ -294,41 +317,44 @@ module prc_rls (
             stage_valid[6] <= stage_valid[5];
         end
         s6_antenna   <= s5_antenna;
+        s6_ci        <= s5_ci;
+        s6_cq        <= s5_cq;
         s6_hi        <= h_real_sum[36:15];
         s6_hq        <= h_imag_sum[36:15];
         s6_divisor   <= s5_divisor;
-        s6_remainder <= step_13[22:1];
-        s6_quotient  <= {step_15[0], step_14[0], step_13[0]};
+        s6_remainder <= step_15[23:2];
+        s6_quotient  <= step_15[1:0] | {2{22'(s5_p) >= s5_divisor}};
         s6_saturate  <= 22'(s5_p) >= s5_divisor;
     end
 
     // ------------------------------------------------------------------------
-    // Stages 7 to 10: quotient bits 12 to 1, three a stage
+    // Stages 7 to 13: quotient bits 13 to 0, two a stage
     // ------------------------------------------------------------------------
-    logic [2:0]         divide_antenna   [6:10];
-    logic signed [21:0] divide_hi        [6:10];
-    logic signed [21:0] divide_hq        [6:10];
-    logic [21:0]        divide_divisor   [6:10];
-    logic [21:0]        divide_remainder [6:10];
-    logic [14:0]        divide_quotient  [6:10];
-    logic               divide_saturate  [6:10];
+
+    logic [2:0]         divide_antenna   [6:13];
+    logic signed [15:0] divide_ci        [6:13];
+    logic signed [15:0] divide_cq        [6:13];
+    logic signed [21:0] divide_hi        [6:13];
+    logic signed [21:0] divide_hq        [6:13];
+    logic [21:0]        divide_divisor   [6:13];
+    logic [21:0]        divide_remainder [6:13];
+    logic [15:0]        divide_quotient  [6:13];
+    logic               divide_saturate  [6:13];
 
     assign divide_antenna[6]   = s6_antenna;
+    assign divide_ci[6]        = s6_ci;
+    assign divide_cq[6]        = s6_cq;
     assign divide_hi[6]        = s6_hi;
     assign divide_hq[6]        = s6_hq;
     assign divide_divisor[6]   = s6_divisor;
     assign divide_remainder[6] = s6_remainder;
-    assign divide_quotient[6]  = {12'd0, s6_quotient};
+    assign divide_quotient[6]  = {14'd0, s6_quotient};
     assign divide_saturate[6]  = s6_saturate;
 
-    for (genvar stage = 7; stage <= 10; stage++) begin : g_divide
-        logic [22:0] step_first;
-        logic [22:0] step_second;
-        logic [22:0] step_third;
+    for (genvar stage = 7; stage <= 13; stage++) begin : g_divide
+        logic [23:0] step_pair;
 
-        assign step_first  = divide_step(divide_remainder[stage-1], divide_divisor[stage-1]);
-        assign step_second = divide_step(step_first[22:1], divide_divisor[stage-1]);
-        assign step_third  = divide_step(step_second[22:1], divide_divisor[stage-1]);
+        assign step_pair = divide_step(divide_remainder[stage-1], divide_divisor[stage-1]);
 
         always_ff @(posedge pipe_clk) begin
             if (rst) begin
@@ -337,83 +363,67 @@ module prc_rls (
                 stage_valid[stage] <= stage_valid[stage-1];
             end
             divide_antenna[stage]   <= divide_antenna[stage-1];
+            divide_ci[stage]        <= divide_ci[stage-1];
+            divide_cq[stage]        <= divide_cq[stage-1];
             divide_hi[stage]        <= divide_hi[stage-1];
             divide_hq[stage]        <= divide_hq[stage-1];
             divide_divisor[stage]   <= divide_divisor[stage-1];
-            divide_remainder[stage] <= step_third[22:1];
-            divide_quotient[stage]  <= {divide_quotient[stage-1][11:0], step_first[0], step_second[0], step_third[0]};
+            divide_remainder[stage] <= step_pair[23:2];
+            divide_quotient[stage]  <= {divide_quotient[stage-1][13:0], step_pair[1:0] | {2{divide_saturate[stage-1]}}};
             divide_saturate[stage]  <= divide_saturate[stage-1];
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 11: quotient bit 0, gain g and new P
+    // Stage 14: new P and partial products of g h
     // ------------------------------------------------------------------------
-    logic [22:0] step_0;
-    logic [15:0] gain;
+    // Every quotient bit is forced to 1 once P >= d, so the quotient register
+    // already holds g = min(0xFFFF, quotient). g is split in three parts
+    // because a 22 x 16 product does not fit one cycle.
+    logic [15:0]        gain;
+    logic signed [6:0]  gain_high;
+    logic signed [5:0]  gain_middle;
+    logic signed [5:0]  gain_low;
 
-    assign step_0 = divide_step(divide_remainder[10], divide_divisor[10]);
-    assign gain   = divide_saturate[10] ? 16'hFFFF : {divide_quotient[10], step_0[0]};
+    assign gain        = divide_quotient[13];
+    assign gain_high   = {1'b0, gain[15:10]};
+    assign gain_middle = {1'b0, gain[9:5]};
+    assign gain_low    = {1'b0, gain[4:0]};
 
-    logic [2:0]         s11_antenna;
-    logic signed [21:0] s11_hi;
-    logic signed [21:0] s11_hq;
-    logic [15:0]        s11_gain;
-    logic [15:0]        s11_p;
+    logic [2:0]         s14_antenna;
+    logic signed [15:0] s14_ci;
+    logic signed [15:0] s14_cq;
+    logic [15:0]        s14_p;
+    logic signed [28:0] s14_ghi_high;
+    logic signed [27:0] s14_ghi_middle;
+    logic signed [27:0] s14_ghi_low;
+    logic signed [28:0] s14_ghq_high;
+    logic signed [27:0] s14_ghq_middle;
+    logic signed [27:0] s14_ghq_low;
 
     always_ff @(posedge pipe_clk) begin
         if (rst) begin
-            stage_valid[11] <= 1'b0;
+            stage_valid[14] <= 1'b0;
         end else begin
-            stage_valid[11] <= stage_valid[10];
+            stage_valid[14] <= stage_valid[13];
         end
-        s11_antenna <= divide_antenna[10];
-        s11_hi      <= divide_hi[10];
-        s11_hq      <= divide_hq[10];
-        s11_gain    <= gain;
-        s11_p       <= (gain < 16'h0010) ? 16'h0010 : gain;
+        s14_antenna  <= divide_antenna[13];
+        s14_ci       <= divide_ci[13];
+        s14_cq       <= divide_cq[13];
+        s14_p        <= (gain < 16'h0010) ? 16'h0010 : gain;
+        s14_ghi_high   <= divide_hi[13] * gain_high;
+        s14_ghi_middle <= divide_hi[13] * gain_middle;
+        s14_ghi_low    <= divide_hi[13] * gain_low;
+        s14_ghq_high   <= divide_hq[13] * gain_high;
+        s14_ghq_middle <= divide_hq[13] * gain_middle;
+        s14_ghq_low    <= divide_hq[13] * gain_low;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 12: partial products of g h
+    // Stage 15: coefficient update and state write
     // ------------------------------------------------------------------------
-    logic signed [8:0]  s11_gain_high;
-    logic signed [8:0]  s11_gain_low;
-
-    assign s11_gain_high = {1'b0, s11_gain[15:8]};
-    assign s11_gain_low  = {1'b0, s11_gain[7:0]};
-
-    logic [2:0]         s12_antenna;
-    logic [15:0]        s12_p;
-    logic signed [30:0] s12_ghi_high;
-    logic signed [30:0] s12_ghi_low;
-    logic signed [30:0] s12_ghq_high;
-    logic signed [30:0] s12_ghq_low;
-
-    always_ff @(posedge pipe_clk) begin
-        if (rst) begin
-            stage_valid[12] <= 1'b0;
-        end else begin
-            stage_valid[12] <= stage_valid[11];
-        end
-        s12_antenna  <= s11_antenna;
-        s12_p        <= s11_p;
-        s12_ghi_high <= s11_hi * s11_gain_high;
-        s12_ghi_low  <= s11_hi * s11_gain_low;
-        s12_ghq_high <= s11_hq * s11_gain_high;
-        s12_ghq_low  <= s11_hq * s11_gain_low;
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 13: coefficient update and state write
-    // ------------------------------------------------------------------------
-    // c is read again here instead of being carried from stage 1. No other
-    // update of the same antenna is in flight, so the state still holds the
-    // value read at stage 1. c << 13 joins the sum before the shift, which
-    // equals adding c after it and keeps the update to one carry-propagate add.
-    logic [31:0]        coef_current;
-    logic signed [15:0] current_ci;
-    logic signed [15:0] current_cq;
+    // c << 13 joins the sum before the shift, which equals adding c after it
+    // and keeps the update to one carry-propagate add.
     logic signed [39:0] update_real;
     logic signed [39:0] update_imag;
     logic signed [26:0] rounded_real;
@@ -422,11 +432,10 @@ module prc_rls (
     logic [15:0]        write_cq;
     logic [7:0]         write_enable;
 
-    assign coef_current = coef[32*s12_antenna +: 32];
-    assign current_ci   = coef_current[15:0];
-    assign current_cq   = coef_current[31:16];
-    assign update_real  = (40'(s12_ghi_high) <<< 8) + 40'(s12_ghi_low) + (40'(current_ci) <<< 13) + 40'sd4096;
-    assign update_imag  = (40'(s12_ghq_high) <<< 8) + 40'(s12_ghq_low) + (40'(current_cq) <<< 13) + 40'sd4096;
+    assign update_real  = (40'(s14_ghi_high) <<< 10) + (40'(s14_ghi_middle) <<< 5) + 40'(s14_ghi_low)
+                        + (40'(s14_ci) <<< 13) + 40'sd4096;
+    assign update_imag  = (40'(s14_ghq_high) <<< 10) + (40'(s14_ghq_middle) <<< 5) + 40'(s14_ghq_low)
+                        + (40'(s14_cq) <<< 13) + 40'sd4096;
     assign rounded_real = update_real[39:13];
     assign rounded_imag = update_imag[39:13];
 
@@ -457,7 +466,7 @@ module prc_rls (
         logic [31:0] coef_register;
         logic [15:0] p_register;
 
-        assign write_enable[antenna] = stage_valid[12] & (s12_antenna == antenna);
+        assign write_enable[antenna] = stage_valid[14] & (s14_antenna == antenna);
 
         prc_clock_gate u_state_gate (
             .clk       (clk),
@@ -472,7 +481,7 @@ module prc_rls (
                 p_register    <= 16'h1000;
             end else begin
                 coef_register <= {write_cq, write_ci};
-                p_register    <= s12_p;
+                p_register    <= s14_p;
             end
         end
 

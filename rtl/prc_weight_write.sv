@@ -67,20 +67,25 @@ module prc_weight_write (
         partial_products = {wrcr_high, wrcr_low, wici_high, wici_low, wrci_high, wrci_low, wicr_high, wicr_low};
     endfunction
 
-    // Sum, round by 2^17, shift by 18 and saturate to 12 bits; {Q, I}.
-    function automatic logic [23:0] calibrated_weight(input logic [191:0] partials);
+    // Sum, round by 2^17 and shift by 18; {Q, I}, 16 bits each.
+    function automatic logic [31:0] scaled_weight(input logic [191:0] partials);
         logic signed [33:0] real_sum;
         logic signed [33:0] imag_sum;
+        real_sum      = (34'($signed(partials[191:168])) <<< 8) - (34'($signed(partials[143:120])) <<< 8)
+                      + 34'($signed(partials[167:144])) - 34'($signed(partials[119:96])) + 34'sd131072;
+        imag_sum      = (34'($signed(partials[95:72])) <<< 8) + (34'($signed(partials[47:24])) <<< 8)
+                      + 34'($signed(partials[71:48])) + 34'($signed(partials[23:0])) + 34'sd131072;
+        scaled_weight = {imag_sum[33:18], real_sum[33:18]};
+    endfunction
+
+    // Saturate to 12 bits; {Q, I}.
+    function automatic logic [23:0] calibrated_weight(input logic [31:0] scaled);
         logic signed [15:0] real_scaled;
         logic signed [15:0] imag_scaled;
         logic [11:0]        real_value;
         logic [11:0]        imag_value;
-        real_sum    = ((34'($signed(partials[191:168])) - 34'($signed(partials[143:120]))) <<< 8)
-                    + 34'($signed(partials[167:144])) - 34'($signed(partials[119:96])) + 34'sd131072;
-        imag_sum    = ((34'($signed(partials[95:72])) + 34'($signed(partials[47:24]))) <<< 8)
-                    + 34'($signed(partials[71:48])) + 34'($signed(partials[23:0])) + 34'sd131072;
-        real_scaled = real_sum[33:18];
-        imag_scaled = imag_sum[33:18];
+        real_scaled = scaled[15:0];
+        imag_scaled = scaled[31:16];
         if (real_scaled > 16'sd2047) begin
             real_value = 12'h7FF;
         end else if (real_scaled < -16'sd2048) begin
@@ -205,6 +210,17 @@ module prc_weight_write (
     logic [63:0] beat_data;
     logic [1:0]  beat_slot;
     logic [9:0]  beat_word;
+    logic [63:0] beat_coef;
+
+    // The first beat of a set takes its coefficients from coef directly,
+    // because the snapshot loads at the same edge.
+    always_ff @(posedge clk) begin
+        if (next_first) begin
+            beat_coef <= coef[63:0];
+        end else begin
+            beat_coef <= coef_snapshot[64*beat_count[1:0] +: 64];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst || abort) begin
@@ -223,7 +239,6 @@ module prc_weight_write (
     // ------------------------------------------------------------------------
     // Stage 2: partial products
     // ------------------------------------------------------------------------
-    logic [63:0]  beat_coef;
     logic         partial_valid;
     logic         partial_end;
     logic         partial_good;
@@ -231,8 +246,6 @@ module prc_weight_write (
     logic [9:0]   partial_word;
     logic [191:0] partial_even;
     logic [191:0] partial_odd;
-
-    assign beat_coef = coef_snapshot[64*beat_slot +: 64];
 
     always_ff @(posedge clk) begin
         if (rst || abort) begin
@@ -250,7 +263,33 @@ module prc_weight_write (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: calibrated pair into the word
+    // Stage 3: products summed and scaled
+    // ------------------------------------------------------------------------
+    logic         scaled_valid;
+    logic         scaled_end;
+    logic         scaled_good;
+    logic [1:0]   scaled_slot;
+    logic [9:0]   scaled_word;
+    logic [31:0]  scaled_even;
+    logic [31:0]  scaled_odd;
+
+    always_ff @(posedge clk) begin
+        if (rst || abort) begin
+            scaled_valid <= 1'b0;
+            scaled_end   <= 1'b0;
+        end else begin
+            scaled_valid <= partial_valid;
+            scaled_end   <= partial_end;
+        end
+        scaled_good <= partial_good;
+        scaled_slot <= partial_slot;
+        scaled_word <= partial_word;
+        scaled_even <= scaled_weight(partial_even);
+        scaled_odd  <= scaled_weight(partial_odd);
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: calibrated pair into the word
     // ------------------------------------------------------------------------
     // A finished word goes straight to the output register when that is
     // empty, otherwise it waits complete in the assembly register.
@@ -265,20 +304,20 @@ module prc_weight_write (
     logic         held_to_output;
     logic         wr_final;
 
-    assign calibrated_pair = {calibrated_weight(partial_odd), calibrated_weight(partial_even)};
-    assign word_complete   = partial_valid & (partial_slot == 2'd3);
+    assign calibrated_pair = {calibrated_weight(scaled_odd), calibrated_weight(scaled_even)};
+    assign word_complete   = scaled_valid & (scaled_slot == 2'd3);
     assign word_to_output  = word_complete & ~wr_valid;
     assign held_to_output  = assembly_full & ~wr_valid;
-    assign word_discarded  = partial_end & partial_valid & (partial_slot != 2'd3);
+    assign word_discarded  = scaled_end & scaled_valid & (scaled_slot != 2'd3);
 
     always_ff @(posedge clk) begin
-        if (partial_valid && partial_slot != 2'd3) begin
-            assembly[48*partial_slot +: 48] <= calibrated_pair;
+        if (scaled_valid && scaled_slot != 2'd3) begin
+            assembly[48*scaled_slot +: 48] <= calibrated_pair;
         end
         if (word_complete) begin
             assembly_last  <= calibrated_pair;
-            assembly_word  <= partial_word;
-            assembly_final <= partial_end & partial_good;
+            assembly_word  <= scaled_word;
+            assembly_final <= scaled_end & scaled_good;
         end
     end
 
@@ -305,8 +344,8 @@ module prc_weight_write (
         end
         if (word_to_output) begin
             wr_word  <= {calibrated_pair, assembly};
-            wr_index <= partial_word;
-            wr_final <= partial_end & partial_good;
+            wr_index <= scaled_word;
+            wr_final <= scaled_end & scaled_good;
         end else if (held_to_output) begin
             wr_word  <= {assembly_last, assembly};
             wr_index <= assembly_word;
@@ -336,7 +375,7 @@ module prc_weight_write (
             if (accept_first) begin
                 set_in_flight <= 1'b1;
             end
-            if (partial_end && !(partial_valid && partial_good)) begin
+            if (scaled_end && !(scaled_valid && scaled_good)) begin
                 set_ending <= 1'b1;
             end
             if (word_written && wr_final) begin
