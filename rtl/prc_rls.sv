@@ -497,6 +497,13 @@ module prc_rls (
     // its y word ends its read without a write.
     logic [7:0]      read_open;
     logic [7:0][3:0] read_age;
+    logic            check_armed;
+
+    // The checks wait for the first reset, because the trackers start unknown.
+    always_ff @(posedge clk) begin
+        if (rst)
+            check_armed <= 1'b1;
+    end
 
     for (genvar antenna = 0; antenna < 8; antenna++) begin : g_check
         logic read_strobe;
@@ -519,10 +526,10 @@ module prc_rls (
             end
         end
 
-        assert property (@(posedge clk) disable iff (rst) !read_open[antenna] || read_age[antenna] < 4'd15)
+        assert property (@(posedge clk) disable iff (rst || !check_armed) !read_open[antenna] || read_age[antenna] < 4'd15)
             else $error("prc_rls: antenna %0d state not written back within 16 cycles of its read", antenna);
 
-        assert property (@(posedge clk) disable iff (rst) !(read_strobe && read_open[antenna]))
+        assert property (@(posedge clk) disable iff (rst || !check_armed) !(read_strobe && read_open[antenna]))
             else $error("prc_rls: antenna %0d read again before its write-back", antenna);
     end
 

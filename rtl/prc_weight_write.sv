@@ -218,7 +218,12 @@ module prc_weight_write (
         if (next_first) begin
             beat_coef <= coef[63:0];
         end else begin
-            beat_coef <= coef_snapshot[64*beat_count[1:0] +: 64];
+            case (beat_count[1:0])
+                2'd0:    beat_coef <= coef_snapshot[63:0];
+                2'd1:    beat_coef <= coef_snapshot[127:64];
+                2'd2:    beat_coef <= coef_snapshot[191:128];
+                default: beat_coef <= coef_snapshot[255:192];
+            endcase
         end
     end
 
@@ -311,8 +316,15 @@ module prc_weight_write (
     assign word_discarded  = scaled_end & scaled_valid & (scaled_slot != 2'd3);
 
     always_ff @(posedge clk) begin
-        if (scaled_valid && scaled_slot != 2'd3) begin
-            assembly[48*scaled_slot +: 48] <= calibrated_pair;
+        // Slots are written by case, because Yosys reads the indexed
+        // part-select of this register differently from simulators.
+        if (scaled_valid) begin
+            case (scaled_slot)
+                2'd0:    assembly[47:0]   <= calibrated_pair;
+                2'd1:    assembly[95:48]  <= calibrated_pair;
+                2'd2:    assembly[143:96] <= calibrated_pair;
+                default: ;
+            endcase
         end
         if (word_complete) begin
             assembly_last  <= calibrated_pair;

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build targets of the precoder block
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+REPO        := $(CURDIR)
+BUILD       := $(REPO)/build
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= /opt/eda/bin/python
+THREADS     ?= 8
+VARIANT     ?= base
+
+WORK_HOME   := $(BUILD)/flow
+RESULTS     := $(WORK_HOME)/results/asap7/precoder/$(VARIANT)
+REPORTS     := $(WORK_HOME)/reports/asap7/precoder/$(VARIANT)
+LOGS        := $(WORK_HOME)/logs/asap7/precoder/$(VARIANT)
+OUT         := $(BUILD)/precoder/$(VARIANT)
+
+# The platform sets its own list, so ours goes on the command line.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(REPO)/flow/config.mk \
+       WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) \
+       PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
+
+.PHONY: synth floorplan place cts route final check-floorplan picture \
+        bumps early test-checks clean model bench ci
+
+# ---------------------------------------------------------------- stages
+
+synth:
+	$(ORFS) synth
+	mkdir -p $(OUT)
+	$(PYTHON_EXE) scripts/synth_report.py $(REPORTS)/synth_stat.txt | tee $(OUT)/synth_cells.txt
+
+$(WORK_HOME)/$(VARIANT)_outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
+	RESULTS_DIR=$(RESULTS) OUTLINE_FILE=$@ openroad -exit -no_splash flow/outline.tcl
+
+floorplan: synth $(WORK_HOME)/$(VARIANT)_outline.mk
+	$(ORFS) floorplan
+	mkdir -p $(OUT)
+	cp $(RESULTS)/2_floorplan.odb $(OUT)/floorplan.odb
+
+place: floorplan
+	$(ORFS) place
+	cp $(RESULTS)/3_place.odb $(OUT)/placed.odb
+	$(MAKE) --no-print-directory check-floorplan picture
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# ---------------------------------------------------------------- function
+
+model:
+	python3 model/gen_cases.py
+	python3 -m pytest -q model/test_model.py
+
+bench:
+	signoff run signoff/precoder.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+ci:
+	scripts/ci.sh
+
+# ---------------------------------------------------------------- checks
+
+check-floorplan:
+	openroad -python -exit -no_splash -threads $(THREADS) scripts/check_floorplan.py \
+	    --odb $(OUT)/placed.odb --config flow/config.mk --work $(WORK_HOME) \
+	    | tee $(OUT)/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+test-checks:
+	scripts/test_checks.sh $(OUT)/placed.odb
+
+picture:
+	openroad -exit -no_splash <(echo 'read_db $(OUT)/placed.odb; write_def $(OUT)/placed.def')
+	$(PYTHON_EXE) scripts/picture.py --def $(OUT)/placed.def --out $(BUILD)/precoder_placed.png
+
+bumps:
+	openroad -python -exit -no_splash scripts/bump_sources.py --odb $(RESULTS)/2_floorplan.odb \
+	    --out $(BUILD)/precoder/power_sources.toml
+
+early:
+	signoff run signoff/precoder.toml --early $(OUT)/placed.odb
+
+clean:
+	rm -rf $(WORK_HOME) $(BUILD)/precoder

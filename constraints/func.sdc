@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# func.sdc
+# Functional mode constraints of the precoder block
+# ----------------------------------------------------------------------------
+
+# Times in ps, loads in fF.
+
+# ---------------------------------------------------------------- clocks
+
+set core_period 1176.47
+set cal_period  2034.5
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cal_clk  -period $cal_period  [get_ports cal_clk]
+
+set_clock_uncertainty -setup 35.3 [get_clocks core_clk]
+set_clock_uncertainty -setup 61.1 [get_clocks cal_clk]
+set_clock_uncertainty -hold  8.0  [get_clocks {core_clk cal_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------- mode
+
+# Scan shift is off in functional operation, which also opens every clock gate's SE path.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------- electrical
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ---------------------------------------------------------------- derates
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# These macros have a typical view only, so they carry twice the cells' derate.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# ---------------------------------------------------------------- clock crossings
+
+# The clocks are asynchronous. Every crossing passes a synchronizer or a toggle handshake,
+# so its delay is bounded to one core period and its hold check is removed.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cal_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cal_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cal_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks cal_clk] -to [get_clocks core_clk]
+
+# ---------------------------------------------------------------- resets
+
+# The resets are asynchronous inputs into two-flop synchronizers. Each is timed
+# from its own clock's edge, bounded to one core period and has no hold check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock cal_clk  [get_ports cal_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cal_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cal_rst_n}]
+
+# ---------------------------------------------------------------- port budgets
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cal_outside  [at_mean_arrival cal_clk]
+
+# layer stream
+set layer_inputs [get_ports {layer_tdata[*] layer_tuser layer_tlast layer_tvalid}]
+set_input_delay  {*}$core_outside -max 530 $layer_inputs
+set_input_delay  {*}$core_outside -min 0   $layer_inputs
+set_output_delay {*}$core_outside -max 530 [get_ports layer_tready]
+set_output_delay {*}$core_outside -min 0   [get_ports layer_tready]
+
+# weight stream
+set weight_inputs [get_ports {weight_tdata[*] weight_tlast weight_tvalid}]
+set_input_delay  {*}$core_outside -max 470 $weight_inputs
+set_input_delay  {*}$core_outside -min 0   $weight_inputs
+set_output_delay {*}$core_outside -max 470 [get_ports weight_tready]
+set_output_delay {*}$core_outside -min 0   [get_ports weight_tready]
+
+# capture stream
+set capture_inputs [get_ports {capture_tdata[*] capture_tlast capture_tvalid}]
+set_input_delay  {*}$cal_outside -max 815 $capture_inputs
+set_input_delay  {*}$cal_outside -min 0   $capture_inputs
+set_output_delay {*}$cal_outside -max 815 [get_ports capture_tready]
+set_output_delay {*}$cal_outside -min 0   [get_ports capture_tready]
+
+# antenna stream
+set antenna_outputs [get_ports {antenna_tdata[*] antenna_tuser antenna_tlast antenna_tvalid}]
+set_output_delay {*}$core_outside -max 590 $antenna_outputs
+set_output_delay {*}$core_outside -min 0   $antenna_outputs
+set_input_delay  {*}$core_outside -max 590 [get_ports antenna_tready]
+set_input_delay  {*}$core_outside -min 0   [get_ports antenna_tready]
+
+# ---------------------------------------------------------------- scan
+
+# The scan chains carry nothing in functional operation (scan_en held at 0), so the
+# scan data ports are false paths here and timed in shift mode.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to   [get_ports {scan_out[*]}]

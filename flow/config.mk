@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Flow settings of the precoder block
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = precoder
+export DESIGN_NICKNAME = precoder
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ---------------------------------------------------------------- sources
+
+RTL_LIST = prc_sync prc_reset_sync prc_clock_gate prc_sram_256x128 \
+           prc_sram_256x64 prc_regfile_128x64 prc_lane prc_rls \
+           prc_weight_write prc_input prc_sequencer prc_weight_mem \
+           prc_output prc_capture prc_bist precoder
+
+export VERILOG_FILES      ?= $(foreach unit,$(RTL_LIST),$(REPO_DIR)/rtl/$(unit).sv)
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(REPO_DIR)/constraints/func.sdc
+
+# Later stages lose SDC_FILE, so the hooks read the path under this name.
+export PRECODER_SDC        = $(REPO_DIR)/constraints/func.sdc
+
+# ---------------------------------------------------------------- macros
+
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---------------------------------------------------------------- libraries
+
+# Synthesis maps to RVT alone, which also gives the flops and clock buffers.
+# LVT and SLVT join at the floorplan, so that repair can swap to them.
+export ASAP7_USE_VT = RVT
+export CORNER       = WC
+
+REPAIR_VT_TAGS = L SL
+REPAIR_LIBS    = $(foreach tag,$(REPAIR_VT_TAGS),$(subst PLACEHOLDER,$(tag),$(1)))
+
+export ADDITIONAL_LEFS += $(foreach tag,$(REPAIR_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export ADDITIONAL_GDS   = $(foreach tag,$(REPAIR_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# The macros have one typical view, so it stands in both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call REPAIR_LIBS,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call REPAIR_LIBS,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------- synthesis
+
+# The stock adder map (FAx1, HAxp5) stays: at this period it synthesizes 15%
+# fewer cells and 12% less area than generic adders mapped by ABC.
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+
+# The SDC sets its periods through variables, which the flow cannot parse.
+export ABC_CLOCK_PERIOD_IN_PS  = 1176.47
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ---------------------------------------------------------------- floorplan
+
+# The outline comes from the synthesized area (scripts/outline.py).
+-include $(WORK_HOME)/$(FLOW_VARIANT)_outline.mk
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/check_grid.tcl
+
+# ---------------------------------------------------------------- placement
+
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# ---------------------------------------------------------------- clock tree
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ---------------------------------------------------------------- routing
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_rc.tcl

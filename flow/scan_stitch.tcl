@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl
+# Stitch sixteen scan chains by location
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 14 hold the core_clk flops, chain 15 the cal_clk flops, so that
+# no chain changes clock. Core flops are cut into 15 vertical strips of equal
+# count and each strip is walked south to north.
+set block [ord::get_db_block]
+
+# Follow a clock pin back through buffers and clock gates to its port.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc scan_cell {inst} {
+    return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# A synchronizer's first stage takes its D from a port or from a flop of the
+# other clock.
+proc first_stage {inst domain domains} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [scan_cell [$iterm getInst]]} {
+            set source [[$iterm getInst] getName]
+            if {[dict exists $domains $source] && [dict get $domains $source] ne $domain} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# ---------------------------------------------------------------- domains
+
+set domains {}
+foreach inst [$block getInsts] {
+    if {[scan_cell $inst]} {
+        dict set domains [$inst getName] [clock_port [$inst findITerm CLK]]
+    }
+}
+
+set core_flops {}
+set cal_flops  {}
+dict for {name port} $domains {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    switch -- $port {
+        core_clk { lappend core_flops [list $name $x $y] }
+        cal_clk  { lappend cal_flops  [list $name $x $y] }
+        default  { utl::error FLW 940 "$name is clocked from '$port', not core_clk or cal_clk" }
+    }
+}
+
+# ---------------------------------------------------------------- order
+
+set chains {}
+set core_count [llength $core_flops]
+set by_x [lsort -integer -index 1 $core_flops]
+for {set chain 0} {$chain < 15} {incr chain} {
+    set first [expr {$chain * $core_count / 15}]
+    set last  [expr {($chain + 1) * $core_count / 15 - 1}]
+    set strip [lsort -integer -index 2 [lrange $by_x $first $last]]
+    lappend chains [lmap flop $strip {lindex $flop 0}]
+}
+lappend chains [lmap flop [lsort -integer -index 2 [lsort -integer -index 1 $cal_flops]] {lindex $flop 0}]
+
+# ---------------------------------------------------------------- stitch
+
+for {set chain 0} {$chain < 16} {incr chain} {
+    set flops [lindex $chains $chain]
+    if {![llength $flops]} {
+        utl::error FLW 941 "scan chain $chain is empty"
+    }
+
+    # Move a synchronizer first stage away from the chain's end.
+    set domain [expr {$chain == 15 ? "cal_clk" : "core_clk"}]
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![first_stage [$block findInst [lindex $flops $index]] $domain $domains]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        utl::error FLW 942 "scan chain $chain holds only synchronizer first stages"
+    }
+    set tail  [lindex $flops $index]
+    set flops [concat [lreplace $flops $index $index] [list $tail]]
+    lset chains $chain $flops
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach name $flops {
+        set inst [$block findInst $name]
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_[llength [$block getNets]]"]
+            $output connect $previous
+        }
+    }
+
+    # scan_out is tied low in the RTL: drop the tie and drive it from the chain.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
+    if {$tie_net ne "NULL"} {
+        set loads 0
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$tie_net getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        $port disconnect
+        if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+            odb::dbNet_destroy $tie_net
+        }
+    }
+    if {[llength [$previous getBTerms]]} {
+        utl::error FLW 943 "scan chain $chain ends on a net that already drives a port"
+    }
+    $port connect $previous
+    utl::info FLW 944 "scan chain $chain: [llength $flops] flops, [lindex $flops 0] to $tail"
+}
+
+# record for the floorplan check
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < 16} {incr chain} {
+    puts $record "$chain [join [lindex $chains $chain] { }]"
+}
+close $record

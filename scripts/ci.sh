@@ -1,0 +1,49 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# ci.sh
+# Continuous-integration steps of the precoder block
+# ----------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "---- $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        echo "PASS  $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name (build/ci/$name.log)"
+        tail -n 20 "build/ci/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# The sign-off tool prints OPEN or PARTIAL with exit 0 for listed items, and
+# FAIL with exit 1 for anything else.
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run signoff/precoder.toml -j 8 --out "build/signoff/$name" "$@"
+    tail -n 3 "build/ci/$name.log"
+}
+
+# ---------------------------------------------------------------- model
+step model-test python3 -m pytest -q model/test_model.py
+step model-vectors bash -c "python3 model/gen_cases.py && git diff --exit-code -- tests/cases"
+
+# ---------------------------------------------------------------- function
+signoff_step ci-function --only lock,design,bench,coverage,mutants
+
+# ---------------------------------------------------------------- flow through placement
+step place make place VARIANT=base THREADS=8
+signoff_step ci-early --early build/precoder/base/placed.odb
+step floorplan-cases make test-checks VARIANT=base
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
