@@ -98,6 +98,13 @@ set_input_delay  {*}$core_outside -min 0   [get_ports antenna_tready]
 
 # ---------------------------------------------------------------- scan
 
+# The scan data ports get their shift-mode budget, so that no endpoint is left
+# unconstrained before the false paths below.
+set_input_delay  {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0    [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0    [get_ports {scan_out[*]}]
+
 # The scan chains carry nothing in functional operation (scan_en held at 0), so the
 # scan data ports are false paths here and timed in shift mode.
 set_false_path -from [get_ports {scan_in[*]}]

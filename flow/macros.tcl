@@ -78,16 +78,20 @@ set south_x0   [expr {$core_x1 - 5.0 - $row_width}]
 place_row $block $north $north_x0 $north_y0 $channel channels
 
 # place_macro snaps to the track grid, which can lift the north row past the
-# core edge: step it down one M4 track at a time until it fits.
+# core edge: step it down by whole M4 tracks (0.144 um is three) until it fits.
+set track_step [expr {round(0.144 * $dbu)}]
 foreach name $north {
     set inst [$block findInst $name]
-    set y $north_y0
-    while {[[$inst getBBox] yMax] > [$core yMax]} {
-        set y [expr {$y - 0.144}]
-        set x [expr {[[$inst getBBox] xMin] / double($dbu)}]
-        place_macro -macro_name $name -location [list [micron $x] [micron $y]] -orientation [$inst getOrient]
+    set box  [$inst getBBox]
+    set lift [expr {[$box yMax] - [$core yMax]}]
+    if {$lift > 0} {
+        set steps [expr {($lift + $track_step - 1) / $track_step}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [$box xMin] [expr {[$box yMin] - $steps * $track_step}]
+        $inst setPlacementStatus FIRM
     }
 }
+
 place_row $block $south $south_x0 $core_y0 $channel channels
 
 # capture buffer in the south-west corner, pins facing east

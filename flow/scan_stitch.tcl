@@ -44,11 +44,27 @@ proc scan_cell {inst} {
 }
 
 # A synchronizer's first stage takes its D from a port or from a flop of the
-# other clock.
+# other clock, perhaps through buffers and inverters that repair added.
 proc first_stage {inst domain domains} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
         return 0
+    }
+    for {set hop 0} {$hop < 16} {incr hop} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
     }
     if {[llength [$net getBTerms]]} {
         return 1

@@ -252,6 +252,8 @@ module precoder_tb;
 
   bit           in_episode = 1'b0;
   realtime      episode_time = 0.0;
+  bit           layers_since_reset = 1'b0;
+  bit           output_since_reset = 1'b0;
 
   int           data_beats = 0;
   int           large_samples = 0;
@@ -666,13 +668,29 @@ module precoder_tb;
     end else if (in_episode) begin
       in_episode = 1'b0;
       started = 1'b1;
+      layers_since_reset = 1'b0;
+      output_since_reset = 1'b0;
       scoreboard_reset();
     end
     if (in_episode && started && $realtime - episode_time > 20.0) begin
       if (layer_accept || weight_accept)
         fail("core port accepted a transfer in reset");
-      if (antenna_tvalid)
+      if (antenna_tvalid !== 1'b0)
         fail("antenna_tvalid high in reset");
+      if (antenna_tuser !== 1'b0 || antenna_tlast !== 1'b0)
+        fail($sformatf("antenna tuser/tlast %b%b in reset", antenna_tuser, antenna_tlast));
+    end
+
+    // outputs idle and known from reset until the first beat
+    if (started && !in_episode) begin
+      if (!layers_since_reset && antenna_tvalid !== 1'b0)
+        fail("antenna beat before any layer beat since reset");
+      if (antenna_tvalid === 1'b1)
+        output_since_reset = 1'b1;
+      else if (!output_since_reset && (antenna_tuser !== 1'b0 || antenna_tlast !== 1'b0))
+        fail($sformatf("antenna tuser/tlast %b%b before the first beat since reset", antenna_tuser, antenna_tlast));
+      if (layer_accept)
+        layers_since_reset = 1'b1;
     end
 
     // first weight beat held off while a select is pending
@@ -1300,6 +1318,7 @@ module precoder_tb;
   endtask
 
   task automatic run_reset();
+    int stall;
     // from the power-up state, both resets at the minimum length
     cal_running = 1'b1;
     fork
@@ -1379,6 +1398,27 @@ module precoder_tb;
       expect_flag(6, 1'b1, "bist done after reset");
       expect_flag(7, 1'b0, "capture buffer tested after reset");
     end
+
+    // reset with the output FIFO full must return every credit
+    ready_pct = 0;
+    symbol(200, 0, 32768);
+    config_beat(OP_STATUS, 28'h0);
+    stall = 0;
+    while (stall < 50) begin
+      @(posedge core_clk);
+      stall = (layer_tvalid && !layer_tready) ? stall + 1 : 0;
+    end
+    reset_pulse(1'b1, 1'b0, 40.0);
+    ready_pct = 100;
+    drain(300);
+    status();
+    expect_flag(2, 1'b0, "buffer 0 invalid after a reset with the FIFO full");
+    ready_pct = 15;
+    symbol(200, 0, 32768);
+    config_beat(OP_STATUS, 28'h0);
+    symbol(200, 0, 32768);
+    drain(300);
+    ready_pct = 100;
   endtask
 
   // ---------------------------------------------------------------- main
