@@ -98,14 +98,20 @@ set_input_delay  {*}$core_outside -min 0   [get_ports antenna_tready]
 
 # ---------------------------------------------------------------- scan
 
-# The scan data ports get their shift-mode budget, so that no endpoint is left
-# unconstrained before the false paths below.
-set_input_delay  {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
+# The scan data ports are constrained in functional mode too, so that no
+# endpoint is left unconstrained: scan_in by the bound below, scan_out by its
+# shift-mode budget ahead of its false path.
+set_input_delay  {*}$core_outside -max 0    [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0    [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0    [get_ports {scan_out[*]}]
 
-# The scan chains carry nothing in functional operation (scan_en held at 0), so the
-# scan data ports are false paths here and timed in shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+# scan_in feeds only the chain heads, whose SI is deselected in functional
+# operation. A false path would leave those SI pins with no check at all, so the
+# wire from the pin is bounded to one period instead, with no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+
+# scan_out carries nothing in functional operation (scan_en held at 0), so it
+# is a false path here and timed in shift mode.
+set_false_path -to [get_ports {scan_out[*]}]

@@ -456,6 +456,12 @@ With the planned 8,000 um2 of cells, the core area is
 below is drawn for a 186 um core (54.4%). The cell area is an estimate until trial
 synthesis, which fixes the figure, and the outline is frozen at RTL freeze.
 
+Trial synthesis at LANE_MULTIPLIERS = 3 gave 99,764 cells of 13,900 um2
+(run place-3 of the run records). With the scan flops and taps counted, the
+flow sizes a square core of 207.1 um at 54%, and the regions below scale with
+it. LANE_MULTIPLIERS = 4 would add about 730 cells a lane, so 3 stays. The
+outline is not frozen yet.
+
 8.2 Regions
 -----------
 
