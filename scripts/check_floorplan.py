@@ -127,7 +127,7 @@ def main():
     cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 
     def area(inst):
-        box = box_um(inst.getBBox().getBox(), dbu)
+        box = box_um(inst.getBBox(), dbu)
         return (box[2] - box[0]) * (box[3] - box[1])
 
     macro_area = sum(area(inst) for inst in macros)
@@ -150,7 +150,7 @@ def main():
                  f"{len(north)} x 256x128, {len(south)} x 256x64, {len(capture)} x 128x64")
 
     for row_name, row, flush in (("north row", north, "north"), ("south row", south, "south")):
-        boxes = [box_um(inst.getBBox().getBox(), dbu) for inst in row]
+        boxes = [box_um(inst.getBBox(), dbu) for inst in row]
         edges_ok = all(abs((box[3] - core[3]) if flush == "north" else (box[1] - core[1])) < 0.27
                        for box in boxes)
         report.check(edges_ok and boxes, f"{row_name} flush {flush}",
@@ -164,7 +164,7 @@ def main():
         report.check(gaps_ok, f"{row_name} pin channels", " ".join(f"{gap:.2f}" for gap in gaps))
 
     if capture:
-        box = box_um(capture[0].getBBox().getBox(), dbu)
+        box = box_um(capture[0].getBBox(), dbu)
         corner = plan_box((0, 0, 55, 70))
         inside = box[0] >= corner[0] - 0.01 and box[1] >= corner[1] - 0.01 \
             and box[2] <= corner[2] and box[3] <= corner[3]
@@ -172,23 +172,23 @@ def main():
                      f"{capture[0].getName()} at {box[0]:.2f} {box[1]:.2f} {capture[0].getOrient()}")
 
     overlaps = [(a.getName(), b.getName()) for index, a in enumerate(macros) for b in macros[index + 1:]
-                if overlap(box_um(a.getBBox().getBox(), dbu), box_um(b.getBBox().getBox(), dbu)) > 0]
+                if overlap(box_um(a.getBBox(), dbu), box_um(b.getBBox(), dbu)) > 0]
     fixed = all(inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED", "COVER") for inst in macros)
     report.check(not overlaps and fixed, "macros fixed and apart", f"{len(overlaps)} overlaps")
 
     # ------------------------------------------------------------ keep-out
 
-    hard = [box_um(blockage.getBBox().getBox(), dbu) for blockage in block.getBlockages()
+    hard = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages()
             if not blockage.isSoft()]
     report.check(any(overlap(box, keepout) >= KEEPOUT * KEEPOUT - 0.01 for box in hard),
                  "keep-out placement blockage", f"{len(hard)} hard blockages")
     obstructed = {obstruction.getBBox().getTechLayer().getName()
                   for obstruction in block.getObstructions()
-                  if overlap(box_um(obstruction.getBBox().getBox(), dbu), keepout) >= KEEPOUT * KEEPOUT - 0.01}
+                  if overlap(box_um(obstruction.getBBox(), dbu), keepout) >= KEEPOUT * KEEPOUT - 0.01}
     missing = [layer for layer in ("M1", "M2", "M3", "M4", "M5") if layer not in obstructed]
     report.check(not missing, "keep-out routing blockage M1-M5",
                  "missing " + " ".join(missing) if missing else "M1 to M5 blocked")
-    intruders = [inst.getName() for inst in insts if overlap(box_um(inst.getBBox().getBox(), dbu), keepout) > 0]
+    intruders = [inst.getName() for inst in insts if overlap(box_um(inst.getBBox(), dbu), keepout) > 0]
     report.check(not intruders, "no instance in keep-out", " ".join(intruders[:5]) or "none")
 
     low_shapes = 0
@@ -198,16 +198,16 @@ def main():
                 layer = shape.getTechLayer()
                 if layer is None or shape.isVia():
                     continue
-                if layer.getRoutingLevel() < 6 and overlap(box_um(shape.getBox(), dbu), keepout) > 0:
+                if layer.getRoutingLevel() < 6 and overlap(box_um(shape, dbu), keepout) > 0:
                     low_shapes += 1
     report.check(low_shapes == 0, "no supply wire below M6 in keep-out", f"{low_shapes} shapes")
 
     # ------------------------------------------------------------ regions
 
-    soft = [box_um(blockage.getBBox().getBox(), dbu) for blockage in block.getBlockages() if blockage.isSoft()]
+    soft = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages() if blockage.isSoft()]
     report.check(len(soft) >= 6, "soft blockages in pin channels", f"{len(soft)} soft blockages")
-    macro_boxes = [box_um(inst.getBBox().getBox(), dbu) for inst in macros] + hard
-    cell_boxes = [(box_um(inst.getBBox().getBox(), dbu), inst) for inst in cells
+    macro_boxes = [box_um(inst.getBBox(), dbu) for inst in macros] + hard
+    cell_boxes = [(box_um(inst.getBBox(), dbu), inst) for inst in cells
                   if not inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
     for name, pieces in REGIONS.items():
         boxes = [plan_box(piece) for piece in pieces]

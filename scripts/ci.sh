@@ -14,7 +14,7 @@ opened=0
 # Steps that are known to miss, with the reason: each still runs and prints its
 # result, and a pass here means that its row must be removed.
 declare -A listed=(
-    [place]="the placed database has not yet been seen to pass the detailed-placement checks from a clean build"
+    [place]="check_floorplan.py traces none of the 16 chains to scan_out on the placed database (5,820 of 9,615 scan flops found on a chain): the stitch or the trace does not follow repair buffers"
     [ci-early]="needs the placed database of the place step"
     [floorplan-cases]="needs the placed database of the place step"
 )

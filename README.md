@@ -33,7 +33,7 @@ The table compares each target with its measured figure. Figures come from commi
 
 - Setup at the slow corner: the worst paths are the RLS stage-5 split products and the write path's calibration partial products, whose final carry-propagate adders map to ripple chains (`runs/place-3.rst`).
 - Size: the RLS engine (about 31,000 cells) and the write path (about 15,000) are three times their planned share; LANE_MULTIPLIERS stays at 3, the smaller setting.
-- The detailed-placement checks (macro legality, grid, constraints) have not yet passed on a clean build, so CI lists the placement step, the early sign-off run on the placed database and the floorplan check's bad cases as open.
+- The detailed-placement checks (constraints, macro legality, grid) pass, and `scripts/check_floorplan.py` passes the outline, utilization, macro rows, orientation, channels, keep-out, pin sides and routing layers, but traces none of the 16 scan chains to its scan_out (5,820 of 9,615 scan flops found on a chain). Whether the stitch or the trace misses the repair buffers is not yet known, so CI lists the placement step, the early sign-off run and the floorplan check's bad cases as open.
 - Scan shift simulation, the four-state reset simulation, the power comparison and IR drop are not written yet.
 
 ## Tools
