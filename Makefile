@@ -9,7 +9,7 @@ BUILD       := $(REPO)/build
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON_EXE  ?= /opt/eda/bin/python
 THREADS     ?= 8
-VARIANT     ?= base
+VARIANT     ?= lvt
 
 WORK_HOME   := $(BUILD)/flow
 RESULTS     := $(WORK_HOME)/results/asap7/precoder/$(VARIANT)
@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan place cts route final check-floorplan picture \
-        bumps early test-checks clean model bench ci
+        bumps early test-checks scan-shift clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -57,6 +57,11 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# One stage of an existing build, without rebuilding the stages before it
+# (do-cts, do-grt, do-route, do-finish).
+do-%:
+	$(ORFS) do-$*
+
 # ---------------------------------------------------------------- function
 
 model:
@@ -69,6 +74,12 @@ bench:
 ci:
 	scripts/ci.sh
 
+# The fault case must show unknown outputs, or the check has lost its teeth.
+fourstate:
+	scripts/sim_fourstate.sh --out $(BUILD)/fourstate
+	scripts/sim_fourstate.sh --out $(BUILD)/fourstate_fault \
+	    --fault tests/cases/fourstate_entry_count_reset.patch | grep -m 3 '^FOURSTATE X at'
+
 # ---------------------------------------------------------------- checks
 
 check-floorplan:
@@ -78,6 +89,13 @@ check-floorplan:
 
 test-checks:
 	scripts/test_checks.sh $(OUT)/placed.odb
+
+ODB       ?= $(OUT)/placed.odb
+SIMULATOR ?= verilator
+
+scan-shift:
+	python3 scripts/scan_shift.py --odb $(ODB) --out $(OUT)/scan_shift \
+	    --simulator $(SIMULATOR) --threads $(THREADS)
 
 picture:
 	openroad -exit -no_splash <(echo 'read_db $(OUT)/placed.odb; write_def $(OUT)/placed.def')
@@ -89,6 +107,13 @@ bumps:
 
 early:
 	signoff run signoff/precoder.toml --early $(OUT)/placed.odb
+
+POWER_ODB  ?= $(RESULTS)/6_final.odb
+POWER_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
+
+power-ratio:
+	scripts/power_ratio.sh --odb $(POWER_ODB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	    --variant $(VARIANT) --threads $(THREADS) --out $(BUILD)/power
 
 clean:
 	rm -rf $(WORK_HOME) $(BUILD)/precoder

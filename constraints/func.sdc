@@ -101,10 +101,22 @@ set_input_delay  {*}$core_outside -min 0   [get_ports antenna_tready]
 # The scan data ports are constrained in functional mode too, so that no
 # endpoint is left unconstrained: scan_in by the bound below, scan_out by its
 # shift-mode budget ahead of its false path.
-set_input_delay  {*}$core_outside -max 0    [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0    [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0    [get_ports {scan_out[*]}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_outside -max 0    [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -min 0    [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0    [get_ports $core_scan_out]
+
+# Chain 15 runs on cal_clk.
+set_input_delay  {*}$cal_outside  -max 0    [get_ports {scan_in[15]}]
+set_input_delay  {*}$cal_outside  -min 0    [get_ports {scan_in[15]}]
+set_output_delay {*}$cal_outside  -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$cal_outside  -min 0    [get_ports {scan_out[15]}]
 
 # scan_in feeds only the chain heads, whose SI is deselected in functional
 # operation. A false path would leave those SI pins with no check at all, so the

@@ -34,12 +34,18 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # ---------------------------------------------------------------- libraries
 
-# Synthesis maps to RVT alone, which also gives the flops and clock buffers.
-# LVT and SLVT join at the floorplan, so that repair can swap to them.
+# Synthesis maps to LVT and RVT, and LVT, named first, gives the flops, clock
+# buffers, taps and fill. SLVT joins at the floorplan, so that repair can swap
+# to it. The variant base keeps the first placement's RVT-only synthesis.
+ifeq ($(FLOW_VARIANT),base)
 export ASAP7_USE_VT = RVT
+REPAIR_VT_TAGS      = L SL
+else
+export ASAP7_USE_VT = LVT RVT
+REPAIR_VT_TAGS      = SL
+endif
 export CORNER       = WC
 
-REPAIR_VT_TAGS = L SL
 REPAIR_LIBS    = $(foreach tag,$(REPAIR_VT_TAGS),$(subst PLACEHOLDER,$(tag),$(1)))
 
 export ADDITIONAL_LEFS += $(foreach tag,$(REPAIR_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)

@@ -1,8 +1,33 @@
 # ----------------------------------------------------------------------------
 # pre_cts.tcl
-# Clock wire parasitics for tree synthesis
+# Clock wire parasitics and macro clock pins before the tree
 # ----------------------------------------------------------------------------
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and
 # above, so its wires are estimated with M5.
 set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------- macro clock pins
+
+# The tree builder gives macros a tree of their own, clocked well ahead of the
+# registers. Their clock pins are taken off before the tree and hung on the
+# register tree nearest to them afterwards (post_cts.tcl).
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {[lsearch -exact {clk wclk rclk} $pin_name] < 0} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "pre_cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"

@@ -341,15 +341,19 @@ module prc_rls (
     logic [15:0]        divide_quotient  [6:13];
     logic               divide_saturate  [6:13];
 
-    assign divide_antenna[6]   = s6_antenna;
-    assign divide_ci[6]        = s6_ci;
-    assign divide_cq[6]        = s6_cq;
-    assign divide_hi[6]        = s6_hi;
-    assign divide_hq[6]        = s6_hq;
-    assign divide_divisor[6]   = s6_divisor;
-    assign divide_remainder[6] = s6_remainder;
-    assign divide_quotient[6]  = {14'd0, s6_quotient};
-    assign divide_saturate[6]  = s6_saturate;
+    // Row 6 is written procedurally because Icarus rejects a continuous
+    // assignment to an array whose other rows are written by always_ff.
+    always_comb begin
+        divide_antenna[6]   = s6_antenna;
+        divide_ci[6]        = s6_ci;
+        divide_cq[6]        = s6_cq;
+        divide_hi[6]        = s6_hi;
+        divide_hq[6]        = s6_hq;
+        divide_divisor[6]   = s6_divisor;
+        divide_remainder[6] = s6_remainder;
+        divide_quotient[6]  = {14'd0, s6_quotient};
+        divide_saturate[6]  = s6_saturate;
+    end
 
     for (genvar stage = 7; stage <= 13; stage++) begin : g_divide
         logic [23:0] step_pair;

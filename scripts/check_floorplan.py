@@ -69,6 +69,50 @@ def read_config(path):
     return settings
 
 
+# Repair puts buffers on long scan nets and hold repair puts them on short
+# ones, so the trace follows buffers and inverters between scan cells.
+PASS_THROUGH = re.compile(r"^(BUFx|HB\dx|INVx|CKINVDCx)")
+INVERTING = re.compile(r"^(INVx|CKINVDCx)")
+
+
+def scan_successors(net, scan_flops):
+    """Scan cells and scan_out ports that net reaches through buffers and inverters.
+
+    Each is given with the inversions and the cells on the way to it."""
+    ends = []
+    stack = [(net, 0, 0)]
+    while stack:
+        current, parity, depth = stack.pop()
+        for bterm in current.getBTerms():
+            if bterm.getName().startswith("scan_out["):
+                ends.append((bterm, parity, depth))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI" and inst.getName() in scan_flops:
+                ends.append((inst, parity, depth))
+            elif PASS_THROUGH.match(master) and depth < 64:
+                output = inst.findITerm("Y")
+                if output is not None and output.getNet() is not None:
+                    stack.append((output.getNet(), parity ^ bool(INVERTING.match(master)), depth + 1))
+    return ends
+
+
+def source_net(net):
+    """Walk back from net through buffers and inverters to the net they repeat."""
+    for _ in range(16):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not PASS_THROUGH.match(drivers[0].getInst().getMaster().getName()):
+            break
+        upstream = drivers[0].getInst().findITerm("A").getNet()
+        if upstream is None:
+            break
+        net = upstream
+    return net
+
+
 def clock_port(iterm):
     for _ in range(32):
         net = iterm.getNet()
@@ -285,32 +329,46 @@ def main():
             scan_out = block.findBTerm(f"scan_out[{chain}]")
             net = scan_in.getNet() if scan_in else None
             members = []
+            names = set()
+            repeaters = 0
+            inversions = 0
             ended = False
+            fault = ""
             while net is not None and len(members) <= len(scan_flops):
-                if scan_out and scan_out.getNet() is not None and scan_out.getNet().getName() == net.getName() \
-                        and members:
-                    ended = True
+                ends = scan_successors(net, scan_flops)
+                if len(ends) != 1:
+                    fault = f", {'forks' if ends else 'stops'} after {len(members)} flops"
                     break
-                following = [iterm.getInst() for iterm in net.getITerms()
-                             if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in scan_flops]
-                if len(following) != 1:
+                end, parity, depth = ends[0]
+                inversions += parity
+                repeaters += depth
+                if isinstance(end, odb.dbBTerm):
+                    ended = scan_out is not None and end.getName() == scan_out.getName() and bool(members)
+                    if not ended:
+                        fault = f", reaches {end.getName()}"
                     break
-                inst = following[0]
-                members.append(inst)
-                net = inst.findITerm("QN").getNet()
+                if end.getName() in seen or end.getName() in names:
+                    fault = f", loops at {end.getName()}"
+                    break
+                members.append(end)
+                names.add(end.getName())
+                inversions += 1
+                net = end.findITerm("QN").getNet()
             clocks = {clock_port(inst.findITerm("CLK")) for inst in members}
             want = "cal_clk" if chain == 15 else "core_clk"
             last = members[-1] if members else None
             first_stage = False
-            if last is not None:
-                d_net = last.findITerm("D").getNet()
-                first_stage = d_net is not None and (len(list(d_net.getBTerms())) > 0 or any(
+            if last is not None and last.findITerm("D").getNet() is not None:
+                d_net = source_net(last.findITerm("D").getNet())
+                first_stage = any(bterm.getIoType() == "INPUT" for bterm in d_net.getBTerms()) or any(
                     iterm.isOutputSignal() and iterm.getInst().getName() in scan_flops
-                    and clock_port(iterm.getInst().findITerm("CLK")) != want for iterm in d_net.getITerms()))
+                    and clock_port(iterm.getInst().findITerm("CLK")) != want for iterm in d_net.getITerms())
             passed = ended and clocks == {want} and not first_stage
             report.check(passed, f"scan chain {chain}",
-                         f"{len(members)} flops on {' '.join(sorted(clocks)) or 'no clock'}"
-                         + ("" if ended else ", does not reach scan_out")
+                         f"{len(members)} flops on {' '.join(sorted(clocks)) or 'no clock'}, "
+                         f"{repeaters} repeaters, {'inverting' if inversions % 2 else 'non-inverting'}"
+                         + fault
+                         + ("" if ended or fault else ", does not reach scan_out")
                          + (", ends on a synchronizer first stage" if first_stage else ""))
             seen.update(inst.getName() for inst in members)
         report.check(len(seen) == len(scan_flops), "every scan flop on a chain",

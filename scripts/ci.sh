@@ -13,11 +13,7 @@ opened=0
 
 # Steps that are known to miss, with the reason: each still runs and prints its
 # result, and a pass here means that its row must be removed.
-declare -A listed=(
-    [place]="check_floorplan.py traces none of the 16 chains to scan_out on the placed database (5,820 of 9,615 scan flops found on a chain): the stitch or the trace does not follow repair buffers"
-    [ci-early]="needs the placed database of the place step"
-    [floorplan-cases]="needs the placed database of the place step"
-)
+declare -A listed=()
 
 step() {
     local name=$1
@@ -57,9 +53,9 @@ step model-vectors bash -c "python3 model/gen_cases.py && git diff --exit-code -
 signoff_step ci-function --only lock,design,bench,coverage,mutants
 
 # ---------------------------------------------------------------- flow through placement
-step place make place VARIANT=base THREADS=8
-signoff_step ci-early --early build/precoder/base/placed.odb
-step floorplan-cases make test-checks VARIANT=base
+step place make place VARIANT=lvt THREADS=8
+signoff_step ci-early --early build/precoder/lvt/placed.odb
+step floorplan-cases make test-checks VARIANT=lvt
 
 echo "$opened steps open as listed misses"
 echo "$passed passed, $failed failed"

@@ -6,7 +6,7 @@
 
 set -u
 cd "$(dirname "$0")/.."
-placed=${1:-build/precoder/base/placed.odb}
+placed=${1:-build/precoder/lvt/placed.odb}
 status=0
 
 run_check() {

@@ -6,6 +6,9 @@
 include = "signoff/precoder.limits.toml"
 design  = "design.json"
 
+[vars]
+variant = "lvt"
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]
@@ -23,9 +26,9 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 # ---------------------------------------------------------------- layout
 
 [files]
-synth = "build/flow/results/asap7/precoder/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/precoder/base/6_final.odb"
-gds   = "build/flow/results/asap7/precoder/base/6_final.gds"
+synth = "build/flow/results/asap7/precoder/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/precoder/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/precoder/$variant/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
@@ -36,6 +39,32 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.meta"]
+reason = "asynchronous core reset input, released through a two-flop reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cal_rst_n"]
+to     = ["u_cal_reset_sync.meta"]
+reason = "asynchronous calibration reset input, released through a two-flop reset synchronizer on cal_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.rst", "u_cal_reset_sync.rst"]
+reason = "each domain's synchronized reset is forwarded into the other domain through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.active", "u_bist.request", "u_bist.write_addr", "u_bist.write_data",
+          "u_bist.agent_acknowledge", "u_capture.free_toggle", "u_capture.full_toggle",
+          "u_capture.error_toggle"]
+reason = "BIST request with its address and data held from before the request to the acknowledge; capture buffer half toggles and the error toggle"
 
 # ---------------------------------------------------------------- scan
 
