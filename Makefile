@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan place cts route final check-floorplan picture \
-        bumps early test-checks scan-shift clean model bench ci fourstate power-ratio
+        bumps early test-checks scan-shift signoff clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -114,6 +114,17 @@ POWER_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
 power-ratio:
 	scripts/power_ratio.sh --odb $(POWER_ODB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	    --variant $(VARIANT) --threads $(THREADS) --out $(BUILD)/power
+
+# ---------------------------------------------------------------- sign-off
+
+# Every result from a clean checkout: the layout to GDS, the sign-off command,
+# then the project's own checks.
+signoff: final bumps
+	set -o pipefail; status=0; \
+	signoff run signoff/precoder.toml -D variant=$(VARIANT) -j $(THREADS) \
+	    --out $(BUILD)/signoff/precoder | tee $(OUT)/signoff.txt || status=1; \
+	scripts/signoff_checks.sh $(VARIANT) $(THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK_HOME) $(BUILD)/precoder

@@ -460,7 +460,7 @@ Trial synthesis at LANE_MULTIPLIERS = 3 gave 99,764 cells of 13,900 um2
 (run place-3 of the run records). With the scan flops and taps counted, the
 flow sizes a square core of 207.1 um at 54%, and the regions below scale with
 it. LANE_MULTIPLIERS = 4 would add about 730 cells a lane, so 3 stays. The
-outline is not frozen yet.
+outline frozen at RTL freeze is given in section 8.6.
 
 8.2 Regions
 -----------
@@ -530,7 +530,18 @@ corner, each pair of flip-flops abutted.
 8.6 Outline at RTL freeze
 -------------------------
 
-The outline and the region coordinates are to be fixed at RTL freeze.
+The RTL is frozen at the commit that declares it in the README. At 54%
+starting utilization the flow sized the outline listed below (run route-1 of
+the run records), and the regions of section 8.2 scale with its core. After
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, given in its commit.
+
+=============  ====================  ============
+Outline        Width x height (um)   Area (um2)
+=============  ====================  ============
+die            210.006 x 210.060     44,114
+core           207.306 x 207.360     42,987
+=============  ====================  ============
 
 9 Power grid and IR drop
 ========================
@@ -579,5 +590,7 @@ macro power.
 9.3 Threshold voltage mix
 -------------------------
 
-Cells use RVT first, with LVT and SLVT for timing repair. SLVT stays at or
-below 32% of cells.
+Synthesis maps to LVT and RVT, and the flip-flops and clock buffers are
+LVT. SLVT is added only by timing repair, and stays at or below 32% of
+cells. With RVT alone, the final adders of the RLS and write-path split
+products left placement 241 ps short of the period (run place-3).

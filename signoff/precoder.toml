@@ -3,7 +3,7 @@
 # Sign-off configuration of the precoder block
 # ----------------------------------------------------------------------------
 
-include = "signoff/precoder.limits.toml"
+include = ["signoff/precoder.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [vars]
@@ -29,6 +29,12 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 synth = "build/flow/results/asap7/precoder/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/precoder/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/precoder/$variant/6_final.gds"
+
+# ---------------------------------------------------------------- generated views
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/precoder/power_sources.toml"
 
 # ---------------------------------------------------------------- modes
 
