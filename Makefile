@@ -25,8 +25,8 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
-.PHONY: synth floorplan place cts route final check-floorplan picture \
-        bumps early test-checks scan-shift signoff clean model bench ci fourstate power-ratio
+.PHONY: synth floorplan place cts route final check-floorplan picture picture-routed \
+        bumps early test-checks scan-shift signoff eco eco-run clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -61,6 +61,22 @@ final: route
 # (do-cts, do-grt, do-route, do-finish).
 do-%:
 	$(ORFS) do-$*
+
+# Fixes on the routed layout of VARIANT, written as the variant VARIANT_eco and
+# finished from there (flow/eco.tcl).
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/precoder/$(ECO_VARIANT)
+
+eco:
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_synth.sdc clock_period.txt 6_1_fill.odb 6_1_fill.sdc 6_final.spef) $(ECO_RESULTS)
+	cp $(WORK_HOME)/$(VARIANT)_outline.mk $(WORK_HOME)/$(ECO_VARIANT)_outline.mk
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) eco-run
+
+eco-run:
+	$(ORFS) run RUN_SCRIPT=$(REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	test -f $(RESULTS)/7_eco.done
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 
 # ---------------------------------------------------------------- function
 
@@ -100,6 +116,9 @@ scan-shift:
 picture:
 	openroad -exit -no_splash <(echo 'read_db $(OUT)/placed.odb; write_def $(OUT)/placed.def')
 	$(PYTHON_EXE) scripts/picture.py --def $(OUT)/placed.def --out $(BUILD)/precoder_placed.png
+
+picture-routed:
+	$(PYTHON_EXE) scripts/picture.py --def $(RESULTS)/6_final.def --out $(BUILD)/precoder_routed.png
 
 bumps:
 	openroad -python -exit -no_splash scripts/bump_sources.py --odb $(RESULTS)/2_floorplan.odb \

@@ -382,15 +382,14 @@ Stage       Work
 3           m and c x summed
 4           e formed, partial products of P m
 5           d formed, partial products of conj(x) e
-6           h formed, P >= d compared, quotient bits 15 to 13
-7 to 10     quotient bits 12 to 1, three a stage
-11          quotient bit 0, g saturated, Pn clamped
-12          partial products of g h
-13          c' rounded and saturated, c' and Pn written
+6           h formed, P >= d compared, quotient bits 15 and 14
+7 to 13     quotient bits 13 to 0, two a stage
+14          g saturated, Pn formed and clamped, partial products of g h
+15          c' rounded and saturated, c' and Pn written
 ==========  ================================================================
 
-The state read into stage 1 is written back 12 cycles later, 4 cycles inside
-the bound, and no bypass is needed. An x word not followed by the y word of
+The state read into stage 1 is written back at most 14 cycles later, inside
+the 16-cycle bound, and no bypass is needed. An x word not followed by the y word of
 the same antenna starts no update.
 
 7 Test

@@ -49,6 +49,10 @@ export CORNER       = WC
 REPAIR_LIBS    = $(foreach tag,$(REPAIR_VT_TAGS),$(subst PLACEHOLDER,$(tag),$(1)))
 
 export ADDITIONAL_LEFS += $(foreach tag,$(REPAIR_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# Each Vt has its own implant layer, so repair's Vts need their own fillers.
+PRIMARY_TAG        = $(patsubst %VT,%,$(firstword $(ASAP7_USE_VT)))
+export FILL_CELLS  = $(foreach tag,$(PRIMARY_TAG) $(REPAIR_VT_TAGS),$(addsuffix $(tag),$(FILL_CELLS_T)))
 export ADDITIONAL_GDS   = $(foreach tag,$(REPAIR_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 # The macros have one typical view, so it stands in both corners.

@@ -2,12 +2,13 @@
 Implementation runs
 ===================
 
-Each run below was made with ``make place`` at 8 threads on the commit named,
-with the stock ASAP7 adder map unless the variant says otherwise. WNS and TNS
-are the flow's own figures at the slow corner (SS, 0.63 V, 100 C) in
-functional mode, with placement parasitics, ideal clocks, scan flops and the
-SDC's 5% derates. Overflow is the global placer's final overflow. No run has
-reached global routing, so DRC counts and routed hold are not yet measured.
+Each run below was made at the commit named, at the thread count given in its
+record. WNS and TNS are the flow's own figures at the slow corner (SS, 0.63 V,
+100 C) in functional mode, with scan flops and the SDC's 5% derates: ideal
+clocks and placement parasitics up to placement, the built tree and the
+router's parasitics after it. Overflow is the global placer's or, from route-1
+on, the global router's. Sign-off figures from the extracted layout are in the
+run's own record.
 
 .. list-table:: Runs of the precoder block
    :header-rows: 1
@@ -67,3 +68,25 @@ reached global routing, so DRC counts and routed hold are not yet measured.
      - 113,351 synth
      - 27,114
      - ``place-3.rst``
+   * - place-lvt
+     - 4d5bbc8
+     - detailed placement
+     - -123.5 (resized placement)
+     - -6.4
+     - not run
+     - 
+     - not run
+     - 102,289
+     - 23,403
+     - ``place-lvt.rst``
+   * - route-1
+     - 82aeeb5 and filler fix
+     - GDS and whole sign-off
+     - +11.3 (sign-off, func SS)
+     - 0
+     - func +4.2, shift -47.3
+     - 0 (global route)
+     - 0 router markers; deck not finished
+     - 118,558
+     - 13,970
+     - ``route-1.rst``

@@ -52,6 +52,8 @@ step model-vectors bash -c "python3 model/gen_cases.py && git diff --exit-code -
 # ---------------------------------------------------------------- function
 signoff_step ci-function --only lock,design,bench,coverage,mutants
 
+step fourstate make --no-print-directory fourstate
+
 # ---------------------------------------------------------------- flow through placement
 step place make place VARIANT=lvt THREADS=8
 signoff_step ci-early --early build/precoder/lvt/placed.odb

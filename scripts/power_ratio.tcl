@@ -30,9 +30,14 @@ if {$step eq "netlist"} {
     read_db $::env(POWER_ODB)
     set block [ord::get_db_block]
 
+    # A port net keeps its name unless it holds a '/', as the scan_out net of a
+    # chain does when the stitch gave the port a flop's own output net.
     set nets {}
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [llength [$net getBTerms]] == 0} {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getBTerms]] == 0 || [string first / [$net getName]] >= 0} {
             lappend nets $net
         }
     }

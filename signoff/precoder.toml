@@ -6,6 +6,9 @@
 include = ["signoff/precoder.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# Tool time-outs are scaled for a flat block of about 100,000 cells.
+patience = 4
+
 [vars]
 variant = "lvt"
 
