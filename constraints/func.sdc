@@ -120,9 +120,9 @@ set_output_delay {*}$cal_outside  -min 0    [get_ports {scan_out[15]}]
 
 # scan_in feeds only the chain heads, whose SI is deselected in functional
 # operation. A false path would leave those SI pins with no check at all, so the
-# wire from the pin is bounded to one period instead, with no hold check.
+# wire from the pin is bounded to one period instead. Its hold check stays, so
+# that the flow repairs the hold that shift mode needs on the same wire.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # scan_out carries nothing in functional operation (scan_en held at 0), so it
 # is a false path here and timed in shift mode.
