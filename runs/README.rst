@@ -86,7 +86,7 @@ run's own record.
      - 0
      - func +4.2, shift -47.3
      - 0 (global route)
-     - 0 router markers; deck not finished
+     - 0 router markers; deck 8 (M9.W.5)
      - 118,558
      - 13,970
      - ``route-1.rst``

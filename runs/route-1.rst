@@ -114,8 +114,8 @@ output folder (``-D variant=lvt``), and ``frozen``, ``levels``, ``faults`` and
      - 34 min
    * - decks
      - lvs
-     - drc not finished at this commit
-     - 
+     - drc
+     - 41 min
    * - alone
      - (frozen, levels, faults not applicable)
      - record
@@ -133,6 +133,8 @@ The failures, each a row of ``signoff/pending``:
   fail port_buffers: 11 ports meet logic with no buffer or pad between: scan_in[0], scan_in[15], ...
   fail drop/VDD: 3.0637 % (at most 2.4), 19.3 mV at u_weight_mem/g_bank[4].u_low/u_macro (195.296, 22.56)
   fail drop/VSS: 2.9117 % (at most 2.4), 18.3 mV at u_capture/u_buffer/u_macro (5.53, 17.952)
+  fail rule/M9.W.5: 8 of 'Max. width of M9 : 2000nm' at (175.50, 112.90) in precoder, (117.00, 110.50)
+       in precoder, (125.50, 112.90) in precoder and 5 more; stock blocks have none
 
 Slack by mode and corner is listed below (ns), from the timing group.
 
@@ -152,7 +154,9 @@ port skew comes from the tree: the output FIFO's port registers sit on gated
 branches that arrive up to 84 ps after the mean of all port registers. The
 drop is worst in the south-east and south-west corners, where a macro sits
 far from the nearest bump of its own net on the 50 um checkerboard, and the
-macros draw their current through the M5 macro straps alone.
+macros draw their current through the M5 macro straps alone. The DRC markers
+are the 7.5 um M9 straps under the bumps, wider than the deck's 2 um; the deck
+ran on 97 of the die's 484 windows.
 
 Power of the virus at SS with extracted parasitics, from the sign-off's power
 check: 75.8 mW in all, of which the macros take 47.8 mW, sequential cells

@@ -8,7 +8,7 @@ The picture shows run route-1 of `runs/README.rst`: the north row of five 256x12
 
 ## Status
 
-The block is **not signed off**. The whole layout reached GDS in run route-1, and the whole `signoff run` ran on it in both modes at every corner: 24 checks pass, 4 are not applicable, slack, clocks, electrical, ir and record fail, and drc had not finished when this commit was made, each listed in `signoff/pending` with its figure. Figures come from run route-1, whose layout was built from commit `82aeeb5` with the filler list of the commit that records the run; bench, coverage and mutant figures are from the same sign-off run. An ECO stage (`make eco`, `flow/eco.tcl`) that buffers the scan inputs and repairs the slew and shift-hold misses on the routed database has been written but has not yet been signed.
+The block is **not signed off**. The whole layout reached GDS in run route-1, and the whole `signoff run` ran on it in both modes at every corner: 24 checks pass, 4 are not applicable, and slack, clocks, electrical, ir, drc and record fail, each listed in `signoff/pending` with its figure. Figures come from run route-1, whose layout was built from commit `82aeeb5` with the filler list of the commit that records the run; bench, coverage and mutant figures are from the same sign-off run. An ECO stage (`make eco`, `flow/eco.tcl`) that buffers the scan inputs and repairs the slew and shift-hold misses on the routed database has been written but has not yet been signed.
 
 The RTL is frozen at commit `4d5bbc8`. The outline that 54% starting utilization gave is a die of 210.006 x 210.060 um (44,114 um2) with a core of 207.306 x 207.360 um (specification, section 8.6). After freeze, an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
@@ -31,7 +31,7 @@ The table compares each target with its measured figure and names the run that g
 | Slew, capacitance, port buffers | clean | 4 pins at 0.353 ns against 0.32 ns; 11 scan inputs unbuffered | route-1 sign-off, `electrical` | open |
 | Routing, router's checker | 0 markers | 0, no open or short | route-1 sign-off, `routing` | met |
 | LVS | clean | 7 of 7 items | route-1 sign-off, `lvs` | met |
-| DRC | clean | not finished when this commit was made | route-1 sign-off, `drc` | open |
+| DRC | clean | 8 markers of M9.W.5 (maximum M9 width 2 um) in 97 of 484 windows; 45,608 markers of 16 rules that stock blocks also break are not judged | route-1 sign-off, `drc` | open |
 | Static IR drop, virus at SS | at most 2.4% (15.1 mV) | 3.06% (19.3 mV) VDD, 2.91% (18.3 mV) VSS | route-1 sign-off, `ir` | open |
 | Virus power at SS | | 75.8 mW: cells 27.9 mW (sequential 7.1, combinational 14.1, clock tree 6.7), macros 47.8 mW; leakage 2.3 mW | route-1 sign-off, `power` | recorded |
 | Virus against sustained cell power | at least 1.15 times | not finished on the final netlist when this commit was made; 1.469 on the placed database | `scripts/power_ratio.sh` | open |
@@ -46,6 +46,7 @@ The table compares each target with its measured figure and names the run that g
 - Shift-mode hold at the scan inputs (-47 ps): the flow's SDC cut scan_in's hold, so no repair saw it. The SDC now keeps the check, and the ECO stage adds a buffer on each scan input and repairs hold and the four slew pins; its result is not yet signed.
 - Port register skew (83.5 ps against 58.8 ps): the registers behind clock gates arrive about 290 ps after the root and the ungated ones about 460 ps, and the output FIFO's gated branch sits off the mean. The tree needs its gated and ungated branches balanced in the next pass.
 - Static IR drop (3.06% and 2.91% against 2.4%): the worst points are the south row's east macro and the capture buffer, in corners far from their own net's bumps (`doc/img/precoder_ir_vdd.png`: blue is least drop, red 19.3 mV). The grid needs more metal along the south edge and over the macros.
+- DRC: the M9 straps under the bumps are 7.5 um wide, and the deck allows 2 um at most (8 markers of M9.W.5). The grid needs each bump's strap split into straps of 2 um or less, which also changes the drop.
 - Size: 118,558 placed cells against the planned 50,000. The RLS engine and the write path are three times their planned share, and LANE_MULTIPLIERS stays at 3, the smaller setting.
 - `runs/signoff.csv` is not yet written, so the sign-off's `record` check fails; route-1 ran its checks in groups without `--record`.
 - The design review table's rows that name sign-off checks are covered by run route-1; no hardened block, fault case or frozen table applies yet.
