@@ -172,7 +172,29 @@ Project checks (``scripts/signoff_checks.sh``):
 * scan shift simulation on the final netlist: 16 chains, 9,615 flops, PASS
   (207 s to trace and compile);
 * four-state reset simulation: PASS, and its fault case shows unknown outputs;
-* virus against sustained cell power: the first run on the final netlist stopped in ``read_saif`` on a port net whose name holds a '/' (the scan_out net of chain 15); the script now renames such nets, and its rerun had not finished at this commit.
+* virus against sustained cell power: the first run on the final netlist
+  stopped in ``read_saif`` on a port net whose name holds a '/' (the scan_out
+  net of chain 15); the script now renames such nets, and the rerun passed
+  with a ratio of 1.468, as listed below (mW, SS, ORFS's extracted SPEF).
+
+::
+
+  run         group            internal mW  switching mW  leakage mW  total mW
+  virus       sequential             7.204         1.298       0.249     8.751
+  virus       combinational          7.806        10.142       0.438    18.386
+  virus       clock                  5.247         2.677       0.107     8.031
+  virus       macro                 26.532         0.000       1.418    27.950
+  sustained   sequential             5.027         0.908       0.242     6.177
+  sustained   combinational          5.018         6.131       0.561    11.710
+  sustained   clock                  3.932         2.007       0.128     6.067
+  sustained   macro                 26.518         0.000       1.418    27.936
+  POWER virus standard cells 35.167 mW
+  POWER sustained standard cells 23.953 mW
+  POWER ratio 1.468 (at least 1.15)
+
+The sign-off's own power check and this script differ on the macros (47.8
+against 28.0 mW), since the sign-off adds the specification's macro power to
+each macro's Liberty power; the ratio counts standard cells alone.
 
 What was not done: no ECO was signed, the RC rules of one corner serve both
 (the sign-off notes it), and the macro timing views are typical only.

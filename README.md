@@ -34,7 +34,7 @@ The table compares each target with its measured figure and names the run that g
 | DRC | clean | 8 markers of M9.W.5 (maximum M9 width 2 um) in 97 of 484 windows; 45,608 markers of 16 rules that stock blocks also break are not judged | route-1 sign-off, `drc` | open |
 | Static IR drop, virus at SS | at most 2.4% (15.1 mV) | 3.06% (19.3 mV) VDD, 2.91% (18.3 mV) VSS | route-1 sign-off, `ir` | open |
 | Virus power at SS | | 75.8 mW: cells 27.9 mW (sequential 7.1, combinational 14.1, clock tree 6.7), macros 47.8 mW; leakage 2.3 mW | route-1 sign-off, `power` | recorded |
-| Virus against sustained cell power | at least 1.15 times | not finished on the final netlist when this commit was made; 1.469 on the placed database | `scripts/power_ratio.sh` | open |
+| Virus against sustained cell power | at least 1.15 times | 1.468: virus 35.2 mW, sustained 24.0 mW of cells (sequential, combinational and clock tree), extracted parasitics at SS | route-1, `scripts/power_ratio.sh` | met |
 | SLVT share | at most 32% of cells | 2.9% (LVT 32.4%) | route-1, `scripts/check_layout.py` | met |
 | Utilization | 54% at the start | 54% placed, 58.1% routed | route-1 sign-off, `placement` | met |
 | Keep-out and signal layers | no cell, no signal below M6 in the keep-out; signals on M2 to M7 | clean | route-1, `scripts/check_layout.py` | met |
