@@ -61,16 +61,21 @@ global_connect
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
-# Only new and resized cells move.
+# Only new and resized cells move, a site clear of their neighbours so that no
+# pin beside them loses its access.
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend moving [get_cells [$inst getName]]
     }
 }
+set_placement_padding -instances $moving -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -101,7 +106,51 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to reroute"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+# The router can stop on a pin that lost its access point beside a new cell
+# (DRT-1231). The wires of every net on that cell and its neighbours are then
+# destroyed and the route is run again.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1} message]} {
+        break
+    }
+    # The error carries only its code, so the pin is read back from the log.
+    set log [open $::env(LOG_DIR)/7_eco.log]
+    set text [read $log]
+    close $log
+    set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+    if {$attempt == 4 || [llength $found] == 0} {
+        error "eco: detailed_route failed: $message"
+    }
+    lassign [lrange $found end-2 end] -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name after $message"
+    }
+    set box [$inst getBBox]
+    set margin [expr {round(2.0 * $dbu)}]
+    set cleared 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+            || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    puts "eco: attempt $attempt stopped at $inst_name/$pin_name, $cleared wires destroyed around it"
+    global_route -start_incremental
+    global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

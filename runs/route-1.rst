@@ -196,6 +196,28 @@ The sign-off's own power check and this script differ on the macros (47.8
 against 28.0 mW), since the sign-off adds the specification's macro power to
 each macro's Liberty power; the ratio counts standard cells alone.
 
+ECO attempt
+===========
+
+``make eco`` (``flow/eco.tcl``) copies the routed database into the variant
+``lvt_eco`` and, on ORFS's extracted SPEF, buffers the 16 scan inputs, runs
+repair_design (2 slew nets buffered) and hold repair with the 15 ps margin
+(531 endpoints, 417 hold buffers), legalizes the new cells with the old ones
+locked, and reroutes the 1,077 nets it touched. Both attempts stopped in the
+detailed router:
+
+* ``[ERROR DRT-1231] Pin u_rls/divide_divisor\[111\]$_DFF_P_/SE does not
+  have access point``, on a flop that the ECO neither moved nor resized, with
+  no padding and again with one site of padding around the new cells;
+* after the script destroyed the wires around that flop and ran the router
+  again, the router set out to route the whole block afresh (4,419 violations
+  at half of its first pass, as in run route-1), which would have taken about
+  80 minutes, and the run was stopped.
+
+The ECO therefore gave no database, and the misses above stand. The cause of
+the lost access point is not yet known; the next step is to read the pin
+access of that flop in the ECO session before routing.
+
 What was not done: no ECO was signed, the RC rules of one corner serve both
 (the sign-off notes it), and the macro timing views are typical only.
 

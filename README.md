@@ -8,7 +8,7 @@ The picture shows run route-1 of `runs/README.rst`: the north row of five 256x12
 
 ## Status
 
-The block is **not signed off**. The whole layout reached GDS in run route-1, and the whole `signoff run` ran on it in both modes at every corner: 24 checks pass, 4 are not applicable, and slack, clocks, electrical, ir, drc and record fail, each listed in `signoff/pending` with its figure. Figures come from run route-1, whose layout was built from commit `82aeeb5` with the filler list of the commit that records the run; bench, coverage and mutant figures are from the same sign-off run. An ECO stage (`make eco`, `flow/eco.tcl`) that buffers the scan inputs and repairs the slew and shift-hold misses on the routed database has been written but has not yet been signed.
+The block is **not signed off**. The whole layout reached GDS in run route-1, and the whole `signoff run` ran on it in both modes at every corner: 24 checks pass, 4 are not applicable, and slack, clocks, electrical, ir, drc and record fail, each listed in `signoff/pending` with its figure. Figures come from run route-1, whose layout was built from commit `82aeeb5` with the filler list of the commit that records the run; bench, coverage and mutant figures are from the same sign-off run. An ECO stage (`make eco`, `flow/eco.tcl`) buffers the scan inputs and repairs the slew and shift-hold misses on the routed database, but both attempts stopped in the detailed router on a pin without access point (DRT-1231), so it has given no database yet (`runs/route-1.rst`).
 
 The RTL is frozen at commit `4d5bbc8`. The outline that 54% starting utilization gave is a die of 210.006 x 210.060 um (44,114 um2) with a core of 207.306 x 207.360 um (specification, section 8.6). After freeze, an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
@@ -43,7 +43,7 @@ The table compares each target with its measured figure and names the run that g
 
 ## What is open
 
-- Shift-mode hold at the scan inputs (-47 ps): the flow's SDC cut scan_in's hold, so no repair saw it. The SDC now keeps the check, and the ECO stage adds a buffer on each scan input and repairs hold and the four slew pins; its result is not yet signed.
+- Shift-mode hold at the scan inputs (-47 ps): the flow's SDC cut scan_in's hold, so no repair saw it. The SDC now keeps the check (commit `c3a6017`), so the next full run repairs it; the ECO stage that would mend it on route-1's database stopped in the router (DRT-1231).
 - Port register skew (83.5 ps against 58.8 ps): the registers behind clock gates arrive about 290 ps after the root and the ungated ones about 460 ps, and the output FIFO's gated branch sits off the mean. The tree needs its gated and ungated branches balanced in the next pass.
 - Static IR drop (3.06% and 2.91% against 2.4%): the worst points are the south row's east macro and the capture buffer, in corners far from their own net's bumps (`doc/img/precoder_ir_vdd.png`: blue is least drop, red 19.3 mV). The grid needs more metal along the south edge and over the macros.
 - DRC: the M9 straps under the bumps are 7.5 um wide, and the deck allows 2 um at most (8 markers of M9.W.5). The grid needs each bump's strap split into straps of 2 um or less, which also changes the drop.
