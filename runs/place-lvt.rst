@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run place-lvt: LVT-first synthesis at placement
-==============================================
+===============================================
 
 Run place-3 left the RLS stage-5 split products 241 ps short at the slow
 corner. Each path there runs through about five full-adder levels of the
@@ -60,7 +60,9 @@ chain of OA21, OR and AO cells through the 32-bit accumulate,
   g_lane[6].u_lane/accumulator_imag[30]$_DFFE_PP_/D  1117.58 1240.36 -122.79 (VIOLATED)
   u_rls/s6_hi[20]$_DFF_P_/D                          1112.94 1209.09  -96.15 (VIOLATED)
 
-and the RLS products follow 25 ps behind. The flow's detailed placement then
+and the RLS products follow 25 ps behind. The flow's own report after detailed
+placement gave WNS -90.5 ps and TNS -5.07 ns, still short of the 5% bar
+(-59 ps). The detailed placement then
 passed its hook checks, ``check_floorplan.py`` passed every item including the
 16 scan chains (9,615 of 9,615 scan flops), and ``signoff run --early`` on the
 placed database gave SIGNOFF PARTIAL with lock, placement (taps), sdc,

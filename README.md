@@ -24,6 +24,7 @@ The table compares each target with its measured figure and names the run that g
 | Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 (49 of 30,657 points by 20,000 random cycles) | route-1 sign-off, `equiv`, `rtl` | met |
 | Synthesized cells | at most 150,000 | 99,508 | route-1 sign-off, `size` | met |
 | Placed cells against the plan | about 50,000 | 118,558 | route-1, `scripts/check_layout.py` | open |
+| Setup at placement, SS, func | within 5% of the period (-59 ps) | -90.5 ps, TNS -5.07 ns (flow report, detailed placement) | place-lvt | open; closed by repair after the clock tree |
 | Setup, every mode and corner | 0 ps | +11.3 ps (func, SS) | route-1 sign-off, `slack` | met |
 | Hold, functional mode | 0 ps | +4.2 ps (FF) | route-1 sign-off, `slack` | met |
 | Hold, shift mode | 0 ps | -47.3 ps (SS), 10 of 20,381 endpoints, scan_in to chain heads | route-1 sign-off, `slack` | open |
