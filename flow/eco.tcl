@@ -20,9 +20,11 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The routed layout is held to sign-off's own bars, with a hold margin for
-# the spread between the flow's extraction and sign-off's (ps, as the SDC).
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# The routed layout is held to sign-off's own bars. On route-3 the flow's
+# extraction read FF hold at +1.25 ps, as sign-off did, so the hold margin is
+# 0 by default (ECO_HOLD_MARGIN, ps as the SDC): the stage repairs only what
+# is still violated.
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set setup_margin 0
 
 puts "eco: routed layout as read"

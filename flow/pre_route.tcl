@@ -27,6 +27,13 @@ global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# The leaf pass moves and splits leaves that the tree stage's port register
+# balance had filled, which moves their arrivals: the balance runs again, to a
+# tighter margin (35 ps against sign-off's 5% of the period, 58.8 ps), since
+# routed wires move the arrivals once more.
+source [file join [file dirname [file normalize [info script]]] port_balance.tcl]
+run_port_balance 2 35 60
 report_leaves "before routing" 12
 
 # ---------------------------------------------------------------- layers

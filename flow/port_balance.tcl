@@ -1,0 +1,274 @@
+# ----------------------------------------------------------------------------
+# port_balance.tcl
+# Port registers held near their clock's mean arrival
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival of the registers on port paths,
+# and sign-off holds each of them within 5% of the period of that mean. A port
+# register further from the mean than the margin moves to another leaf net of
+# its own branch (same clock gate, or none), within reach, whose registers
+# arrive nearest the mean.
+proc branch_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc port_register_insts {} {
+    set insts {}
+    foreach port [get_ports *] {
+        if {[regexp {^(core_clk|cal_clk)$} [get_full_name $port]]} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set ends [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach end $ends {
+            if {![get_property $end is_port]} {
+                lappend insts [sta::sta_to_db_inst [get_cells -of_objects $end]]
+            }
+        }
+    }
+    return [lsort -unique $insts]
+}
+
+# The clock port above a net, through buffers and clock gates.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc pin_arrival {inst pin_name} {
+    set pin [sta::find_pin "[$inst getName]/$pin_name"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        return ""
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || abs($value) > 1e20} {
+        return ""
+    }
+    return $value
+}
+
+proc new_leaf_for {leaf_name group mean} {
+    set block [ord::get_db_block]
+    set leaf [$block findNet $leaf_name]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set sum 0.0
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+        lassign $member iterm value
+        set sum [expr {$sum + $value}]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $group]
+    set arrival [expr {$sum / $count}]
+    set names [lmap member $group {[[lindex $member 0] getInst] getName}]
+    if {$arrival > $mean} {
+        # Climb: a buffer on net N above the leaf gives about N's arrival at
+        # the buffer it feeds plus the leaf stage's own delay.
+        set input_arrival [pin_arrival $leaf_buffer A]
+        if {$input_arrival eq ""} {
+            puts "post_cts: no arrival at [$leaf_buffer getName]/A, $count registers stay late: $names"
+            return $count
+        }
+        set stage_delay [expr {$arrival - $input_arrival}]
+        set stage $leaf_buffer
+        set target ""
+        set best [expr {$arrival - $mean}]
+        for {set depth 0} {$depth < 16} {incr depth} {
+            set net [[$stage findITerm A] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set stage [$driver getInst]
+            set above [pin_arrival $stage A]
+            if {$above eq ""} {
+                break
+            }
+            set estimate [expr {$above + $stage_delay}]
+            if {abs($estimate - $mean) < $best} {
+                set best [expr {abs($estimate - $mean)}]
+                set target [[$stage findITerm A] getNet]
+            }
+        }
+        if {$target eq ""} {
+            puts [format "post_cts: %d registers stay %+.1f ps from the mean on %s: %s" $count \
+                      [expr {$arrival - $mean}] $leaf_name $names]
+            return $count
+        }
+    } else {
+        set target $leaf
+    }
+    set name "clkleaf_port_[llength [$block getInsts]]"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $target
+    [$buffer findITerm Y] connect $net
+    foreach member $group {
+        [lindex $member 0] connect $net
+    }
+    puts [format "post_cts: %d registers %+.1f ps from the mean get %s on %s" $count \
+              [expr {$arrival - $mean}] $name [$target getName]]
+    return 0
+}
+
+proc balance_port_registers {margin reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach_dbu [expr {$reach * $dbu}]
+    # clock arrival of every register, and the mean of each leaf net's registers
+    set arrival [dict create]
+    set leaf_sum [dict create]
+    set leaf_count [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set value [get_property $pin arrival_max_rise]
+        if {$value eq "" || abs($value) > 1e20} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set leaf [[$iterm getNet] getName]
+        dict set arrival [$inst getName] $value
+        if {[dict exists $leaf_sum $leaf]} {
+            dict set leaf_sum $leaf [expr {[dict get $leaf_sum $leaf] + $value}]
+        } else {
+            dict set leaf_sum $leaf $value
+        }
+        dict incr leaf_count $leaf
+    }
+    # leaf nets by branch: {net mean_arrival x y}
+    set branches [dict create]
+    dict for {leaf count} $leaf_count {
+        set net [$block findNet $leaf]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        dict lappend branches [branch_root $net] [list $net [expr {[dict get $leaf_sum $leaf] / $count}] $x $y]
+    }
+    # port registers by clock
+    set by_clock [dict create]
+    foreach inst [port_register_insts] {
+        set name [$inst getName]
+        set iterm [$inst findITerm CLK]
+        if {![dict exists $arrival $name] || $iterm eq "NULL"} {
+            continue
+        }
+        dict lappend by_clock [clock_source [$iterm getNet]] [list $inst $iterm [dict get $arrival $name]]
+    }
+    set moved 0
+    set missed 0
+    dict for {clock members} $by_clock {
+        set stranded [dict create]
+        set sum 0.0
+        foreach member $members {
+            set sum [expr {$sum + [lindex $member 2]}]
+        }
+        set mean [expr {$sum / [llength $members]}]
+        set outliers 0
+        foreach member $members {
+            lassign $member inst iterm value
+            if {abs($value - $mean) <= $margin} {
+                continue
+            }
+            incr outliers
+            lassign [$inst getLocation] x y
+            set best ""
+            set best_error [expr {abs($value - $mean)}]
+            set current [$iterm getNet]
+            foreach candidate [dict get $branches [branch_root $current]] {
+                lassign $candidate net leaf_arrival leaf_x leaf_y
+                if {$net eq $current} {
+                    continue
+                }
+                if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach_dbu} {
+                    continue
+                }
+                set error [expr {abs($leaf_arrival - $mean)}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best $net
+                }
+            }
+            if {$best ne "" && $best_error < $margin} {
+                $iterm connect $best
+                incr moved
+            } else {
+                dict lappend stranded [$current getName] [list $iterm $value]
+            }
+        }
+        # Registers that no leaf within reach serves get a leaf buffer of their
+        # own: a late group on a net higher up its branch, an early group below
+        # its leaf.
+        dict for {leaf_name group} $stranded {
+            incr missed [new_leaf_for $leaf_name $group $mean]
+        }
+        puts [format "post_cts: %s, %d port registers, mean arrival %.1f ps, %d beyond %.0f ps" \
+                  $clock [llength $members] $mean $outliers $margin]
+    }
+    puts "post_cts: $moved port registers moved to another leaf, $missed left"
+    return $missed
+}
+
+# The SDC counts port budgets from the tree's mean arrival, so it is read again
+# before the balance, with the tree built, and once more after it, as the mean
+# it counts from has moved. Each round estimates the arrivals again.
+proc run_port_balance {rounds margin reach} {
+    set ::clock_tree_built 1
+    source $::env(PRECODER_SDC)
+    estimate_parasitics -placement
+    for {set round 0} {$round < $rounds} {incr round} {
+        set missed [balance_port_registers $margin $reach]
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    source $::env(PRECODER_SDC)
+    estimate_parasitics -placement
+    return $missed
+}
