@@ -255,6 +255,49 @@ proc balance_port_registers {margin reach} {
     return $missed
 }
 
+# Spread of the port registers' clock arrivals about their clock's mean, as
+# sign-off judges it (limit: 5% of the period), worst registers first.
+proc report_port_spread {title limit {worst 5}} {
+    set by_clock [dict create]
+    foreach inst [port_register_insts] {
+        # clock gates are no registers: sign-off's skew counts flops alone
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set value [pin_arrival $inst CLK]
+        if {$value eq ""} {
+            continue
+        }
+        dict lappend by_clock [clock_source [$iterm getNet]] [list [$inst getName] $value]
+    }
+    dict for {clock members} $by_clock {
+        set sum 0.0
+        foreach member $members {
+            set sum [expr {$sum + [lindex $member 1]}]
+        }
+        set mean [expr {$sum / [llength $members]}]
+        set deviations {}
+        set over 0
+        foreach member $members {
+            set deviation [expr {[lindex $member 1] - $mean}]
+            lappend deviations [list [lindex $member 0] $deviation]
+            if {abs($deviation) > $limit} {
+                incr over
+            }
+        }
+        set deviations [lsort -real -decreasing -index 1 [lmap d $deviations {list [lindex $d 0] [expr {abs([lindex $d 1])}] [lindex $d 1]}]]
+        puts [format "port_spread: %s, %s: %d registers, mean %.1f ps, worst %.1f ps, %d over %.1f ps" \
+                  $title $clock [llength $members] $mean [lindex $deviations 0 1] $over $limit]
+        foreach d [lrange $deviations 0 [expr {$worst - 1}]] {
+            puts [format "port_spread:   %+7.1f ps %s" [lindex $d 2] [lindex $d 0]]
+        }
+    }
+}
+
 # The SDC counts port budgets from the tree's mean arrival, so it is read again
 # before the balance, with the tree built, and once more after it, as the mean
 # it counts from has moved. Each round estimates the arrivals again.
@@ -262,11 +305,13 @@ proc run_port_balance {rounds margin reach} {
     set ::clock_tree_built 1
     source $::env(PRECODER_SDC)
     estimate_parasitics -placement
+    report_port_spread "before the balance" 58.8
     for {set round 0} {$round < $rounds} {incr round} {
         set missed [balance_port_registers $margin $reach]
         global_connect
         detailed_placement
         estimate_parasitics -placement
+        report_port_spread "round [expr {$round + 1}]" 58.8
     }
     source $::env(PRECODER_SDC)
     estimate_parasitics -placement

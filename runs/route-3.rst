@@ -243,4 +243,68 @@ What was not done: no ECO database, so the routed database and not the ECO's
 output was signed; the run did not start from a clean checkout; the scan
 order and leaf pass changed the layout from placement on only.
 
+Worst paths and clocks
+======================
 
+Worst five setup and hold paths of the sign-off run above, by mode and
+corner (``scripts/path_summary.py`` on its timing reports; shift setup counts
+against the 100 MHz shift clock). The FF hold path into
+``accumulator_real[11]`` is the one that the stopped ECO stage buffered.
+
+::
+
+  func SS setup
+        20.5 ps  g_lane[6].u_lane/g_three.k1_high[2]$_DFF_P_ -> g_lane[6].u_lane/accumulator_imag[28]$_DFFE_PP_
+        20.6 ps  g_lane[6].u_lane/g_three.k2_high[6]$_DFF_P_ -> g_lane[6].u_lane/accumulator_imag[31]$_DFFE_PP_
+        21.4 ps  g_lane[6].u_lane/g_three.k3_high[0]$_DFF_P_ -> g_lane[6].u_lane/accumulator_real[30]$_DFFE_PP_
+        24.6 ps  g_lane[6].u_lane/g_three.k2_high[6]$_DFF_P_ -> g_lane[6].u_lane/accumulator_imag[27]$_DFFE_PP_
+        24.8 ps  g_lane[1].u_lane/g_three.k1_high[2]$_DFF_P_ -> g_lane[1].u_lane/accumulator_real[30]$_DFFE_PP_
+  func SS hold
+         8.3 ps  scan_in[6] -> u_weight_mem/g_bank[1].read_low_data[12]$_DFF_P_
+        10.1 ps  u_weight_mem/g_bank[4].read_low_data[20]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[11]$_DFFE_PP_
+        20.4 ps  scan_in[13] -> g_lane[2].u_lane/g_three.k1_low[19]$_DFF_P_
+        23.4 ps  scan_in[9] -> u_weight_mem/g_bank[2].read_low_data[7]$_DFF_P_
+        30.1 ps  scan_in[10] -> u_weight_mem/g_bank[3].read_low_data[10]$_DFF_P_
+  func FF setup
+       281.6 ps  antenna_tready -> u_output/g_entry[1].u_entry_gate/u_icg
+       283.8 ps  antenna_tready -> u_output/g_entry[0].u_entry_gate/u_icg
+       292.9 ps  antenna_tready -> u_output/g_entry[2].u_entry_gate/u_icg
+       296.9 ps  antenna_tready -> u_output/entry_count[2]$_SDFF_PP0_
+       299.8 ps  antenna_tready -> u_sequencer/reserved[2]$_SDFF_PP0_
+  func FF hold
+         1.2 ps  u_weight_mem/g_bank[4].read_low_data[20]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[11]$_DFFE_PP_
+         7.1 ps  u_rls/s14_p[15]$_SDFF_PN0_ -> u_rls/g_state[3].p_register[15]$_DFF_P_
+         7.7 ps  g_lane[2].u_lane/g_three.k1_low[20]$_DFF_P_ -> u_output/antenna_tdata[71]$_DFF_P_
+         8.3 ps  u_rls/s14_p[14]$_SDFF_PN0_ -> u_rls/g_state[3].p_register[14]$_DFF_P_
+         8.6 ps  scan_in[6] -> u_weight_mem/g_bank[1].read_low_data[12]$_DFF_P_
+  shift SS setup
+      5123.1 ps  weight_tvalid -> u_weight_write/u_snapshot_gate/u_icg
+      5173.6 ps  weight_tvalid -> u_weight_write/words_open[1]$_SDFF_PP0_
+      5192.1 ps  antenna_tready -> u_output/g_entry[1].u_entry_gate/u_icg
+      5197.3 ps  antenna_tready -> u_output/g_entry[0].u_entry_gate/u_icg
+      5200.8 ps  antenna_tready -> u_output/entry_count[2]$_SDFF_PP0_
+  shift SS hold
+         8.3 ps  scan_in[6] -> u_weight_mem/g_bank[1].read_low_data[12]$_DFF_P_
+        10.1 ps  u_weight_mem/g_bank[4].read_low_data[20]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[11]$_DFFE_PP_
+        20.4 ps  scan_in[13] -> g_lane[2].u_lane/g_three.k1_low[19]$_DFF_P_
+        23.4 ps  scan_in[9] -> u_weight_mem/g_bank[2].read_low_data[7]$_DFF_P_
+        30.1 ps  scan_in[10] -> u_weight_mem/g_bank[3].read_low_data[10]$_DFF_P_
+  shift FF setup
+      5386.7 ps  weight_tvalid -> u_weight_write/u_snapshot_gate/u_icg
+      5425.8 ps  weight_tvalid -> u_weight_write/words_open[1]$_SDFF_PP0_
+      5430.4 ps  antenna_tready -> u_output/g_entry[1].u_entry_gate/u_icg
+      5432.7 ps  antenna_tready -> u_output/g_entry[0].u_entry_gate/u_icg
+      5440.2 ps  u_bist/active$_SDFFE_PP0P_ -> weight_tready
+  shift FF hold
+         1.2 ps  u_weight_mem/g_bank[4].read_low_data[20]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[11]$_DFFE_PP_
+         7.1 ps  u_rls/s14_p[15]$_SDFF_PN0_ -> u_rls/g_state[3].p_register[15]$_DFF_P_
+         7.7 ps  g_lane[2].u_lane/g_three.k1_low[20]$_DFF_P_ -> u_output/antenna_tdata[71]$_DFF_P_
+         8.3 ps  u_rls/s14_p[14]$_SDFF_PN0_ -> u_rls/g_state[3].p_register[14]$_DFF_P_
+         8.6 ps  scan_in[6] -> u_weight_mem/g_bank[1].read_low_data[12]$_DFF_P_
+
+Clock summary of the same run (``clocks`` check, functional mode): slew at TT
+28.9 ps against 60 ps on 9,615 pins; port skew of cal_clk 4.4 ps at SS
+against 101.7 ps; port skew of core_clk 66.4 ps at SS, 61.3 ps at TT and
+60.1 ps at FF against 58.8 ps; mean register clock arrival of core_clk
+429.9 ps at SS, 329.3 ps at TT and 273.3 ps at FF, of cal_clk 187.1, 136.8
+and 108.9 ps.

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # path_summary.py
-# Worst setup and hold paths of a sign-off run
+# Worst setup and hold paths of a sign-off run, and its clock summary
 # ----------------------------------------------------------------------------
 
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -32,6 +33,33 @@ def paths(report):
     return found
 
 
+def clock_summary(report_file, modes):
+    """Slew and port skew items of the clocks check, and the mean arrivals."""
+    try:
+        report = json.loads(report_file.read_text())
+        clocks = report["checks"]["clocks"]
+        items = clocks["items"]
+        figures = report["figures"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"UNPARSED  {report_file}: no clocks check ({error})")
+        return 1
+    print(f"clocks check: {clocks.get('status')}")
+    shown = 0
+    for item in items:
+        parts = item.get("name", "").split("/")
+        if parts[0] in ("slew", "port_skew") and len(parts) > 1 and parts[1] in modes:
+            print(f"  {item.get('status'):5} {item['name']}: {item.get('text', '')}")
+            shown += 1
+    for name in sorted(figures):
+        if name.startswith("clock_arrival_"):
+            print(f"  mean register clock arrival {name[len('clock_arrival_'):-3]}: "
+                  f"{figures[name] * 1000:.1f} ps")
+    if not shown:
+        print(f"EMPTY  {report_file}: no slew or port_skew item")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, type=pathlib.Path,
@@ -39,9 +67,13 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--report", type=pathlib.Path,
+                        help="the run's report.json: also print its clock slew, port skew and insertion")
     args = parser.parse_args()
 
     failures = 0
+    if args.report:
+        failures += clock_summary(args.report, args.modes)
     for mode in args.modes:
         for corner in args.corners:
             for side in ("setup", "hold"):
