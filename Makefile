@@ -46,12 +46,8 @@ floorplan: synth $(WORK_HOME)/$(VARIANT)_outline.mk
 	cp $(RESULTS)/2_floorplan.odb $(OUT)/floorplan.odb
 
 # Global placement only, up to the scan stitch: the database that CI checks.
-# GP_QUICK=1 leaves out the placer's timing- and routability-driven passes,
-# which take three quarters of the stage: CI checks the floorplan, taps, scan
-# stitch and constraints on it, none of which those passes move.
-GP_QUICK ?=
 gp: floorplan
-	$(ORFS) 3_3_place_gp $(if $(GP_QUICK),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
+	$(ORFS) 3_3_place_gp
 	cp $(RESULTS)/3_3_place_gp.odb $(OUT)/gp.odb
 
 place: floorplan

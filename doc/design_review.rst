@@ -81,3 +81,19 @@ finding is listed below with its cause and the change that answers it.
    "G2", "scan_out[15] was driven by the QN net of chain 15's last flop, which also drives logic, so one port met logic with no buffer.", "medium", "The stitch places a buffer at every scan_out pin, as at every scan_in pin (flow/scan_stitch.tcl).", "signoff electrical, port_buffers, on run route-3"
    "G3", "Hold repair at the tree stage added 8,447 buffers and left 0.12 ps at FF. 9,084 of the 12,372 hold cells in the tree stage's database sat on SI steps between flops of different leaves, which see the skew between leaves; 1,266 sat on the macros' write-data pins.", "medium", "Once the tree is built, the chains are stitched again leaf by leaf, so that a step crosses leaves only between whole leaves (flow/scan_order.tcl). The macros' pins need their 50 ps of hold in any case.", "tree stage of run route-3, signoff slack on run route-3"
    "G4", "The ECO stage of run route-1 stopped in the detailed router (DRT-1231) at a pin of a flop that the ECO had not touched, beside new cells, and its retry rerouted the block afresh.", "medium", "The ECO reroutes every net on a cell within 2 um of a new, moved or resized cell with the touched nets, and repairs only what the routed layout still violates; when nothing is left it writes the routed database unchanged (flow/eco.tcl).", "make eco on runs route-2 and route-3"
+
+5 Findings of the third full pass
+=================================
+
+Run route-3 met the clock slew, the scan port buffers and hold with fewer
+buffers, and gave the ECO stage its first pass on a routed layout. Each
+finding is listed below with its cause and the change that answers it.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "H1", "17 of 427 core_clk port registers arrived up to 66.4 ps from their mean at SS against 58.8 ps. The tree stage had balanced them to 40 ps, and the leaf pass before routing then moved and split the leaves that the balance had filled.", "medium", "The port register balance (flow/port_balance.tcl) runs again after the leaf pass before routing, three rounds at 35 ps, and prints the spread before and after each round. On route-3's tree database it took the worst register from 128.3 ps to 38.6 ps at the placement estimate.", "signoff clocks, port_skew, on run route-4"
+   "H2", "The ECO stage held hold to a 5 ps margin, so a met endpoint at +1.25 ps was buffered, and its reroute of 201 nets ran the router's whole first pass (22 min, 37 GB) and did not end within the session.", "medium", "The ECO's hold margin is 0 by default (flow/eco.tcl): route-3's flow extraction and sign-off read the same FF hold, +1.25 ps, so the stage repairs what is violated and writes the routed database unchanged when nothing is.", "make eco in make signoff on run route-4"
+   "H3", "The SS Liberty model's port slack differs from flat timing by 5.4 to 5.7 ps on the 66 capture_tdata, capture_tlast and capture_tvalid setup checks, and by up to 26 ps on output hold checks, which the model's arcs bound.", "low", "None in the views. Both paths of capture_tdata[0] at SS on route-3's views, without derates, split the 5.66 ps: the model gives cal_clk one lumped pin capacitance of 8.39 fF, where flat timing's reduced RC model of the routed clock input sees 7.26 fF on the capture edge, so the SDC's driving cell is 1.67 ps later into the model and its slew 64.7 ps against 60.6 ps, and the model's setup arc at that slew is 3.95 ps smaller than the flat path (setup plus data delay minus clock latency). The check lists every difference above 5 ps, and the row stays on the pending list. The chip should time the block's ports on its netlist and SPEF, which the views include.", "make check-views in make signoff on run route-4"
+   "H4", "CI took 2,457 s with the flow to global placement; the placer's timing-driven passes take about 14 of the stage's 15 minutes.", "low", "None kept. Placing without the timing- and routability-driven passes took CI to 1,372 s on a clean checkout, but its database failed the floorplan check: two lane flops of g_lane[7] overlapped the north-east keep-out. CI keeps the flow's own global placement, and its time stays above the 20-minute aim (section 'Use' of the README).", "CI on a clean checkout, floorplan check"

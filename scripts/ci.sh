@@ -77,7 +77,7 @@ blocked() {
 
 # ---------------------------------------------------------------- flow to global placement
 rm -f "$database"
-begin gp make --no-print-directory gp VARIANT=$variant THREADS=$flow_threads GP_QUICK=1
+begin gp make --no-print-directory gp VARIANT=$variant THREADS=$flow_threads
 
 # ---------------------------------------------------------------- model
 step model-test python3 -m pytest -q model/test_model.py
