@@ -153,7 +153,47 @@ proc new_leaf_for {leaf_name group mean} {
     return 0
 }
 
-proc balance_port_registers {margin reach} {
+# Sinks of a leaf net and their bounding box, as {count x0 y0 x1 y1} in dbu
+proc leaf_box {net} {
+    set count 0
+    set box {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+        incr count
+    }
+    if {$box eq ""} {
+        return {}
+    }
+    return [list $count {*}$box]
+}
+
+# The leaf's box and count with one more sink at x y, as {count x0 y0 x1 y1}
+proc leaf_box_with {box x y} {
+    lassign $box count x0 y0 x1 y1
+    return [list [expr {$count + 1}] [expr {min($x0, $x)}] [expr {min($y0, $y)}] \
+                [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+
+# Half-perimeter span of a box from leaf_box, in um
+proc leaf_box_span {box dbu} {
+    lassign $box count x0 y0 x1 y1
+    return [expr {($x1 - $x0 + $y1 - $y0) / double($dbu)}]
+}
+
+# A port register moves only to a leaf that stays within the leaf pass's
+# limits with it (flow/clock_leaves.tcl): its sinks' span at most span_limit
+# um and fanout times span at most load_limit. A limit of 0 leaves leaves
+# unbounded, as at the tree stage, whose leaf pass follows before routing.
+proc balance_port_registers {margin reach {span_limit 0} {load_limit 0} {new_leaves 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set reach_dbu [expr {$reach * $dbu}]
@@ -203,6 +243,8 @@ proc balance_port_registers {margin reach} {
     }
     set moved 0
     set missed 0
+    set refused 0
+    set boxes [dict create]
     dict for {clock members} $by_clock {
         set stranded [dict create]
         set sum 0.0
@@ -230,13 +272,33 @@ proc balance_port_registers {margin reach} {
                     continue
                 }
                 set error [expr {abs($leaf_arrival - $mean)}]
-                if {$error < $best_error} {
-                    set best_error $error
-                    set best $net
+                if {$error >= $best_error} {
+                    continue
                 }
+                if {$span_limit > 0} {
+                    set name [$net getName]
+                    if {![dict exists $boxes $name]} {
+                        dict set boxes $name [leaf_box $net]
+                    }
+                    set box [dict get $boxes $name]
+                    if {$box eq ""} {
+                        continue
+                    }
+                    set grown [leaf_box_with $box $x $y]
+                    set span [leaf_box_span $grown $dbu]
+                    if {$span > $span_limit || [lindex $grown 0] * $span > $load_limit} {
+                        incr refused
+                        continue
+                    }
+                }
+                set best_error $error
+                set best $net
             }
             if {$best ne "" && $best_error < $margin} {
                 $iterm connect $best
+                if {$span_limit > 0} {
+                    dict set boxes [$best getName] [leaf_box_with [dict get $boxes [$best getName]] $x $y]
+                }
                 incr moved
             } else {
                 dict lappend stranded [$current getName] [list $iterm $value]
@@ -244,14 +306,21 @@ proc balance_port_registers {margin reach} {
         }
         # Registers that no leaf within reach serves get a leaf buffer of their
         # own: a late group on a net higher up its branch, an early group below
-        # its leaf.
+        # its leaf. Without new leaves, they stay where they are.
         dict for {leaf_name group} $stranded {
-            incr missed [new_leaf_for $leaf_name $group $mean]
+            if {$new_leaves} {
+                incr missed [new_leaf_for $leaf_name $group $mean]
+            } else {
+                incr missed [llength $group]
+            }
         }
         puts [format "post_cts: %s, %d port registers, mean arrival %.1f ps, %d beyond %.0f ps" \
                   $clock [llength $members] $mean $outliers $margin]
     }
     puts "post_cts: $moved port registers moved to another leaf, $missed left"
+    if {$span_limit > 0} {
+        puts "post_cts: $refused candidate leaves refused as they would pass $span_limit um or a load of $load_limit"
+    }
     return $missed
 }
 
@@ -301,13 +370,17 @@ proc report_port_spread {title limit {worst 5}} {
 # The SDC counts port budgets from the tree's mean arrival, so it is read again
 # before the balance, with the tree built, and once more after it, as the mean
 # it counts from has moved. Each round estimates the arrivals again.
-proc run_port_balance {rounds margin reach} {
+# With new_rounds given, only the first new_rounds rounds add leaf buffers: a
+# leaf buffer hung high up a branch loads that net and delays every leaf below
+# it, so later rounds only move registers between existing leaves.
+proc run_port_balance {rounds margin reach {span_limit 0} {load_limit 0} {new_rounds -1}} {
     set ::clock_tree_built 1
     source $::env(PRECODER_SDC)
     estimate_parasitics -placement
     report_port_spread "before the balance" 58.8
     for {set round 0} {$round < $rounds} {incr round} {
-        set missed [balance_port_registers $margin $reach]
+        set new_leaves [expr {$new_rounds < 0 || $round < $new_rounds}]
+        set missed [balance_port_registers $margin $reach $span_limit $load_limit $new_leaves]
         global_connect
         detailed_placement
         estimate_parasitics -placement

@@ -33,7 +33,7 @@ estimate_parasitics -placement
 # tighter margin (35 ps against sign-off's 5% of the period, 58.8 ps), since
 # routed wires move the arrivals once more.
 source [file join [file dirname [file normalize [info script]]] port_balance.tcl]
-run_port_balance 3 35 60
+run_port_balance 3 35 60 30 500 1
 report_leaves "before routing" 12
 
 # ---------------------------------------------------------------- layers
