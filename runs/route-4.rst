@@ -1,0 +1,118 @@
+=========================================================
+Run route-4: closing run from a clean checkout
+=========================================================
+
+The run is the closing run of the block: ``make signoff RECORD=1
+THREADS=12`` in a clean checkout of main, with ``build/`` a link to a new,
+empty cache folder. It answers the misses of run route-3 (rows H1 to H4 of
+the review table, section 5). Every stage ran at 12 threads.
+
+It ran in two parts in the same checkout. The first part started at commit
+``d10e3b5`` and took the block from synthesis through global routing. Before
+the tree stage the checkout moved to ``f2202b7`` and later ``d82c591``, which
+changed only the port register balance's report, CI and the records, so the
+stages up to the tree ran with the content of the final commit. Global
+routing showed a clock slew miss that the new port register balance had made
+(below), and the run was stopped two minutes into detailed routing. The
+checkout moved to commit ``31d2b77``, whose only change is the balance before
+routing (``flow/port_balance.tcl``, ``flow/pre_route.tcl``), the global
+routing results were deleted, and ``make signoff RECORD=1 THREADS=12`` was
+started again in the same folder. Make found synthesis, floorplan, placement
+and the tree up to date and reran from global routing on. The tree stage ran
+the balance procedures of ``f2202b7``; ``31d2b77`` adds arguments that the
+tree stage does not pass, so the stages up to the tree are what commit
+``31d2b77`` builds from a clean checkout.
+
+Synthesis, floorplan, placement and the tree gave the same figures as run
+route-3, whose flow they share: 99,508 synthesized cells, setup -7.05 ps (TNS
+-0.07 ns) after placement repair, and at the tree stage 2,088 hold endpoints,
+1,137 hold insertions, setup -3.18 ps and hold +14.68 ps.
+
+.. list-table:: Flow stage times of run route-4, 12 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Route-3 (10 threads)
+   * - synthesis
+     - 5.8 min
+     - (route-2's)
+   * - floorplan
+     - 6.2 min
+     - (route-2's)
+   * - global placement and stitch
+     - 14.4 min
+     - 19.5 min
+   * - resizing, detailed placement and repair
+     - 29.8 min
+     - 31 min
+   * - clock tree and repair
+     - 24.7 min
+     - 23.5 min
+   * - global route and repair, first part
+     - 52.9 min
+     - 45 min
+
+First part: clock slew made by the port register balance
+========================================================
+
+Before routing, the leaf pass centred 19 leaf buffers and split 22 leaves,
+which left 44 of 458 core_clk port registers beyond 58.8 ps of their mean
+(worst 128.3 ps, at the placement estimate), as in route-3. The new balance
+of commit ``f2202b7`` then ran three rounds and brought the worst to 59.8,
+43.0 and 38.6 ps:
+
+::
+
+  port_spread: before the balance, core_clk: 458 registers, mean 528.9 ps, worst 128.3 ps, 44 over 58.8 ps
+  post_cts: 5 registers +128.0 ps from the mean get clkleaf_port_116994 on clknet_2_0_0_core_clk_regs
+  port_spread: round 1, core_clk: 458 registers, mean 527.4 ps, worst 59.8 ps, 5 over 58.8 ps
+  port_spread: round 2, core_clk: 458 registers, mean 525.3 ps, worst 43.0 ps, 0 over 58.8 ps
+  port_spread: round 3, core_clk: 458 registers, mean 525.0 ps, worst 38.6 ps, 0 over 58.8 ps
+
+But the later rounds moved registers onto the leaf buffers that the first had
+hung high on the tree, because those leaves' arrivals lay near the mean, and
+nothing bounded a leaf's size:
+
+::
+
+  clock_leaves: before routing, 812 leaves, worst 12 by fanout x (span + driver distance)
+        load fanout   span um  drive um  net
+        3136     30      94.8       9.7  clknet_leaf_4_core_clk_regs
+        3060     33      64.9      27.8  clkleaf_port_116995_net
+        1119     17      62.4       3.4  clknet_leaf_31_core_clk_regs
+
+Global routing had no overflow (17.78% of the M2 to M7 resources) and its
+repair ended at setup +0.011 ps and hold +15.0 ps with 433 hold buffers. A
+timing of its database at TT with the global route's parasitics
+(OpenSTA, the kit's TT Liberty, the project's functional SDC) read 98.8 ps of
+clock slew at ``u_weight_write/beat_data[1]`` on ``clkleaf_port_116995_net``
+and 35 register clock pins above 54 ps, against sign-off's 60 ps. The same
+timing on route-3's global route database reads 33.3 ps where sign-off later
+read 28.9 ps, so the miss was certain, and the run was stopped.
+
+The fix (commit ``31d2b77``): before routing, a register moves only to a leaf
+that stays within the leaf pass's own limits with it (span 30 um, fanout
+times span 500), and only the first round adds leaf buffers; later rounds
+only move registers between existing leaves, because each buffer hung high
+on a branch delays every leaf below it. An earlier try that kept the size
+bound but let every round add leaf buffers ended at 76.9 ps, 19 registers
+over: the second round hung two more buffers, for 26 registers, on
+``clknet_2_0_0_core_clk_regs`` and delayed the first round's leaves below it
+by about 25 ps. On the tree database the fix gives:
+
+::
+
+  port_spread: round 1, core_clk: 458 registers, mean 526.6 ps, worst 52.9 ps, 0 over 58.8 ps
+  post_cts: 8 port registers moved to another leaf, 30 left
+  port_spread: round 2, core_clk: 458 registers, mean 526.5 ps, worst 51.8 ps, 0 over 58.8 ps
+  port_spread: round 3, core_clk: 458 registers, mean 526.3 ps, worst 52.0 ps, 0 over 58.8 ps
+  clock_leaves: before routing, 818 leaves, worst 12 by fanout x (span + driver distance)
+        load fanout   span um  drive um  net
+         564     16      29.6       5.7  clkleaf_split_116993_net
+         557     17      27.8       5.0  clkleaf_port_116995_net
+
+The worst register, ``u_core_reset_sync/meta`` at +52.0 ps, is the reset
+synchronizer's first flop; among the stream registers the worst is
+``u_weight_write/wr_word[186]`` at +43.7 ps. The worst clock slew at TT at the
+placement estimate is 30.8 ps, none above 54 ps.

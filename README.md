@@ -39,7 +39,7 @@ The table compares each target with its measured figure and names the run that g
 | Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-3, `scripts/scan_shift.py` | met |
 | Four-state reset | no unknown control output | none unknown | route-3, `make fourstate` | met |
 | Hand-off views read back | ports match, model within 5 ps of flat | ports match; 66 port checks differ by more than 5 ps | route-3, `make check-views` | open |
-| CI time | about 20 min | 41 min at 6 cores on a loaded machine | `.ci/run` on a clean checkout | open |
+| CI time | about 20 min | 32.6 min (1,953 s) | `.ci/run` on a clean checkout of `31d2b77` | open |
 
 ## What is open
 
@@ -73,7 +73,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. On a clean checkout with an empty HOME, with the counts cut to 6 cores (`-j 2` and 3 flow threads) and the machine shared with other flow runs (load 8 to 22), CI took 2,457 s (41 min), of which the flow to global placement took 2,010 s. The same flow stages took 1,668 s at 12 threads in run route-2, so the flow alone keeps CI above its 20-minute aim.
+It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. CI time: `.ci/run` on a clean checkout of commit `31d2b77` with an empty HOME passed in 1,953 s (32.6 min), with run route-4's global routing stage (mostly one thread) beside it: synthesis 5.8 min, floorplan 5.7 min, global placement 16.4 min at 8 threads, `--early` 3.4 min, the functional sign-off 4.7 min beside the flow. The placer's timing-driven passes take most of its 16 minutes. A CI run without them took 1,372 s, but its database put two flops into the keep-out and failed the floorplan check, so CI keeps the flow's own placement, and its time stays above the 20-minute aim (review row H4).
 
 The whole sign-off, which takes hours and runs outside CI, is:
 
