@@ -116,3 +116,31 @@ The worst register, ``u_core_reset_sync/meta`` at +52.0 ps, is the reset
 synchronizer's first flop; among the stream registers the worst is
 ``u_weight_write/wr_word[186]`` at +43.7 ps. The worst clock slew at TT at the
 placement estimate is 30.8 ps, none above 54 ps.
+
+Second part: global routing to GDS
+==================================
+
+Global routing and its repair took 62.9 min (the report of metrics
+included). The balance before routing gave the figures above, the same as on
+the tree database. The stage's repair inserted 591 setup buffers and, for 743
+hold endpoints (396 in the first part), 657 hold buffers (433), and ended at
+setup +0.011 ps and hold +15.0 ps at the flow's margin. The global router had
+no overflow:
+
+::
+
+  [INFO GRT-0096] Final congestion report:
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              809698        264661           32.69%             0 /  0 /  0
+  M3             1114903        367758           32.99%             0 /  0 /  0
+  M4              859032        172735           20.11%             0 /  0 /  0
+  M5              927103         47476            5.12%             0 /  0 /  0
+  M6              715416         61244            8.56%             0 /  0 /  0
+  M7              719854          1652            0.23%             0 /  0 /  0
+  Total          5146006        915526           17.79%             0 /  0 /  0
+
+On the global route database, with the global route's parasitics, the worst
+register clock slew at TT is 32.2 ps (``u_weight_write/beat_coef[29]``, leaf
+``clknet_leaf_42_core_clk_regs``), none above 54 ps, and at SS the core_clk
+port registers lie within 50.8 ps of their mean (``u_bist/active``; 38.3 ps
+among the weight stream's registers) and the cal_clk ones within 6.6 ps.

@@ -8,7 +8,7 @@ The picture shows run route-3 of `runs/README.rst` (the power-only M8 and M9 mes
 
 ## Status
 
-The block is **not signed off**. Run route-3 (`runs/route-3.rst`) rebuilt the layout from global placement to GDS with the flow of commit `b363854`, on route-2's unchanged synthesis and floorplan, and `signoff run` judged its routed database in both modes at every corner. 27 checks pass. One real miss remains, the port register skew of core_clk (66.4 ps at SS against 58.8 ps, 17 of 427 registers), a row of `signoff/pending`; the verdict read FAIL because the rows for clock slew and port buffers, both now met, were still listed, and they are removed in the commit that records the run. The ECO stage ran on that database, buffered 2 hold endpoints and passed the router's first pass without the DRT-1231 stop, but was stopped in its second pass for time and gave no database. The closing run, `make signoff RECORD=1` from a clean checkout with the ECO stage, has not been run. Figures below come from run route-3 unless a row names another run; `runs/signoff.csv` holds route-3's figures.
+The block is **not signed off**. The closing run route-4 (`runs/route-4.rst`), `make signoff RECORD=1 THREADS=12` from a clean checkout at commit `31d2b77`, has routed the block with no router violation (setup +0.011 ps and hold +15.0 ps at global route) and is in its ECO stage and sign-off; its verdict is not yet recorded here. Its first part found a clock slew miss that the new port register balance before routing made (98.8 ps at TT at global route), which commit `31d2b77` fixes, and the run went on from global routing with that fix. The table below still gives run route-3's sign-off (`runs/route-3.rst`, flow of commits `19f5a84` and `b363854`), whose one real miss was the port register skew of core_clk; `runs/signoff.csv` holds route-3's figures.
 
 ## Targets
 
@@ -43,14 +43,10 @@ The table compares each target with its measured figure and names the run that g
 
 ## What is open
 
-- Port register skew of core_clk, 66.4 ps against 58.8 ps at SS: the leaf pass before routing (`flow/pre_route.tcl`) moved and split leaves after the tree stage had balanced the port registers. The balance must run again after that pass; that change is not yet written or run.
-- The ECO stage has not yet given a database on a routed layout: on route-3 it buffered 2 hold endpoints and rerouted 201 nets, passed pin access and the router's first pass (341 violations after it, 22 min, 37 GB at 10 threads) without DRT-1231, and was stopped in the second pass for time.
-- The closing run (`make signoff RECORD=1` from a clean checkout, ECO stage included) and release 1.0 (`signoff run --release`, tag `v1.0`) have not been run.
-- The views check fails: the SS Liberty model's port slack differs from flat timing by more than 5 ps on 66 port checks (a row of `signoff/pending`).
-- Hold at FF is met by 1.25 ps, before the ECO stage's 5 ps margin.
-- CI takes the flow through global placement only, but the flow alone keeps it above 20 minutes (about 31 min estimated on an idle machine from route-2's stage times; 41 min measured at 6 cores under load).
-- The power split of the specification (section 9.4) and the power ratio come from run route-2; route-3's power ratio did not finish before the records were written.
-- No hardened block, fault case or frozen table applies yet.
+- The sign-off of the closing run route-4, and with it the port register skew fix (review row H1), the ECO stage's output on this layout, the power ratio, the views and release 1.0 (`signoff run --release`, tag `v1.0`).
+- The views check: the SS Liberty model's port slack differs from flat timing by more than 5 ps on 66 port checks in route-3 (a row of `signoff/pending`, review row H3).
+- CI takes 32.6 min against its 20-minute aim (review row H4).
+- No hardened block, fault case or frozen table applies.
 
 ## Known weaknesses
 
@@ -62,6 +58,8 @@ These were found by reading the design and its reports, or by runs, and no targe
 - One RC set of the kit serves SS, TT and FF extraction, so the three corners' parasitics are equal.
 - The tree builder places leaf buffers at H-tree taps, far from gated registers; the flow moves and splits them afterwards (`flow/clock_leaves.tcl`), and their arrivals are balanced only by hold and setup repair after that.
 - The macros' write-data pins need about 50 ps of hold at every corner, which takes about 1,200 hold buffers in front of them.
+- Route-3's final database holds 122 buffers that drive nothing: 107 placement repair buffers (`place*`) and 15 wire repair buffers (`wire*`), left behind when later repair removed their loads (count by an OpenDB read of `6_final.odb`; the tree builder's 483 `clkload*` cells are its intended dummy loads and not counted). They cost area and leakage only.
+- The power check of the sign-off counts the macros at 47.8 mW (the specification's 19.8 mW on top of their Liberty files' power), while the power split of the specification's section 9.4 scales the estimate by access rate to 5.5 mW. The IR analysis carries the larger figure, so its drop is pessimistic on the macros' share.
 
 ## Tools
 
