@@ -144,3 +144,26 @@ register clock slew at TT is 32.2 ps (``u_weight_write/beat_coef[29]``, leaf
 ``clknet_leaf_42_core_clk_regs``), none above 54 ps, and at SS the core_clk
 port registers lie within 50.8 ps of their mean (``u_bist/active``; 38.3 ps
 among the weight stream's registers) and the cal_clk ones within 6.6 ps.
+
+The detailed router took 92 min and 37.3 GB at 12 threads, and its
+violations fell from 21,371 after the first pass to 3,415, 2,138, 32, 7, 7
+and 0. The routed signal wire is 519,436 um (M2 124,263, M3 215,238, M4
+117,399, M5 25,875, M6 35,647, M7 1,011 um) with 905,057 vias, against
+517,098 um and 901,449 in route-3. Fill took 0.7 min. With the flow's
+extraction, the finished layout read setup +15.61 ps and hold +1.02 ps at
+the flow's two corners.
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) read the routed layout with
+its extracted parasitics at both corners, found no setup, hold, slew or
+capacitance violation to repair at its margins of 0, and wrote the routed
+database unchanged as the variant ``lvt_eco``, whose final report and GDS it
+then wrote:
+
+::
+
+  eco: routed layout as read
+  worst slack max 15.61
+  worst slack min 1.02
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0033] No hold violations found.
+  eco: nothing to repair, the routed database is written unchanged
