@@ -9,8 +9,8 @@ The precoder slice ``precoder`` is one flat ASAP7 block of 210.006 x
 210.060 um. It holds eleven SRAM macros and runs on two asynchronous clocks,
 core_clk at 850 MHz and cal_clk at 491.52 MHz. Its function is given in the
 specification and its ports, packets and status fields in the interface
-specification. Figures in these notes come from run route-2 (layout at commit
-1b65999) unless stated otherwise, and will be refreshed by the closing run.
+specification. Figures in these notes come from the signed-off database of
+run route-4 (commit 31d2b77, SIGNOFF PASS) unless stated otherwise.
 
 The hand-off views are listed below. ``make views VARIANT=lvt_eco`` writes
 them into ``build/precoder/lvt_eco/views/`` from the ECO stage's database,
@@ -109,7 +109,7 @@ ideal voltage, so the limit covers the drop from the bumps to the cells and
 nothing above them. Drops of the levels of a hierarchy add, so this 2.4% is
 the block's share of the chip's budget, and the drop of the package, the
 bumps and any chip-level distribution must be budgeted on top of it. The
-share and the drop that run route-2 measured are listed below. Static drop
+share and the drop that run route-4 measured are listed below. Static drop
 scales with current, so the column at 1.25 times is the measured figure
 scaled by 1.25.
 
@@ -117,14 +117,14 @@ scaled by 1.25.
 Rail                               At the virus power   At 1.25 times virus power
 =================================  ===================  ==========================
 block's share (limit)              2.4%, 15.1 mV        3.0%, 18.9 mV
-VDD, route-2                       1.51%, 9.51 mV       1.89%, 11.9 mV
-VSS, route-2                       1.80%, 11.3 mV       2.25%, 14.2 mV
+VDD, route-4                       1.53%, 9.65 mV       1.91%, 12.1 mV
+VSS, route-4                       1.95%, 12.3 mV       2.44%, 15.4 mV
 =================================  ===================  ==========================
 
 The worst VDD drop is at the east macro of the south row, the worst VSS drop
-at the capture buffer in the south-west corner. The virus drew 76.0 mW at SS
-in route-2, of which 47.8 mW were macro power, so about 121 mA flows through
-the 8 bumps of each net, about 15 mA a bump on average. These power and drop
+at the capture buffer in the south-west corner. The virus drew 83.3 mW at SS
+over its window in route-4, of which 47.9 mW were macro power, so about
+132 mA flows through the 8 bumps of each net, about 17 mA a bump on average. These power and drop
 figures are estimates (section 10).
 
 4 Keep-out for the fuse bank
@@ -146,9 +146,10 @@ M8, M9     VDD and VSS mesh, vias from M6 upward       nothing
 The fuse bank's wiring must reach it from outside the block's outline, at
 the north or east die edge, because the rest of the block is closed to chip
 wiring. The LEF abstract must leave M1 to M5 open over the keep-out. On
-route-2's routed database the project's layout check finds no cell and no
-signal wire below M6 in the keep-out, and a read of the database found no
-signal on M6 or M7 there either. The VDD bump at (175, 175) um overlaps the
+route-4's routed database the project's layout check finds no instance and
+no signal wire below M6 in the keep-out. Route-2's database was also read for
+signal wires on M6 and M7 there and had none; that read was not repeated on
+route-4. The VDD bump at (175, 175) um overlaps the
 keep-out's south-west corner by 3 x 3 um, above M9.
 
 5 Clocks
@@ -161,7 +162,7 @@ therefore treat each clock pin as a sink with the insertion delay below, and
 balance its own launching and capturing registers to it. The insertion delay
 is the mean arrival at the port registers from the clock pin, each taken
 midway between its early and late arrival, and the skew is the largest
-distance of one port register from that mean. The figures of run route-2's
+distance of one port register from that mean. The figures of run route-4's
 sign-off are listed below. Shift mode has the same tree and the same
 figures, with the scan ports' registers added and a skew limit of 500 ps.
 
@@ -169,12 +170,12 @@ figures, with the scan ports' registers added and a skew limit of 500 ps.
 Clock      Corner  Insertion delay    Port-register     Skew limit     Port
                    (ps)               skew (ps)         (ps)           registers
 =========  ======  =================  ================  =============  ==========
-core_clk   SS      434.9              38.2              58.8           427
-core_clk   TT      332.6              36.1              58.8           427
-core_clk   FF      275.5              35.9              58.8           427
-cal_clk    SS      189.0              5.1               101.7          86
-cal_clk    TT      138.3              2.3               101.7          86
-cal_clk    FF      110.2              3.6               101.7          86
+core_clk   SS      432.8              29.4              58.8           427
+core_clk   TT      331.7              22.9              58.8           427
+core_clk   FF      275.4              19.9              58.8           427
+cal_clk    SS      187.0              4.5               101.7          86
+cal_clk    TT      136.8              1.9               101.7          86
+cal_clk    FF      108.9              2.6               101.7          86
 =========  ======  =================  ================  =============  ==========
 
 The skew limit is 5% of each clock's period. The two clocks are
@@ -247,33 +248,37 @@ The scan ports belong to core_clk except ``scan_in[15]`` and
 8 Scan
 ======
 
-Every flip-flop is an SDFH scan cell on one of 16 chains, stitched by
-placement. Chains 0 to 14 hold the core_clk flip-flops and chain 15 the
-cal_clk flip-flops, so no chain changes clock and no lockup latch is needed.
-Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` at 1
-selects the scan inputs of every flip-flop and opens every clock gate. Shift
-runs at 100 MHz on both clocks.
+Every flip-flop is an SDFH scan cell on one of 16 chains. The chains are
+stitched by placement after global placement and stitched again leaf by leaf
+once the clock tree is built, so that a scan step crosses leaves only
+between whole leaves. Chains 0 to 14 hold the core_clk flip-flops and chain
+15 the cal_clk flip-flops, so no chain changes clock and no lockup latch is
+needed. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` at
+1 selects the scan inputs of every flip-flop and opens every clock gate.
+Shift runs at 100 MHz on both clocks.
 
 The ASAP7 scan flip-flop has only an inverted output (QN), and each flop's
-QN drives the next flop's scan input. Every flop therefore inverts, and a
-chain of odd length delivers at ``scan_out`` the complement of the bits that
-entered at ``scan_in``. The chains of route-2's final netlist are listed
-below, as the project's scan shift simulation traced them through their
-buffers and inverters and shifted 256 bits through each.
+QN drives the next flop's scan input, through inverters and buffers where
+the stitch or repair put them. Whether a chain delivers at ``scan_out`` the
+bits that entered at ``scan_in`` or their complement therefore depends on the
+chain. The chains of route-4's final netlist are listed below, as the
+project's scan shift simulation traced them through their buffers and
+inverters and shifted 256 bits through each without a mismatch.
 
-===============================  ========  =========  ==========
-Chains                           Clock     Flops      Inverting
-===============================  ========  =========  ==========
-0, 1, 3, 5, 6, 8, 10, 11, 13     core_clk  632 each   no
-2, 4, 7, 9, 12, 14               core_clk  633 each   yes
-15                               cal_clk   129        yes
+===============================  ========  ===============  ==========
+Chains                           Clock     Flops            Inverting
+===============================  ========  ===============  ==========
+0, 1, 8, 10, 11, 12, 14          core_clk  626 to 636       no
+2, 3, 4, 5, 6, 7, 9, 13          core_clk  627 to 639       yes
+15                               cal_clk   129              yes
 total                                      9,615
-===============================  ========  =========  ==========
+===============================  ========  ===============  ==========
 
-The longest chain loads in 633 shift cycles, 6.33 us at 100 MHz. The stitch
-writes the order of every chain, head first, to ``scan_chains.txt`` among
-the flow's results, and the pattern tool should take the order and the
-inversions from the final netlist.
+Chain by chain, 0 to 14 hold 632, 634, 635, 635, 629, 627, 637, 631, 632,
+631, 634, 628, 636, 639 and 626 flops. The longest chain loads in 639 shift
+cycles, 6.39 us at 100 MHz. The flow writes the order of every chain, head
+first, to ``scan_chains_cts.txt`` among its results, and the pattern tool
+should take the order and the inversions from the final netlist.
 
 9 Memory BIST
 =============
@@ -314,17 +319,20 @@ Bits      Meaning                                                     Pass value
 [18]      fail, fakeregfile_128x64 (capture buffer)                   0
 ========  ==========================================================  ============
 
-The testbench's BIST run passed on route-2's final netlist in the sign-off,
+The testbench's BIST run passed on route-4's final netlist in the sign-off,
 from three random starts and from all ones. It does not measure the BIST's
 duration.
 
 10 Caveats
 ==========
 
-* The block is not signed off. Route-2 left two misses, a clock slew of
-  80.0 ps against 60 ps at TT on 31 pins behind the weight memory's
-  write-data gate, and ``scan_out[15]``, which is driven by the QN net of
-  chain 15's last flop with no port buffer. Hold at FF is met by 0.12 ps.
+* The block is signed off (SIGNOFF PASS on run route-4), but hold at FF is
+  met by 1.02 ps and setup at SS by 15.6 ps, so a top that times the block
+  flat should leave margin for the spread between its timing and the
+  block's. The Liberty models' port slack differs from flat timing by up to
+  about 6 ps on the capture stream's setup checks, and the models carry no
+  on-chip variation: time the block's ports on its netlist and SPEF where
+  that matters.
 * The macros have abstract views and a typical-only Liberty model, which
   is used at SS and FF with a 10% derate. Timing through a macro, in the
   sign-off and in the block's Liberty models alike, is an estimate.
@@ -338,8 +346,7 @@ duration.
 * The virus activity comes from a simulation without cell delays and leaves
   out glitch power.
 * ASAP7 has one extraction rule set. The SPEF files of the three corners
-  therefore carry the same wire parasitics (84.7 pF of wire capacitance in
-  route-2).
+  therefore carry the same wire parasitics.
 * The Liberty models cover functional mode only. Shift mode is held to the
   4 ns budgets of section 7. Scan capture is not a timed mode of the block.
 * The BIST duration of section 9 is an estimate from the specification.

@@ -654,11 +654,12 @@ antenna data beats, 2,884.1 to 33,695.3 ns.
 
 ``make activity`` simulates the virus run on the final netlist and writes its
 switching activity over the virus window as the view ``precoder_virus.saif``
-in the build's views folder. On run route-2, OpenSTA's ``read_saif`` takes the
-activity of 376,014 of the netlist's 376,014 pins from this file (100%).
+in the build's views folder. On run route-4, OpenSTA's ``read_saif`` takes the
+activity of 361,798 of the netlist's 361,798 pins from this file (100%).
 
 Power was computed by OpenSTA from each run's activity on the final netlist of
-run route-2 (commit ``1b65999``), with the flow's extracted parasitics
+run route-4 (commit ``31d2b77``, the ECO stage's database), with the flow's
+extracted parasitics
 (``6_final.spef``) and the SS Liberty files. The standard-cell power is split
 into four parts that add up to it: switching and internal power of the
 logic (sequential and combinational cells), the dynamic power of the clock
@@ -671,25 +672,26 @@ command below (it also writes ``power_split.csv`` into its output folder).
 
 ::
 
-   scripts/power_ratio.sh --odb build/flow/results/asap7/precoder/lvt/6_final.odb \
-       --spef build/flow/results/asap7/precoder/lvt/6_final.spef --variant lvt --threads 3
+   scripts/power_ratio.sh --odb build/flow/results/asap7/precoder/lvt_eco/6_final.odb \
+       --spef build/flow/results/asap7/precoder/lvt_eco/6_final.spef --variant lvt_eco \
+       --threads 4 --out build/precoder/lvt_eco/activity --reuse
 
 The split is listed below in mW.
 
 ==================  =========  ===========  =======
 Component           Virus      Sustained    Ratio
 ==================  =========  ===========  =======
-switching, logic    11.42      7.04         1.62
-internal, logic     15.03      10.06        1.49
-clock tree          8.15       6.12         1.33
-leakage             0.80       0.94         0.86
-standard cells      35.40      24.16        1.465
+switching, logic    11.24      6.90         1.63
+internal, logic     14.65      9.84         1.49
+clock tree          8.70       6.64         1.31
+leakage             0.80       0.93         0.86
+standard cells      35.38      24.31        1.456
 macros, estimate    5.53       3.80         1.46
-total               40.93      27.96        1.46
+total               40.92      28.10        1.46
 ==================  =========  ===========  =======
 
 The specification requires the standard-cell power under the virus to exceed
-the sustained workload's by at least 15%. It does so by 46.5%, and the script
+the sustained workload's by at least 15%. It does so by 45.6%, and the script
 fails below a ratio of 1.15.
 
 The virus raises all three dynamic parts. Switching power charges the load of
@@ -701,7 +703,7 @@ full-scale random operands reach every bit of the multipliers while the write
 path and the RLS engine run as well. Internal power rises less than switching
 power, because part of it is drawn at the clock pins of the flip-flops, which
 toggle in every clocked cycle of either run (sequential internal power 1.43
-times, combinational 1.56 times).
+times, combinational 1.55 times).
 
 The clock tree rises least. Its root and its ungated branches, which include
 the macros' clocks and the clock inputs of the gates, toggle in every cycle of
@@ -714,8 +716,8 @@ does not run.
 
 Leakage does not rise. It is static power (same document, section 2.2), set
 by the logic state at each cell's inputs and not by the toggle rate, and the
-states that the virus leaves behind leak 15% less than those of the sustained
-run. It is 2.3% of the standard-cell power under the virus and 3.9% in the
+states that the virus leaves behind leak 14% less than those of the sustained
+run. It is 2.3% of the standard-cell power under the virus and 3.8% in the
 sustained run.
 
 The macro row is an estimate. Under the virus each weight macro sees 0.24
@@ -723,7 +725,7 @@ accesses a cycle (one read a cycle over five banks, and the writes of the
 weight sets) against 0.20 in the sustained run, and the capture buffer sees
 1.14 accesses a core cycle (reads and cal_clk writes) against none. The
 sign-off's power check counts the macros differently. It adds the full
-19.8 mW of section 9.2 to the power of the kit's macro Liberty files, 47.8 mW
+19.8 mW of section 9.2 to the power of the kit's macro Liberty files, 47.9 mW
 in all, and this is the macro power that the IR analysis carries.
 
 9.5 Static drop under the virus
@@ -731,23 +733,22 @@ in all, and this is the macro power that the IR analysis carries.
 
 The sign-off's IR check feeds each supply net at the sources under its eight
 bumps and loads the grid with the power of the sign-off's power check, counted
-over the virus window (signoff/precoder.toml). Run route-2 counted the whole
-run instead (76.0 mW); run route-3 counts the window, 83.1 mW at SS, and its
-worst drops are VDD 9.64 mV (1.53%) and VSS 12.30 mV (1.95%), 1.91% and 2.44%
-at 1.25 times. The table below is still that of run route-2, and the maps
-are those of run route-3.
+over the virus window (signoff/precoder.toml): 83.3 mW at SS in run route-4,
+of which 47.9 mW is the macros' estimate. The IR case is the signed-off
+database of run route-4 (the ECO stage's output), and the same sign-off run
+meets setup and hold on it in both modes at SS, TT and FF.
 
 The specification's limit is 3% per rail at 1.25 times the virus power.
 Static drop scales with current, so the measured worst drop times 1.25 is
 held against 3% (18.9 mV), which is the same as the 2.4% (15.1 mV) of
-section 9.2 at the virus power. The worst drops of run route-2 are listed
-below.
+section 9.2 at the virus power. The worst drops of run route-4 are listed
+below (estimates, as they rest on the macros' power estimate).
 
 =====  ===============  ================  =====  ===================================
 Rail   Worst drop       Drop x 1.25       Limit  Place (um)
 =====  ===============  ================  =====  ===================================
-VDD    9.51 mV, 1.51%   11.9 mV, 1.89%    3%     195.3, 22.6, south row's east macro
-VSS    11.34 mV, 1.80%  14.2 mV, 2.25%    3%     5.5, 18.0, capture buffer
+VDD    9.65 mV, 1.53%   12.1 mV, 1.91%    3%     195.3, 22.6, south row's east macro
+VSS    12.30 mV, 1.95%  15.4 mV, 2.44%    3%     5.5, 18.0, capture buffer
 =====  ===============  ================  =====  ===================================
 
 Each worst point lies in a corner of the die whose nearest bump belongs to
@@ -761,7 +762,7 @@ macros and the keep-out). ``scripts/ir_map.py`` generates both pictures
 build's views folder.
 
 .. image:: img/precoder_ir_vdd.png
-   :alt: Static drop of VDD under the virus at SS, run route-3
+   :alt: Static drop of VDD under the virus at SS, run route-4
 
 .. image:: img/precoder_ir_vss.png
-   :alt: Static drop of VSS under the virus at SS, run route-3
+   :alt: Static drop of VSS under the virus at SS, run route-4

@@ -112,3 +112,14 @@ run's own record.
      - 118,038
      - 
      - ``route-3.rst``
+   * - route-4
+     - d10e3b5 to 31d2b77, clean checkout, 12 threads
+     - GDS, ECO stage and whole sign-off: SIGNOFF PASS
+     - +15.6 (sign-off, func SS)
+     - 0
+     - +1.02 (FF), both modes
+     - 0 (global route)
+     - 0 router markers; deck 0
+     - 111,673
+     - 13,535
+     - ``route-4.rst``

@@ -167,3 +167,134 @@ then wrote:
   [INFO RSZ-0098] No setup violations found
   [INFO RSZ-0033] No hold violations found.
   eco: nothing to repair, the routed database is written unchanged
+
+Sign-off
+========
+
+``make signoff`` then ran ``signoff run signoff/precoder.toml -D
+variant=lvt_eco -j 12 --record`` on the ECO stage's output, in 45 minutes:
+
+::
+
+  PASS  clocks       16 of 16 items passed, 1684 s
+  PASS  ir           2 of 2 items passed, 2151 s
+  PASS  drc          3 of 3 items passed, 2311 s
+  PASS  rtl          7 of 7 items passed, 2696 s
+  SIGNOFF PASS precoder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` had nothing to compare in this checkout, ``frozen`` freezes nothing,
+the kit has no antenna rules, no macro is a hardened block (``levels``), no
+fault case is configured, and ``record`` wrote 16 figures to
+``runs/signoff.csv`` without comparing them. The DRC deck ran its 258 rules
+on 97 of the die's 484 windows, which the tool draws (``--seed`` draws
+others), and does not judge 58,236 markers of 15 rules that stock blocks
+break too.
+
+.. list-table:: Sign-off figures of runs route-3 and route-4
+   :header-rows: 1
+
+   * - Figure
+     - Route-3
+     - Route-4
+   * - setup, func SS
+     - +20.5 ps
+     - +15.6 ps
+   * - hold, SS / TT / FF
+     - +8.3 / +6.3 / +1.25 ps
+     - +9.7 / +6.0 / +1.02 ps
+   * - port skew, core_clk SS / TT / FF (limit 58.8 ps)
+     - 66.4 / 61.3 / 60.1 ps
+     - 29.4 / 22.9 / 19.9 ps
+   * - port skew, cal_clk SS (limit 101.7 ps)
+     - 4.4 ps
+     - 4.5 ps
+   * - clock slew at TT (limit 60 ps)
+     - 28.9 ps
+     - 29.1 ps
+   * - signal slew and capacitance, worst
+     - clean
+     - 274.4 ps (limit 320), 10.9 fF (limit 23.0)
+   * - placed cells, cell area, utilization
+     - 111,076, 13,487 um2, 57.0%
+     - 111,673, 13,535 um2, 57.1%
+   * - power at SS, virus window
+     - 83.1 mW
+     - 83.3 mW
+   * - static drop VDD, VSS (limit 2.4%)
+     - 1.53%, 1.95%
+     - 1.53% (9.65 mV), 1.95% (12.30 mV)
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+
+The worst drops sit at the south row's east macro (VDD, 195.3, 22.6 um) and
+at the capture buffer (VSS, 5.5, 18.0 um); times 1.25 they are 1.91% and
+2.44% against the specification's 3%. The IR case is the signed-off
+database, and its timing is met in both modes at SS, TT and FF in the same
+run.
+
+Worst paths and clocks
+======================
+
+Worst five setup and hold paths of the sign-off run, by mode and corner
+(``scripts/path_summary.py`` on its timing reports; shift setup counts
+against the 100 MHz shift clock):
+
+::
+
+  func SS setup
+        15.6 ps  u_weight_mem/select_stage3[1]$_SDFF_PP0_ -> g_lane[7].u_lane/g_three.sum_ab[12]$_DFF_P_
+        17.0 ps  g_lane[6].u_lane/g_three.k2_high[6]$_DFF_P_ -> g_lane[6].u_lane/accumulator_imag[31]$_DFFE_PP_
+        21.1 ps  g_lane[6].u_lane/g_three.k2_high[6]$_DFF_P_ -> g_lane[6].u_lane/accumulator_imag[27]$_DFFE_PP_
+        22.9 ps  u_weight_mem/select_stage3[1]$_SDFF_PP0_ -> g_lane[1].u_lane/g_three.sum_ab[12]$_DFF_P_
+        23.0 ps  g_lane[6].u_lane/g_three.k1_high[2]$_DFF_P_ -> g_lane[6].u_lane/accumulator_imag[28]$_DFFE_PP_
+  func SS hold
+         9.7 ps  u_weight_mem/g_bank[4].read_low_data[20]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[11]$_DFFE_PP_
+        19.3 ps  scan_in[13] -> g_lane[2].u_lane/g_three.k1_low[19]$_DFF_P_
+        31.5 ps  scan_in[9] -> u_weight_mem/g_bank[2].read_low_data[7]$_DFF_P_
+        32.3 ps  g_lane[0].u_lane/g_three.k1_high[4]$_DFF_P_ -> g_lane[0].u_lane/g_three.operand_a[0]$_DFF_P_
+        32.8 ps  u_weight_mem/g_bank[4].read_high_data[94]$_DFF_P_ -> g_lane[5].u_lane/g_three.k3_low[3]$_DFF_P_
+  func FF setup
+       279.5 ps  antenna_tready -> u_output/g_entry[1].u_entry_gate/u_icg
+       279.9 ps  antenna_tready -> u_sequencer/reserved[2]$_SDFF_PP0_
+       280.3 ps  antenna_tready -> u_output/g_entry[0].u_entry_gate/u_icg
+       290.1 ps  antenna_tready -> u_output/g_entry[2].u_entry_gate/u_icg
+       293.1 ps  antenna_tready -> u_output/entry_count[2]$_SDFF_PP0_
+  func FF hold
+         1.0 ps  u_weight_mem/g_bank[4].read_low_data[20]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[11]$_DFFE_PP_
+         7.2 ps  u_rls/s14_p[15]$_SDFF_PN0_ -> u_rls/g_state[3].p_register[15]$_DFF_P_
+         8.4 ps  layer_tdata[6] -> u_input/skid_data[6]$_DFFE_PP_
+         8.4 ps  u_rls/s1_cq[15]$_DFF_P_ -> g_lane[4].u_lane/product_first$_DFF_P_
+         9.2 ps  u_rls/s14_p[9]$_SDFF_PN0_ -> u_rls/g_state[3].p_register[13]$_DFF_P_
+  shift SS setup
+      5117.3 ps  weight_tvalid -> u_weight_write/u_snapshot_gate/u_icg
+      5174.6 ps  weight_tvalid -> u_weight_write/words_open[1]$_SDFF_PP0_
+      5191.4 ps  antenna_tready -> u_output/g_entry[1].u_entry_gate/u_icg
+      5193.4 ps  antenna_tready -> u_output/g_entry[0].u_entry_gate/u_icg
+      5194.7 ps  antenna_tready -> u_sequencer/reserved[2]$_SDFF_PP0_
+  shift SS hold
+         9.7 ps  u_weight_mem/g_bank[4].read_low_data[20]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[11]$_DFFE_PP_
+        19.3 ps  scan_in[13] -> g_lane[2].u_lane/g_three.k1_low[19]$_DFF_P_
+        31.5 ps  scan_in[9] -> u_weight_mem/g_bank[2].read_low_data[7]$_DFF_P_
+        32.3 ps  g_lane[0].u_lane/g_three.k1_high[4]$_DFF_P_ -> g_lane[0].u_lane/g_three.operand_a[0]$_DFF_P_
+        32.8 ps  u_weight_mem/g_bank[4].read_high_data[94]$_DFF_P_ -> g_lane[5].u_lane/g_three.k3_low[3]$_DFF_P_
+  shift FF setup
+      5383.9 ps  weight_tvalid -> u_weight_write/u_snapshot_gate/u_icg
+      5426.5 ps  weight_tvalid -> u_weight_write/words_open[1]$_SDFF_PP0_
+      5428.3 ps  antenna_tready -> u_output/g_entry[1].u_entry_gate/u_icg
+      5428.7 ps  antenna_tready -> u_sequencer/reserved[2]$_SDFF_PP0_
+      5429.1 ps  antenna_tready -> u_output/g_entry[0].u_entry_gate/u_icg
+  shift FF hold
+         1.0 ps  u_weight_mem/g_bank[4].read_low_data[20]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[11]$_DFFE_PP_
+         7.2 ps  u_rls/s14_p[15]$_SDFF_PN0_ -> u_rls/g_state[3].p_register[15]$_DFF_P_
+         8.4 ps  layer_tdata[6] -> u_input/skid_data[6]$_DFFE_PP_
+         8.4 ps  u_rls/s1_cq[15]$_DFF_P_ -> g_lane[4].u_lane/product_first$_DFF_P_
+         9.2 ps  u_rls/s14_p[9]$_SDFF_PN0_ -> u_rls/g_state[3].p_register[13]$_DFF_P_
+
+Clock summary of the same run (``clocks`` check, functional mode): slew at
+TT 29.1 ps (``u_weight_write/partial_even[16]``) against 60 ps on 9,615
+pins; port skew of core_clk 29.4 ps at SS, 22.9 ps at TT and 19.9 ps at FF
+(``u_weight_write/beat_data[29]``) against 58.8 ps, 0 of 427 registers over;
+port skew of cal_clk 4.5, 1.9 and 2.6 ps against 101.7 ps; mean register
+clock arrival of core_clk 432.8 ps at SS, 331.7 ps at TT and 275.4 ps at FF,
+of cal_clk 187.0, 136.8 and 108.9 ps.

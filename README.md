@@ -4,11 +4,11 @@
 
 ![Routed layout of the precoder](doc/img/precoder_routed.png)
 
-The picture shows run route-3 of `runs/README.rst` (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them.
+The picture shows the signed-off database of run route-4 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them.
 
 ## Status
 
-The block is **not signed off**. The closing run route-4 (`runs/route-4.rst`), `make signoff RECORD=1 THREADS=12` from a clean checkout at commit `31d2b77`, has routed the block with no router violation (setup +0.011 ps and hold +15.0 ps at global route) and is in its ECO stage and sign-off; its verdict is not yet recorded here. Its first part found a clock slew miss that the new port register balance before routing made (98.8 ps at TT at global route), which commit `31d2b77` fixes, and the run went on from global routing with that fix. The table below still gives run route-3's sign-off (`runs/route-3.rst`, flow of commits `19f5a84` and `b363854`), whose one real miss was the port register skew of core_clk; `runs/signoff.csv` holds route-3's figures.
+The block is **signed off**: `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output of the closing run route-4 (`runs/route-4.rst`), `make signoff RECORD=1 THREADS=12` from a clean checkout at commit `31d2b77`. The ECO stage found nothing to repair and wrote the routed database unchanged. Of the project's own checks, the routed-layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the IR maps and the power ratio pass; the views read-back check is a listed miss (`signoff/pending`, review row H3). The project checks ran beside the sign-off rather than after it, with the commands of `scripts/signoff_checks.sh`, for time (`runs/route-4.rst`). Figures below come from run route-4 unless a row names another run; `runs/signoff.csv` holds its figures. Release 1.0 is recorded in `runs/release-1.0.rst`.
 
 ## Targets
 
@@ -16,37 +16,38 @@ The table compares each target with its measured figure and names the run that g
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.33 | route-3 sign-off, bench on RTL | met |
-| Bench on RTL, synthesized and final netlists | all runs pass | 14 of 14, 20 of 20 | route-3 sign-off, `bench`, `gatesim` | met |
-| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-3 sign-off, `coverage` | met |
-| Mutants, overall and control | 85% and 70% | 86.7% and 90.0% | route-3 sign-off, `mutants` | met |
-| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 | route-3 sign-off, `equiv`, `rtl` | met |
-| Synthesized cells | at most 150,000 | 99,508 | route-3 sign-off, `size` | met |
-| Placed cells against the plan | 115,000 within 20% | 111,076 | route-3, `scripts/check_layout.py` | met |
-| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-3 sign-off, `goals` | met |
-| Setup, every mode and corner | 0 ps | +20.5 ps (func, SS) | route-3 sign-off, `slack` | met |
-| Hold, every mode and corner | 0 ps | +1.25 ps (FF), +8.3 ps (SS) | route-3 sign-off, `slack` | met |
-| Port register skew, core_clk | 58.8 ps | 66.4 ps (SS), 17 of 427 over | route-3 sign-off, `clocks` | open |
-| Clock slew at typical | 60 ps | 28.9 ps | route-3 sign-off, `clocks` | met |
-| Slew, capacitance, port buffers | clean | clean, all 32 scan ports buffered | route-3 sign-off, `electrical` | met |
-| Routing, router's checker | 0 markers | 0 | route-3 sign-off, `routing` | met |
-| LVS | clean | 7 of 7 items | route-3 sign-off, `lvs` | met |
-| DRC | clean | 0 markers of the judged rules; 58,046 of rules that stock blocks break are not judged | route-3 sign-off, `drc` | met |
-| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.64 mV), VSS 1.95% (12.30 mV); times 1.25: 1.91% and 2.44% against 3% (estimate, macro power) | route-3 sign-off, `ir` | met |
-| Virus power at SS | | 83.1 mW: macros 47.9 mW (estimate), internal 47.0, switching 14.0, clock tree 8.7, leakage 2.2 mW | route-3 sign-off, `power` | recorded |
-| Virus against sustained cell power | at least 1.15 times | 1.465 | route-2, `scripts/power_ratio.sh` | met |
-| Utilization | 54% at the start | 57.0% routed | route-3 sign-off, `placement` | met |
-| Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-3, `scripts/scan_shift.py` | met |
-| Four-state reset | no unknown control output | none unknown | route-3, `make fourstate` | met |
-| Hand-off views read back | ports match, model within 5 ps of flat | ports match; 66 port checks differ by more than 5 ps | route-3, `make check-views` | open |
+| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.33 | route-4 sign-off, bench on RTL | met |
+| Bench on RTL, synthesized and final netlists | all runs pass | 14 of 14, 20 of 20 | route-4 sign-off, `bench`, `gatesim` | met |
+| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-4 sign-off, `coverage` | met |
+| Mutants, overall and control | 85% and 70% | 86.7% and 90.0% | route-4 sign-off, `mutants` | met |
+| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 | route-4 sign-off, `equiv`, `rtl` | met |
+| Synthesized cells | at most 150,000 | 99,508 | route-4 sign-off, `size` | met |
+| Placed cells against the plan | 115,000 within 20% | 111,673 | route-4, `scripts/check_layout.py` | met |
+| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-4 sign-off, `goals` | met |
+| Setup, every mode and corner | 0 ps | +15.6 ps (func, SS) | route-4 sign-off, `slack` | met |
+| Hold, every mode and corner | 0 ps | +1.02 ps (FF), +6.0 ps (TT), +9.7 ps (SS) | route-4 sign-off, `slack` | met |
+| Port register skew, core_clk | 58.8 ps | 29.4 ps (SS), 22.9 (TT), 19.9 (FF) | route-4 sign-off, `clocks` | met |
+| Port register skew, cal_clk | 101.7 ps | 4.5 ps (SS) | route-4 sign-off, `clocks` | met |
+| Clock slew at typical | 60 ps | 29.1 ps | route-4 sign-off, `clocks` | met |
+| Slew, capacitance, port buffers | clean | clean, 0 ports without a buffer | route-4 sign-off, `electrical` | met |
+| Routing, router's checker | 0 markers | 0 | route-4 sign-off, `routing` | met |
+| LVS | clean | 7 of 7 items | route-4 sign-off, `lvs` | met |
+| DRC | clean | 0 markers of the judged rules on the 97 of 484 windows that the tool drew; 58,236 markers of 15 rules that stock blocks break are not judged | route-4 sign-off, `drc` | met |
+| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.65 mV), VSS 1.95% (12.30 mV); times 1.25: 1.91% and 2.44% against 3% (estimate, macro power) | route-4 sign-off, `ir` | met |
+| Virus power at SS | | 83.3 mW: macros 47.9 mW (estimate), internal 47.2, switching 14.1, clock tree 8.8, leakage 2.2 mW | route-4 sign-off, `power` | recorded |
+| Virus against sustained cell power | at least 1.15 times | 1.456 | route-4, `scripts/power_ratio.sh` | met |
+| Utilization | 54% at the start | 57.1% routed | route-4 sign-off, `placement` | met |
+| Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-4, `scripts/scan_shift.py` | met |
+| Four-state reset | no unknown control output | none unknown | route-4, `make fourstate` | met |
+| Hand-off views read back | ports match, model within 5 ps of flat | see `signoff/pending` | route-4, `make check-views` | open |
 | CI time | about 20 min | 32.6 min (1,953 s) | `.ci/run` on a clean checkout of `31d2b77` | open |
 
 ## What is open
 
-- The sign-off of the closing run route-4, and with it the port register skew fix (review row H1), the ECO stage's output on this layout, the power ratio, the views and release 1.0 (`signoff run --release`, tag `v1.0`).
-- The views check: the SS Liberty model's port slack differs from flat timing by more than 5 ps on 66 port checks in route-3 (a row of `signoff/pending`, review row H3).
+- The views read-back check: the SS Liberty model's port slack differs from flat timing by more than 5 ps on the capture stream's setup checks (a row of `signoff/pending` with route-4's figures, review row H3). The views themselves are built and read back, and their bad case fails as it should.
 - CI takes 32.6 min against its 20-minute aim (review row H4).
-- No hardened block, fault case or frozen table applies.
+- The closing run did not run as one uninterrupted `make signoff`: its first part was stopped in detailed routing for a clock slew miss, the fix was committed, and `make signoff` ran again in the same checkout from global routing on; its project checks ran beside the sign-off with the commands of `scripts/signoff_checks.sh` instead of after it (`runs/route-4.rst`).
+- No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the closing run's checkout `lock` had nothing to compare.
 
 ## Known weaknesses
 
