@@ -298,3 +298,53 @@ pins; port skew of core_clk 29.4 ps at SS, 22.9 ps at TT and 19.9 ps at FF
 port skew of cal_clk 4.5, 1.9 and 2.6 ps against 101.7 ps; mean register
 clock arrival of core_clk 432.8 ps at SS, 331.7 ps at TT and 275.4 ps at FF,
 of cal_clk 187.0, 136.8 and 108.9 ps.
+
+Project checks
+==============
+
+``make signoff`` runs ``scripts/signoff_checks.sh`` after the sign-off. For
+time, the same commands ran by hand instead: those that need no IR result
+(layout check and its bad case, scan shift, four-state reset, virus
+activity, power ratio and the timing views) beside the sign-off from 02:50,
+and the IR maps and the views check and its bad case once the sign-off had
+ended at 03:37. The ``make signoff`` process was stopped when its own
+``signoff_checks.sh`` had passed the layout check and its bad case, so that
+it would not build the same views a second time.
+
+.. list-table:: Project checks of run route-4
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_layout.py`` (layout)
+     - pass: 111,673 placed cells against 115,000 within 20%, utilization
+       57.1%, SLVT 2.9% (limit 32%), nothing in the keep-out, every signal
+       net routed
+   * - layout bad case (a wire in the keep-out)
+     - fails as it must
+   * - ``scripts/scan_shift.py``
+     - pass: 16 chains, 9,615 flops, 256 bits through each, 0 mismatches
+   * - ``make fourstate``
+     - pass, and its fault case shows unknown outputs
+   * - ``make activity``
+     - virus window 2,864.1 to 34,578.5 ns; 361,798 of 361,798 pins
+       annotated from the SAIF (100%)
+   * - ``scripts/power_ratio.sh``
+     - pass: virus 35.38 mW against sustained 24.31 mW of standard-cell
+       power, ratio 1.456 (at least 1.15); switching 1.63, internal 1.49,
+       clock tree 1.31, leakage 0.86
+   * - ``make views-timing``, ``make ir-map``
+     - pass: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both
+       modes, SAIF and the IR maps' data
+   * - ``make check-views``
+     - fail, listed in ``signoff/pending``: every view read back and its
+       ports match the RTL (467 pins), but 66 capture stream setup checks of
+       the SS model differ from flat timing by +5.4 to +5.7 ps (route-3: the
+       same 66); 280 more differences lie within the model's limits (output
+       hold arcs up to 26.2 ps)
+   * - ``make check-views-case`` (an abstract with a pin removed)
+     - fails as it must
+
+Run time: synthesis to the tree 1 h 23 min, global route 63 min, detailed
+route 92 min, fill, final report and GDS 15 min, the ECO stage with its own
+final report and GDS 18 min, the sign-off 46 min.
