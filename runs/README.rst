@@ -2,7 +2,8 @@
 Implementation runs
 ===================
 
-Each run below was made at the commit named, at the thread count given in its
+Release 1.0 is run route-4 (``release-1.0.rst``). Each run below was made at
+the commit named, at the thread count given in its
 record. WNS and TNS are the flow's own figures at the slow corner (SS, 0.63 V,
 100 C) in functional mode, with scan flops and the SDC's 5% derates: ideal
 clocks and placement parasitics up to placement, the built tree and the

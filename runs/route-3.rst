@@ -236,8 +236,9 @@ Project checks: check_layout passes, cell count included (111,076 against
 through the restitched chains; the four-state simulation passes; the views
 are written and their bad case fails, but the views check fails on 66 port
 checks where the SS model's slack differs from flat timing by more than
-5 ps (a row of ``signoff/pending``). The power ratio was still running when
-the session's records were written and is not reported for this run.
+5 ps (a row of ``signoff/pending``). The power ratio, which finished after
+these records were first written, passed at 1.457 (virus 35.20 mW against
+sustained 24.15 mW of standard-cell power).
 
 What was not done: no ECO database, so the routed database and not the ECO's
 output was signed; the run did not start from a clean checkout; the scan
