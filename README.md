@@ -8,7 +8,7 @@ The picture shows the signed-off database of run route-4 (the power-only M8 and 
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output of the closing run route-4 (`runs/route-4.rst`), `make signoff RECORD=1 THREADS=12` from a clean checkout at commit `31d2b77`. The ECO stage found nothing to repair and wrote the routed database unchanged. Of the project's own checks, the routed-layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the IR maps and the power ratio pass; the views read-back check is a listed miss (`signoff/pending`, review row H3). The project checks ran beside the sign-off rather than after it, with the commands of `scripts/signoff_checks.sh`, for time (`runs/route-4.rst`). Figures below come from run route-4 unless a row names another run; `runs/signoff.csv` holds its figures. Release 1.0 (`runs/release-1.0.rst`) is this database: `signoff run signoff/precoder.toml --release` on it gave **SIGNOFF PASS** as well (29 passed, `record` included). Its tag is `v1.0`.
+The block is **signed off**: `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output of the closing run route-4 (`runs/route-4.rst`), `make signoff RECORD=1 THREADS=12` from a clean checkout at commit `31d2b77`. The ECO stage found nothing to repair and wrote the routed database unchanged. Of the project's own checks, the routed-layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the IR maps and the power ratio pass; the views read-back check is a listed miss (`signoff/pending`, review row H3). The project checks ran beside the sign-off rather than after it, with the commands of `scripts/signoff_checks.sh`, for time (`runs/route-4.rst`). Figures below come from run route-4 unless a row names another run; `runs/signoff.csv` holds its figures. Release 1.0 (`runs/release-1.0.rst`) is this database: `signoff run signoff/precoder.toml --release` on it gave **SIGNOFF PASS** as well (29 passed, `record` included). Its tag `v1.0` is commit `80c1ffb`, whose build inputs are those of `31d2b77`; later commits change only documents.
 
 ## Targets
 
