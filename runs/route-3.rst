@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run route-3: clock leaves, scan order and the ECO stage
-=====================================================
+=======================================================
 
 The run answers the misses and weaknesses of run route-2 (rows G1 to G4 of
 the review table, section 4). It started from route-2's synthesis and

@@ -59,7 +59,7 @@ These were found by reading the design and its reports, or by runs, and no targe
 - One RC set of the kit serves SS, TT and FF extraction, so the three corners' parasitics are equal.
 - The tree builder places leaf buffers at H-tree taps, far from gated registers; the flow moves and splits them afterwards (`flow/clock_leaves.tcl`), and their arrivals are balanced only by hold and setup repair after that.
 - The macros' write-data pins need about 50 ps of hold at every corner, which takes about 1,200 hold buffers in front of them.
-- Route-3's final database holds 122 buffers that drive nothing: 107 placement repair buffers (`place*`) and 15 wire repair buffers (`wire*`), left behind when later repair removed their loads (count by an OpenDB read of `6_final.odb`; the tree builder's 483 `clkload*` cells are its intended dummy loads and not counted). They cost area and leakage only.
+- The signed-off database (route-4) holds 130 buffers that drive nothing: 107 placement repair buffers (`place*`) and 15 wire repair buffers (`wire*`), left behind when later repair removed their loads, and 8 clock leaf buffers (5 `clkleaf_split_*`, 3 `clkleaf_port_*`) whose registers the port register balance moved to other leaves. The clock ones still switch every cycle. Counted by an OpenDB read of `6_final.odb`; the tree builder's 483 `clkload*` cells are its intended dummy loads and not counted. They cost area and some power only; the flow should remove them after each balance and repair.
 - The power check of the sign-off counts the macros at 47.8 mW (the specification's 19.8 mW on top of their Liberty files' power), while the power split of the specification's section 9.4 scales the estimate by access rate to 5.5 mW. The IR analysis carries the larger figure, so its drop is pessimistic on the macros' share.
 
 ## Tools
