@@ -57,10 +57,11 @@ These were found by reading the design and its reports, or by runs, and no targe
 - The Liberty models carry no on-chip variation: OpenSTA sets the 5% derates aside while it writes them, and their output hold arcs are the late clock-to-output arcs. Against flat timing with derates, input setup reads up to 38.5 ps better on the model (run route-2's views). The chip should time hold at this block's outputs on its netlist.
 - The macros have typical-only, abstract timing views and no power model. Their timing carries the SDC's 10% derate, their power is the specification's estimate, and every IR and power figure that includes them is an estimate.
 - One RC set of the kit serves SS, TT and FF extraction, so the three corners' parasitics are equal.
-- The tree builder places leaf buffers at H-tree taps, far from gated registers; the flow moves and splits them afterwards (`flow/clock_leaves.tcl`), and their arrivals are balanced only by hold and setup repair after that.
+- The tree builder places leaf buffers at H-tree taps, far from gated registers; the flow moves and splits them afterwards (`flow/clock_leaves.tcl`), which moves their arrivals by up to 128 ps. Only the port registers are balanced again (`flow/port_balance.tcl`); the other registers' skew is left to hold and setup repair, which is one reason for the 1,137 hold insertions at the tree stage and 657 at global route.
+- Hold at FF is met by 1.02 ps, on a path from the weight memory's read register to a lane accumulator (`runs/route-4.rst`), so a top that times the block flat should keep some margin.
 - The macros' write-data pins need about 50 ps of hold at every corner, which takes about 1,200 hold buffers in front of them.
 - The signed-off database (route-4) holds 130 buffers that drive nothing: 107 placement repair buffers (`place*`) and 15 wire repair buffers (`wire*`), left behind when later repair removed their loads, and 8 clock leaf buffers (5 `clkleaf_split_*`, 3 `clkleaf_port_*`) whose registers the port register balance moved to other leaves. The clock ones still switch every cycle. Counted by an OpenDB read of `6_final.odb`; the tree builder's 483 `clkload*` cells are its intended dummy loads and not counted. They cost area and some power only; the flow should remove them after each balance and repair.
-- The power check of the sign-off counts the macros at 47.8 mW (the specification's 19.8 mW on top of their Liberty files' power), while the power split of the specification's section 9.4 scales the estimate by access rate to 5.5 mW. The IR analysis carries the larger figure, so its drop is pessimistic on the macros' share.
+- The power check of the sign-off counts the macros at 47.9 mW (the specification's 19.8 mW on top of their Liberty files' power), while the power split of the specification's section 9.4 scales the estimate by access rate to 5.5 mW. The IR analysis carries the larger figure, so its drop is pessimistic on the macros' share.
 
 ## Tools
 
