@@ -7,6 +7,7 @@
 # variant, which starts as a copy of the routed variant, and writes it back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] clock_ports.tcl]
 load_design 6_1_fill.odb 6_1_fill.sdc
 set ::clock_tree_built 1
 source $::env(PRECODER_SDC)
@@ -43,6 +44,7 @@ foreach inst [$block getInsts] {
 # The global router follows the edits from here, so that it routes their nets.
 remove_fillers
 global_route -start_incremental
+clock_port_receivers BUFx4_ASAP7_75t_L 5.0
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
@@ -93,6 +95,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_clock_ports
 
 # ---------------------------------------------------------------- reroute
 
