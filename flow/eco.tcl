@@ -8,6 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] clock_ports.tcl]
+source [file join [file dirname [file normalize [info script]]] dead_cells.tcl]
 load_design 6_1_fill.odb 6_1_fill.sdc
 set ::clock_tree_built 1
 source $::env(PRECODER_SDC)
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 clock_port_receivers BUFx4_ASAP7_75t_L 5.0
+lassign [remove_dead_buffers] removed_count removed_inputs
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
@@ -62,7 +64,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- nothing to do
 
 # The stage still writes its database, so that the final views come from it.
-if {[llength $changed] == 0} {
+if {[llength $changed] == 0 && $removed_count == 0} {
     global_route -end_incremental
     puts "eco: nothing to repair, the routed database is written unchanged"
     filler_placement $::env(FILL_CELLS)
@@ -73,7 +75,7 @@ if {[llength $changed] == 0} {
     close $marker
     exit
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: [llength $changed] cells added or resized, $removed_count removed"
 
 # ---------------------------------------------------------------- placement
 
@@ -148,6 +150,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The nets that fed removed cells keep wires to pins that are gone.
+foreach name $removed_inputs {
+    dict set touched $name [$block findNet $name]
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -213,5 +219,5 @@ report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 set marker [open $::env(RESULTS_DIR)/7_eco.done w]
-puts $marker "[llength $changed] cells changed, [dict size $touched] nets rerouted"
+puts $marker "[llength $changed] cells changed, $removed_count removed, [dict size $touched] nets rerouted"
 close $marker
