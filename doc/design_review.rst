@@ -95,6 +95,20 @@ finding is listed below with its cause and the change that answers it.
 
    "H1", "17 of 427 core_clk port registers arrived up to 66.4 ps from their mean at SS against 58.8 ps. The tree stage had balanced them to 40 ps, and the leaf pass before routing then moved and split the leaves that the balance had filled.", "medium", "The port register balance (flow/port_balance.tcl) runs again after the leaf pass before routing, three rounds at 35 ps, and prints the spread before and after each round. On route-3's tree database it took the worst register from 128.3 ps to 38.6 ps at the placement estimate.", "signoff clocks, port_skew, on run route-4"
    "H2", "The ECO stage held hold to a 5 ps margin, so a met endpoint at +1.25 ps was buffered, and its reroute of 201 nets ran the router's whole first pass (22 min, 37 GB) and did not end within the session.", "medium", "The ECO's hold margin is 0 by default (flow/eco.tcl): route-3's flow extraction and sign-off read the same FF hold, +1.25 ps, so the stage repairs what is violated and writes the routed database unchanged when nothing is.", "make eco in make signoff on run route-4"
-   "H3", "The SS Liberty model's port slack differs from flat timing by 5.4 to 5.7 ps on the 66 capture_tdata, capture_tlast and capture_tvalid setup checks, and by up to 26 ps on output hold checks, which the model's arcs bound.", "low", "None in the views. Both paths of capture_tdata[0] at SS on route-3's views, without derates, split the 5.66 ps: the model gives cal_clk one lumped pin capacitance of 8.39 fF, where flat timing's reduced RC model of the routed clock input sees 7.26 fF on the capture edge, so the SDC's driving cell is 1.67 ps later into the model and its slew 64.7 ps against 60.6 ps, and the model's setup arc at that slew is 3.95 ps smaller than the flat path (setup plus data delay minus clock latency). The check lists every difference above 5 ps, and the row stays on the pending list. The chip should time the block's ports on its netlist and SPEF, which the views include.", "make check-views in make signoff on run route-4"
+   "H3", "The SS Liberty model's port slack differs from flat timing by 5.4 to 5.7 ps on the 66 capture_tdata, capture_tlast and capture_tvalid setup checks, and by up to 26 ps on output hold checks, which the model's arcs bound.", "low", "Both paths of capture_tdata[0] at SS on route-3's views, without derates, split the 5.66 ps: the model gives cal_clk one lumped pin capacitance of 8.39 fF, where flat timing's reduced RC model of the routed clock input sees 7.26 fF on the capture edge, so the SDC's driving cell is 1.67 ps later into the model and its slew 64.7 ps against 60.6 ps, and the model's setup arc at that slew is 3.95 ps smaller than the flat path. The cause is the clock port's net, two BUFx24 over 40 um of wire: the fix is row H6. The output hold differences are the model's late clock-to-output arcs and stay (README, known weaknesses).", "make check-views in make signoff on run route-5: capture stream setup +0.3 to +0.5 ps, hold +0.5 to +0.7 ps, 0 checks over 5 ps outside the model limits"
    "H4", "CI took 2,457 s with the flow to global placement; the placer's timing-driven passes take about 14 of the stage's 15 minutes.", "low", "None kept. Placing without the timing- and routability-driven passes took CI to 1,372 s on a clean checkout, but its database failed the floorplan check: two lane flops of g_lane[7] overlapped the north-east keep-out. CI keeps the flow's own global placement, and its time stays above the 20-minute aim (section 'Use' of the README).", "CI on a clean checkout, floorplan check"
    "H5", "In the first part of run route-4 the new balance before routing moved 30 registers onto leaf buffers that it had hung high on the core_clk tree, a leaf of 33 sinks over 65 um, and global routing read 98.8 ps of clock slew at TT against 60 ps.", "medium", "A register moves only to a leaf that stays within the leaf pass's limits with it (span 30 um, fanout times span 500), and only the first round hangs new leaf buffers (flow/port_balance.tcl, flow/pre_route.tcl).", "signoff clocks, slew at TT 29.1 ps and port skew 29.4 ps, on run route-4"
+
+6 Findings of run route-5
+=========================
+
+Run route-5 made its changes in the ECO stage on route-4's routed database.
+Each finding is listed below with its cause and the change that answers it.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "H6", "The clock ports met long nets: cal_clk drove two BUFx24 roots over 40 um of wire (8.39 fF), core_clk a repair buffer 25 um from its pin. The chip's clock driver sees the wire, and the block's Liberty model, which lumps a pin's load, misses the wire's resistance (row H3).", "medium", "The ECO stage puts a BUFx4_ASAP7_75t_L at each clock pin that takes every load of the port net (flow/clock_ports.tcl), 1.5 and 2.4 um from the pins on route-5. core_clk's insertion grows by 15.4 ps at SS; the port budgets count from the registers' mean arrival and do not move.", "signoff slack, clocks and electrical on run route-5; make check-views on run route-5"
+   "H7", "Route-4's signed-off database held 122 data-path buffers that drove nothing and 53 that fed only those. The 107 place* buffers were made by the placer's timing-driven repair on the nets from each scan flop's QN to its own SI, which the scan swap connects until the stitch, and the stitch then moved every SI to its chain.", "low", "The ECO stage removes every buffer and inverter off the clock nets that drives nothing, again until none is left, and reroutes the nets that fed them (flow/dead_cells.tcl): 175 on route-5. The 8 dead clock leaf buffers and the tree builder's dummy loads stay, as their inputs load the tree as it was balanced. The flow still makes the place* buffers: the stitch, or a tie in place of the QN, should keep repair off the SI pins in the next full run.", "OpenDB count on route-4's stage databases (runs/route-5.rst); signoff equiv, gatesim and slack on run route-5"
+   "H8", "The ECO stage's router stopped with DRT-1231 in its third pass at a lane adder pin that the ECO had not touched. Its retry started from a database that had lost its routed wires, routed the block afresh (21,406 markers after the first pass) and ended after 64 passes with 269 Metal Spacing markers between clock nets under the tree's double-spacing rule and rails or clock gate pins. FF hold went from +1.02 to +0.58 ps.", "medium", "None in this run. The sign-off's router check and the kit's deck find none of the 269 (no M2 spacing marker of the deck anywhere), so they are read as breaches of the clock rule's extra spacing only. The stage should read the database again before a retry rather than route what the stopped router left, and hold a hold margin of a few ps through the reroute; the ECO took 2 h 39 min.", "make eco in make signoff on run route-5 (runs/route-5.rst)"

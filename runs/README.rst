@@ -2,7 +2,8 @@
 Implementation runs
 ===================
 
-Release 1.0 is run route-4 (``release-1.0.rst``). Each run below was made at
+Release 1.0 is run route-4 (``release-1.0.rst``) and release 1.1 is run
+route-5 (``release-1.1.rst``). Each run below was made at
 the commit named, at the thread count given in its
 record. WNS and TNS are the flow's own figures at the slow corner (SS, 0.63 V,
 100 C) in functional mode, with scan flops and the SDC's 5% derates: ideal
@@ -124,3 +125,14 @@ run's own record.
      - 111,673
      - 13,535
      - ``route-4.rst``
+   * - route-5
+     - bd22bfe, route-4's stages up to GDS, 12 threads
+     - ECO stage (clock port buffers, 175 dead buffers removed), whole sign-off: SIGNOFF PASS
+     - +16.9 (sign-off, func SS)
+     - 0
+     - +0.58 (FF), both modes
+     - route-4's guides
+     - 0 sign-off router markers; deck 0; 269 markers in the ECO router's own report
+     - 111,500
+     - 13,520
+     - ``route-5.rst``

@@ -4,11 +4,11 @@
 
 ![Routed layout of the precoder](doc/img/precoder_routed.png)
 
-The picture shows the signed-off database of run route-4 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them.
+The picture shows the signed-off database of run route-5 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them.
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output of the closing run route-4 (`runs/route-4.rst`), `make signoff RECORD=1 THREADS=12` from a clean checkout at commit `31d2b77`. The ECO stage found nothing to repair and wrote the routed database unchanged. Of the project's own checks, the routed-layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the IR maps and the power ratio pass; the views read-back check is a listed miss (`signoff/pending`, review row H3). The project checks ran beside the sign-off rather than after it, with the commands of `scripts/signoff_checks.sh`, for time (`runs/route-4.rst`). Figures below come from run route-4 unless a row names another run; `runs/signoff.csv` holds its figures. Release 1.0 (`runs/release-1.0.rst`) is this database: `signoff run signoff/precoder.toml --release` on it gave **SIGNOFF PASS** as well (29 passed, `record` included). Its tag `v1.0` is commit `80c1ffb`, whose build inputs are those of `31d2b77`; later commits change only documents.
+The block is **signed off**: `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output of run route-5 (`runs/route-5.rst`), `make signoff RECORD=1 THREADS=12` at commit `bd22bfe`, and every project check of `scripts/signoff_checks.sh` passed in the same run: the routed-layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the views read-back check and its bad case, and the power ratio. Route-5 ran in a copy of the closing run route-4's checkout and build folder, so make reused route-4's stages up to GDS, whose inputs `bd22bfe` leaves unchanged, and ran the ECO stage, the final report, the GDS, the sign-off and the checks afresh. Its ECO stage puts one clock buffer at each clock pin, which closed the views read-back check, and removes 175 data-path buffers that drove nothing. Figures below come from run route-5 unless a row names another run; `runs/signoff.csv` holds its figures. Release 1.1 (`runs/release-1.1.rst`) is this database; release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) is route-4's.
 
 ## Targets
 
@@ -16,38 +16,37 @@ The table compares each target with its measured figure and names the run that g
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.33 | route-4 sign-off, bench on RTL | met |
-| Bench on RTL, synthesized and final netlists | all runs pass | 14 of 14, 20 of 20 | route-4 sign-off, `bench`, `gatesim` | met |
-| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-4 sign-off, `coverage` | met |
-| Mutants, overall and control | 85% and 70% | 86.7% and 90.0% | route-4 sign-off, `mutants` | met |
-| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 | route-4 sign-off, `equiv`, `rtl` | met |
-| Synthesized cells | at most 150,000 | 99,508 | route-4 sign-off, `size` | met |
-| Placed cells against the plan | 115,000 within 20% | 111,673 | route-4, `scripts/check_layout.py` | met |
-| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-4 sign-off, `goals` | met |
-| Setup, every mode and corner | 0 ps | +15.6 ps (func, SS) | route-4 sign-off, `slack` | met |
-| Hold, every mode and corner | 0 ps | +1.02 ps (FF), +6.0 ps (TT), +9.7 ps (SS) | route-4 sign-off, `slack` | met |
-| Port register skew, core_clk | 58.8 ps | 29.4 ps (SS), 22.9 (TT), 19.9 (FF) | route-4 sign-off, `clocks` | met |
-| Port register skew, cal_clk | 101.7 ps | 4.5 ps (SS) | route-4 sign-off, `clocks` | met |
-| Clock slew at typical | 60 ps | 29.1 ps | route-4 sign-off, `clocks` | met |
-| Slew, capacitance, port buffers | clean | clean, 0 ports without a buffer | route-4 sign-off, `electrical` | met |
-| Routing, router's checker | 0 markers | 0 | route-4 sign-off, `routing` | met |
-| LVS | clean | 7 of 7 items | route-4 sign-off, `lvs` | met |
-| DRC | clean | 0 markers of the judged rules on the 97 of 484 windows that the tool drew; 58,236 markers of 15 rules that stock blocks break are not judged | route-4 sign-off, `drc` | met |
-| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.65 mV), VSS 1.95% (12.30 mV); times 1.25: 1.91% and 2.44% against 3% (estimate, macro power) | route-4 sign-off, `ir` | met |
-| Virus power at SS | | 83.3 mW: macros 47.9 mW (estimate), internal 47.2, switching 14.1, clock tree 8.8, leakage 2.2 mW | route-4 sign-off, `power` | recorded |
-| Virus against sustained cell power | at least 1.15 times | 1.456 | route-4, `scripts/power_ratio.sh` | met |
-| Utilization | 54% at the start | 57.1% routed | route-4 sign-off, `placement` | met |
-| Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-4, `scripts/scan_shift.py` | met |
-| Four-state reset | no unknown control output | none unknown | route-4, `make fourstate` | met |
-| Hand-off views read back | ports match, model within 5 ps of flat | see `signoff/pending` | route-4, `make check-views` | open |
-| CI time | about 20 min | 32.6 min (1,953 s) | `.ci/run` on a clean checkout of `31d2b77` | open |
+| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.33 | route-5 sign-off, bench on RTL | met |
+| Bench on RTL, synthesized and final netlists | all runs pass | 14 of 14, 20 of 20 | route-5 sign-off, `bench`, `gatesim` | met |
+| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-5 sign-off, `coverage` | met |
+| Mutants, overall and control | 85% and 70% | 86.7% and 90.0% | route-5 sign-off, `mutants` | met |
+| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 | route-5 sign-off, `equiv`, `rtl` | met |
+| Synthesized cells | at most 150,000 | 99,508 | route-5 sign-off, `size` | met |
+| Placed cells against the plan | 115,000 within 20% | 111,500 | route-5, `scripts/check_layout.py` | met |
+| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-5 sign-off, `goals` | met |
+| Setup, every mode and corner | 0 ps | +16.9 ps (func, SS) | route-5 sign-off, `slack` | met |
+| Hold, every mode and corner | 0 ps | +0.58 ps (FF), +5.5 ps (TT), +9.2 ps (SS) | route-5 sign-off, `slack` | met |
+| Port register skew, core_clk | 58.8 ps | 29.1 ps (SS), 22.6 (TT), 19.5 (FF) | route-5 sign-off, `clocks` | met |
+| Port register skew, cal_clk | 101.7 ps | 4.3 ps (SS) | route-5 sign-off, `clocks` | met |
+| Clock slew at typical | 60 ps | 28.9 ps | route-5 sign-off, `clocks` | met |
+| Slew, capacitance, port buffers | clean | clean, 0 ports without a buffer | route-5 sign-off, `electrical` | met |
+| Routing, router's checker | 0 markers | 0 (the ECO router's own report lists 269, review row H8) | route-5 sign-off, `routing` | met |
+| LVS | clean | 7 of 7 items | route-5 sign-off, `lvs` | met |
+| DRC | clean | 0 markers of the judged rules on the 97 windows that the tool drew; 58,395 markers of 15 rules that stock blocks break are not judged | route-5 sign-off, `drc` | met |
+| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.64 mV), VSS 1.95% (12.30 mV); times 1.25: 1.91% and 2.44% against 3% (estimate, macro power) | route-5 sign-off, `ir` | met |
+| Virus power at SS | | 83.2 mW: macros 47.9 mW (estimate), internal 47.1, switching 14.1, clock tree 8.8, leakage 2.2 mW | route-5 sign-off, `power` | recorded |
+| Virus against sustained cell power | at least 1.15 times | 1.456 | route-5, `scripts/power_ratio.sh` | met |
+| Utilization | 54% at the start | 57.1% routed | route-5 sign-off, `placement` | met |
+| Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-5, `scripts/scan_shift.py` | met |
+| Four-state reset | no unknown control output | none unknown | route-5, `make fourstate` | met |
+| Hand-off views read back | ports match, model within 5 ps of flat | ports match; capture stream setup +0.3 to +0.5 ps, 0 checks over 5 ps outside the model limits | route-5, `make check-views` | met |
+| CI time | about 20 min | 25.0 min (1,502 s) | CI's run of `.ci/run` on commit `d3f65a5` | open |
 
 ## What is open
 
-- The views read-back check: the SS Liberty model's port slack differs from flat timing by more than 5 ps on the capture stream's setup checks (a row of `signoff/pending` with route-4's figures, review row H3). The views themselves are built and read back, and their bad case fails as it should.
-- CI takes 32.6 min against its 20-minute aim (review row H4).
-- The closing run did not run as one uninterrupted `make signoff`: its first part was stopped in detailed routing for a clock slew miss, the fix was committed, and `make signoff` ran again in the same checkout from global routing on; its project checks ran beside the sign-off with the commands of `scripts/signoff_checks.sh` instead of after it (`runs/route-4.rst`).
-- No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the closing run's checkout `lock` had nothing to compare.
+- CI takes 25.0 min against its 20-minute aim (review row H4). Synthesis, the floorplan and the placer's global placement are its critical path, all the signed-off flow's own; the placer's routability passes (seven in CI's log, each reverting to its snapshot, none reaching the target) are the largest part that a flow change could cut, which needs a full run to judge.
+- Route-5 is not one `make signoff` from an empty folder: it reused route-4's stages up to GDS (route-4 itself ran in two parts, `runs/route-4.rst`). The power ratio in that run reused route-4's sustained activity from the copied folder; it was run again with the sustained run simulated on route-5's netlist and gave the same figures (`runs/route-5.rst`).
+- No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the run's checkout `lock` had nothing to compare.
 
 ## Known weaknesses
 
@@ -58,9 +57,10 @@ These were found by reading the design and its reports, or by runs, and no targe
 - The macros have typical-only, abstract timing views and no power model. Their timing carries the SDC's 10% derate, their power is the specification's estimate, and every IR and power figure that includes them is an estimate.
 - One RC set of the kit serves SS, TT and FF extraction, so the three corners' parasitics are equal.
 - The tree builder places leaf buffers at H-tree taps, far from gated registers; the flow moves and splits them afterwards (`flow/clock_leaves.tcl`), which moves their arrivals by up to 128 ps. Only the port registers are balanced again (`flow/port_balance.tcl`); the other registers' skew is left to hold and setup repair, which is one reason for the 1,137 hold insertions at the tree stage and 657 at global route.
-- Hold at FF is met by 1.02 ps, on a path from the weight memory's read register to a lane accumulator (`runs/route-4.rst`), so a top that times the block flat should keep some margin.
+- Hold at FF is met by 0.58 ps, on a path from the weight memory's read register to a lane accumulator (`runs/route-5.rst`; 1.02 ps in route-4 before the ECO's reroute moved its wires), so a top that times the block flat should keep some margin. The ECO stage repairs hold at a margin of 0 before its reroute and does not time the rerouted layout again.
 - The macros' write-data pins need about 50 ps of hold at every corner, which takes about 1,200 hold buffers in front of them.
-- The signed-off database (route-4) holds 130 buffers that drive nothing: 107 placement repair buffers (`place*`) and 15 wire repair buffers (`wire*`), left behind when later repair removed their loads, and 8 clock leaf buffers (5 `clkleaf_split_*`, 3 `clkleaf_port_*`) whose registers the port register balance moved to other leaves. The clock ones still switch every cycle. Counted by an OpenDB read of `6_final.odb`; the tree builder's 483 `clkload*` cells are its intended dummy loads and not counted. They cost area and some power only; the flow should remove them after each balance and repair.
+- The flow still leaves buffers that drive nothing: the placer's repair buffers the nets from each scan flop's QN to its own SI, which the scan swap connects until the stitch, and the stitch then moves the SI pins (review row H7). The ECO stage removes them (175 on route-5, with 53 that fed only those); 8 clock leaf buffers that the port register balance emptied (5 `clkleaf_split_*`, 3 `clkleaf_port_*`) stay, since their inputs load the tree as it was balanced, and still switch every cycle. The tree builder's 483 `clkload*` cells are its intended dummy loads.
+- The ECO stage's router is slow and not clean by its own count: on route-5 it stopped once with DRT-1231 at a pin that the ECO had not touched, its retry routed the whole block afresh from a database that had lost its wires, and it ended with 269 M1 and M2 spacing markers between clock nets under the tree's double-spacing rule and rails, which the sign-off's router check and the kit's deck do not flag (review row H8). The stage took 2 h 39 min.
 - The power check of the sign-off counts the macros at 47.9 mW (the specification's 19.8 mW on top of their Liberty files' power), while the power split of the specification's section 9.4 scales the estimate by access rate to 5.5 mW. The IR analysis carries the larger figure, so its drop is pessimistic on the macros' share.
 
 ## Tools
@@ -79,7 +79,7 @@ The whole sign-off, which takes hours and runs outside CI, is:
 
     make signoff
 
-It rebuilds the layout from synthesis to GDS, runs the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: repair of whatever the routed, extracted layout still violates, incremental routing, fill and the final views; with nothing to repair it writes the routed database unchanged and says so), regenerates the supply sources under the bumps, and runs `signoff run signoff/precoder.toml` in both modes on the ECO's output. It then runs the project's own checks in `scripts/signoff_checks.sh`: the routed-layout check and its bad case, the scan shift simulation through every chain of the final netlist, the four-state reset simulation, the hand-off views with their read-back check and its bad case, and the virus against sustained power ratio. A check listed in `signoff/pending` prints OPEN with its reason.
+It rebuilds the layout from synthesis to GDS, runs the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: a clock buffer at each clock pin (`flow/clock_ports.tcl`), removal of the data-path buffers that drive nothing (`flow/dead_cells.tcl`), repair of whatever the routed, extracted layout still violates, rerouting of the nets around every changed cell, fill and the final views; with nothing to change it writes the routed database unchanged and says so), regenerates the supply sources under the bumps, and runs `signoff run signoff/precoder.toml` in both modes on the ECO's output. It then runs the project's own checks in `scripts/signoff_checks.sh`: the routed-layout check and its bad case, the scan shift simulation through every chain of the final netlist, the four-state reset simulation, the hand-off views with their read-back check and its bad case, and the virus against sustained power ratio. A check listed in `signoff/pending` prints OPEN with its reason.
 
 The hand-off views are built by
 
