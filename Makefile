@@ -80,9 +80,27 @@ eco:
 	cp $(WORK_HOME)/$(VARIANT)_outline.mk $(WORK_HOME)/$(ECO_VARIANT)_outline.mk
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) eco-run
 
+# The edits end in 7_eco_edit.odb, or in 7_eco.done when nothing is left to
+# repair. Detailed routing then takes up to three sessions, each from
+# 7_eco_edit.odb (flow/eco_route.tcl); one that stops at a pin without access
+# adds the pin's cell to $(ECO_CLEAR), whose surroundings the next reroutes.
+ECO_CLEAR = $(RESULTS)/7_eco_clear.txt
+
 eco-run:
+	rm -f $(RESULTS)/7_eco.done $(RESULTS)/7_eco_edit.odb $(ECO_CLEAR)
 	$(ORFS) run RUN_SCRIPT=$(REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	test -f $(RESULTS)/7_eco.done
+	test -f $(RESULTS)/7_eco.done || test -f $(RESULTS)/7_eco_edit.odb
+	for attempt in 1 2 3; do \
+	    test -f $(RESULTS)/7_eco.done && break; \
+	    listed=$$(cat $(ECO_CLEAR) 2> /dev/null | wc -l); \
+	    ECO_ATTEMPT=$$attempt ECO_CLEAR_FILE=$(ECO_CLEAR) ECO_LOG_STEM=7_eco_route_$$attempt \
+	        $(ORFS) run RUN_SCRIPT=$(REPO)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$attempt; \
+	    test -f $(RESULTS)/7_eco.done && break; \
+	    test "$$(cat $(ECO_CLEAR) 2> /dev/null | wc -l)" -gt "$$listed" || \
+	        { echo "eco: routing attempt $$attempt failed without a pin to clear"; exit 1; }; \
+	done
+	test -f $(RESULTS)/7_eco.done || { echo "eco: not routed in three attempts"; exit 1; }
+	cat $(RESULTS)/7_eco.done
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 
 # ---------------------------------------------------------------- function

@@ -96,6 +96,11 @@ export PLACE_DENSITY         = 0.55
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 10
 export GPL_TIMING_DRIVEN     = 1
+# No routability passes: in route-5's CI run the placer ran seven, each
+# reverted to its snapshot short of the target, and ended on an inflation of
+# 55 um2 (0.45%), while route-4's global route had no overflow with at most
+# 33% of any layer in use. Without them the placer took 554 s for 670 s.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 

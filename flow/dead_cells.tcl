@@ -6,8 +6,8 @@
 # Route-4's signed-off database held 130 buffers whose output reached no pin:
 # 107 from placement repair (place*), 15 from wire repair (wire*), and 8 clock
 # leaf buffers that the port-register balance emptied (clkleaf_split_*,
-# clkleaf_port_*). The flow that leaves them is unchanged; the ECO stage
-# removes the data-path ones. Cells on a clock net stay: their input loads the
+# clkleaf_port_*). The scan stitch (flow/scan_stitch.tcl) removes the
+# data-path ones that it leaves, and the ECO stage any found later. Cells on a clock net stay: their input loads the
 # tree as it was balanced and signed off, like the tree builder's own dummy
 # loads (clkload*), which are dead by design.
 #

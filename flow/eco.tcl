@@ -162,62 +162,12 @@ dict for {name net} $touched {
 puts "eco: $moved cells moved, added or resized, [dict size $touched] nets to reroute"
 global_route -end_incremental
 
-# The flow's own router settings (flow/config.mk and the platform's)
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt]
+# ---------------------------------------------------------------- hand-over to the router
 
-# Should a pin still lose its access, the nets of every cell around it lose
-# their wires too and the router runs again.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-        break
-    }
-    set log [open $::env(LOG_DIR)/7_eco.log]
-    set text [read $log]
-    close $log
-    set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
-    if {$attempt == 3 || [llength $found] == 0} {
-        error "eco: detailed_route failed: $message"
-    }
-    lassign [lrange $found end-2 end] -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco: no instance $inst_name after $message"
-    }
-    set box [$inst getBBox]
-    set cleared 0
-    global_route -start_incremental
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
-            || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-    }
-    global_route -end_incremental
-    puts "eco: attempt $attempt stopped at $inst_name/$pin_name, $cleared wires destroyed around it"
-}
-
-# ---------------------------------------------------------------- fill and write
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-set marker [open $::env(RESULTS_DIR)/7_eco.done w]
+# Detailed routing runs in sessions of its own (flow/eco_route.tcl), each from
+# this database: a router that stops leaves the session's wires in a state
+# that a retry must not start from.
+orfs_write_db $::env(RESULTS_DIR)/7_eco_edit.odb
+set marker [open $::env(RESULTS_DIR)/7_eco_edit.txt w]
 puts $marker "[llength $changed] cells changed, $removed_count removed, [dict size $touched] nets rerouted"
 close $marker

@@ -139,6 +139,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
     utl::info FLW 944 "scan chain $chain: [llength $flops] flops, [lindex $flops 0] to $tail"
 }
 
+# Until the stitch, each scan flop's SI hangs on its own QN, and the placer's
+# timing repair buffered some of those nets. Those buffers now drive nothing
+# (107 place* and 66 wire* reached route-4's signed-off database): remove them.
+source [file join [file dirname [file normalize [info script]]] dead_cells.tcl]
+remove_dead_buffers
+
 # the scan port buffers' supply pins
 global_connect
 
