@@ -76,8 +76,11 @@ blocked() {
 }
 
 # ---------------------------------------------------------------- flow to global placement
+# The stages' metric reports are left out (SKIP_REPORT_METRICS): they only
+# report, and the floorplan database came out the same without them (sha1
+# f129eedf18 both ways) in 176 s for 312.
 rm -f "$database"
-begin gp make --no-print-directory gp VARIANT=$variant THREADS=$flow_threads
+begin gp make --no-print-directory gp VARIANT=$variant THREADS=$flow_threads EXTRA=SKIP_REPORT_METRICS=1
 
 # ---------------------------------------------------------------- model
 step model-test python3 -m pytest -q model/test_model.py
