@@ -96,7 +96,7 @@ finding is listed below with its cause and the change that answers it.
    "H1", "17 of 427 core_clk port registers arrived up to 66.4 ps from their mean at SS against 58.8 ps. The tree stage had balanced them to 40 ps, and the leaf pass before routing then moved and split the leaves that the balance had filled.", "medium", "The port register balance (flow/port_balance.tcl) runs again after the leaf pass before routing, three rounds at 35 ps, and prints the spread before and after each round. On route-3's tree database it took the worst register from 128.3 ps to 38.6 ps at the placement estimate.", "signoff clocks, port_skew, on run route-4"
    "H2", "The ECO stage held hold to a 5 ps margin, so a met endpoint at +1.25 ps was buffered, and its reroute of 201 nets ran the router's whole first pass (22 min, 37 GB) and did not end within the session.", "medium", "The ECO's hold margin is 0 by default (flow/eco.tcl): route-3's flow extraction and sign-off read the same FF hold, +1.25 ps, so the stage repairs what is violated and writes the routed database unchanged when nothing is.", "make eco in make signoff on run route-4"
    "H3", "The SS Liberty model's port slack differs from flat timing by 5.4 to 5.7 ps on the 66 capture_tdata, capture_tlast and capture_tvalid setup checks, and by up to 26 ps on output hold checks, which the model's arcs bound.", "low", "Both paths of capture_tdata[0] at SS on route-3's views, without derates, split the 5.66 ps: the model gives cal_clk one lumped pin capacitance of 8.39 fF, where flat timing's reduced RC model of the routed clock input sees 7.26 fF on the capture edge, so the SDC's driving cell is 1.67 ps later into the model and its slew 64.7 ps against 60.6 ps, and the model's setup arc at that slew is 3.95 ps smaller than the flat path. The cause is the clock port's net, two BUFx24 over 40 um of wire: the fix is row H6. The output hold differences are the model's late clock-to-output arcs and stay (README, known weaknesses).", "make check-views in make signoff on run route-5: capture stream setup +0.3 to +0.5 ps, hold +0.5 to +0.7 ps, 0 checks over 5 ps outside the model limits"
-   "H4", "CI took 2,457 s with the flow to global placement; the placer's timing-driven passes take about 14 of the stage's 15 minutes.", "low", "None kept. Placing without the timing- and routability-driven passes took CI to 1,372 s on a clean checkout, but its database failed the floorplan check: two lane flops of g_lane[7] overlapped the north-east keep-out. CI keeps the flow's own global placement, and its time stays above the 20-minute aim (section 'Use' of the README): 1,502 s in CI's run of commit d3f65a5, 1,995 s on a clean checkout of c4b30ae beside the release 1.1 run. The placer's seven routability passes, each reverted without reaching its target, are the part that a flow change could cut; that change needs a full run to judge and was not made.", "CI on a clean checkout, floorplan check"
+   "H4", "CI took 2,457 s with the flow to global placement; the placer's timing-driven passes take about 14 of the stage's 15 minutes.", "low", "Placing without the timing- and routability-driven passes took CI to 1,372 s but failed the floorplan check (two lane flops of g_lane[7] in the north-east keep-out), so the timing-driven passes stay. The flow now places without the routability passes, which each reverted to their snapshot and ended at 0.45% of inflation while route-4's global route had no overflow (flow/config.mk, commit 2e94392), and CI's stages leave out their metric reports, which gives the same floorplan and placement databases bit for bit (scripts/ci.sh, commit de3d942). A clean checkout of de3d942 passed CI in 1,666 s beside run route-6, against 1,995 s for c4b30ae beside the release 1.1 run; CI on an idle machine is not yet timed, so the 20-minute aim stays open.", "CI on clean checkouts of c4b30ae and de3d942; sha1 of the floorplan and placement databases with and without the reports; run route-6 for the flow change"
    "H5", "In the first part of run route-4 the new balance before routing moved 30 registers onto leaf buffers that it had hung high on the core_clk tree, a leaf of 33 sinks over 65 um, and global routing read 98.8 ps of clock slew at TT against 60 ps.", "medium", "A register moves only to a leaf that stays within the leaf pass's limits with it (span 30 um, fanout times span 500), and only the first round hangs new leaf buffers (flow/port_balance.tcl, flow/pre_route.tcl).", "signoff clocks, slew at TT 29.1 ps and port skew 29.4 ps, on run route-4"
 
 6 Findings of run route-5

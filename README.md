@@ -10,6 +10,8 @@ The picture shows the signed-off database of run route-5 (the power-only M8 and 
 
 The block is **signed off**: `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output of run route-5 (`runs/route-5.rst`), `make signoff RECORD=1 THREADS=12` at commit `bd22bfe`, and every project check of `scripts/signoff_checks.sh` passed in the same run: the routed-layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the views read-back check and its bad case, and the power ratio. Route-5 ran in a copy of the closing run route-4's checkout and build folder, so make reused route-4's stages up to GDS, whose inputs `bd22bfe` leaves unchanged, and ran the ECO stage, the final report, the GDS, the sign-off and the checks afresh. Its ECO stage puts one clock buffer at each clock pin, which closed the views read-back check, and removes 175 data-path buffers that drove nothing. Figures below come from run route-5 unless a row names another run; `runs/signoff.csv` holds its figures. Release 1.1 (`runs/release-1.1.rst`) is this database: `signoff run signoff/precoder.toml --release` on it gave **SIGNOFF PASS** as well (29 passed, `record` included), and its tag `v1.1` is commit `17d7178`, whose build inputs are those of `bd22bfe`; later commits change only documents. Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) is route-4's.
 
+Commits after `66eb0de` change the flow itself: `2e94392` places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database; `de3d942` leaves the stages' metric reports out of CI. The signed-off figures above are those of `bd22bfe`'s flow. Run route-6, one `make signoff RECORD=1 THREADS=12` of `2e94392` from an empty build folder, judges the new flow; until its record lands, main's flow is not signed off.
+
 ## Targets
 
 The table compares each target with its measured figure and names the run that gave it. Runs are described in `runs/README.rst`.
@@ -40,11 +42,11 @@ The table compares each target with its measured figure and names the run that g
 | Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-5, `scripts/scan_shift.py` | met |
 | Four-state reset | no unknown control output | none unknown | route-5, `make fourstate` | met |
 | Hand-off views read back | ports match, model within 5 ps of flat | ports match; capture stream setup +0.3 to +0.5 ps, 0 checks over 5 ps outside the model limits | route-5, `make check-views` | met |
-| CI time | about 20 min | 25.0 min (1,502 s); 33.3 min beside the release run | CI's run of `.ci/run` on commit `d3f65a5`; a clean checkout of `c4b30ae` | open |
+| CI time | about 20 min | 25.0 min (1,502 s) on `d3f65a5`; 27.8 min (1,666 s) on `de3d942` beside run route-6, against 33.3 min (1,995 s) on `c4b30ae` beside the release run | CI's run of `.ci/run` on commit `d3f65a5`; `.ci/run` on clean checkouts of `de3d942` and `c4b30ae` | open |
 
 ## What is open
 
-- CI takes 25.0 min against its 20-minute aim (review row H4). Synthesis, the floorplan and the placer's global placement are its critical path, all the signed-off flow's own; the placer's routability passes (seven in CI's log, each reverting to its snapshot, none reaching the target) are the largest part that a flow change could cut, which needs a full run to judge.
+- CI is not shown at its 20-minute aim (review row H4). Its critical path is the signed-off flow's synthesis, floorplan and global placement. Commit `2e94392` drops the placer's routability passes (in the flow, judged by run route-6) and `de3d942` leaves the stages' metric reports out of CI, which leave the floorplan and placement databases bit for bit the same. On a clean checkout of `de3d942` beside run route-6 (load 6 to 8 on 15 cores) CI passed in 1,666 s, against 1,995 s for `c4b30ae` beside the release run; no run on an idle machine has been timed since `d3f65a5`'s 1,502 s.
 - Route-5 is not one `make signoff` from an empty folder: it reused route-4's stages up to GDS (route-4 itself ran in two parts, `runs/route-4.rst`). The power ratio in that run reused route-4's sustained activity from the copied folder; it was run again with the sustained run simulated on route-5's netlist and gave the same figures (`runs/route-5.rst`).
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the run's checkout `lock` had nothing to compare.
 
@@ -73,7 +75,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. CI time: CI's own run of `.ci/run` on commit `d3f65a5` passed in 1,502 s (25.0 min). `.ci/run` on a clean checkout of commit `c4b30ae` with an empty HOME passed in 1,995 s (33.3 min) with release 1.1's `--release` run (4 jobs) beside it for its first 18 minutes: synthesis 6.5 min, floorplan 5.2 min, global placement 15.1 min at 8 threads (the placer itself 11.2 min), `--early` 2.9 min, the functional sign-off 4.8 min beside the flow. The critical path is the signed-off flow's synthesis, floorplan and global placement. The placer's log shows seven routability passes, each reverted to its snapshot without reaching the target, beside its two timing-driven passes. A CI run without the timing- and routability-driven passes took 1,372 s, but its database put two flops into the keep-out and failed the floorplan check, so CI keeps the flow's own placement, and its time stays above the 20-minute aim (review row H4).
+It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. The flow stages in CI run without their metric reports (`SKIP_REPORT_METRICS=1`), which only report: the floorplan and global placement databases came out with the same sha1 either way. CI time: `.ci/run` on a clean checkout of commit `de3d942` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), `--early` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that `c4b30ae` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of `d3f65a5`, before these changes, passed in 1,502 s (25.0 min) on the machine alone; no run of the present CI on an idle machine has been timed, so the 20-minute aim stays open (review row H4).
 
 The whole sign-off, which takes hours and runs outside CI, is:
 
