@@ -110,5 +110,19 @@ Each finding is listed below with its cause and the change that answers it.
    :widths: 5, 35, 8, 32, 20
 
    "H6", "The clock ports met long nets: cal_clk drove two BUFx24 roots over 40 um of wire (8.39 fF), core_clk a repair buffer 25 um from its pin. The chip's clock driver sees the wire, and the block's Liberty model, which lumps a pin's load, misses the wire's resistance (row H3).", "medium", "The ECO stage puts a BUFx4_ASAP7_75t_L at each clock pin that takes every load of the port net (flow/clock_ports.tcl), 1.5 and 2.4 um from the pins on route-5. core_clk's insertion grows by 15.4 ps at SS; the port budgets count from the registers' mean arrival and do not move.", "signoff slack, clocks and electrical on run route-5; make check-views on run route-5"
-   "H7", "Route-4's signed-off database held 122 data-path buffers that drove nothing and 53 that fed only those. The 107 place* buffers were made by the placer's timing-driven repair on the nets from each scan flop's QN to its own SI, which the scan swap connects until the stitch, and the stitch then moved every SI to its chain.", "low", "The ECO stage removes every buffer and inverter off the clock nets that drives nothing, again until none is left, and reroutes the nets that fed them (flow/dead_cells.tcl): 175 on route-5. The 8 dead clock leaf buffers and the tree builder's dummy loads stay, as their inputs load the tree as it was balanced. The flow still makes the place* buffers: the stitch, or a tie in place of the QN, should keep repair off the SI pins in the next full run.", "OpenDB count on route-4's stage databases (runs/route-5.rst); signoff equiv, gatesim and slack on run route-5"
-   "H8", "The ECO stage's router stopped with DRT-1231 in its third pass at a lane adder pin that the ECO had not touched. Its retry started from a database that had lost its routed wires, routed the block afresh (21,406 markers after the first pass) and ended after 64 passes with 269 Metal Spacing markers between clock nets under the tree's double-spacing rule and rails or clock gate pins. FF hold went from +1.02 to +0.58 ps.", "medium", "None in this run. The sign-off's router check and the kit's deck find none of the 269 (no M2 spacing marker of the deck anywhere), so they are read as breaches of the clock rule's extra spacing only. The stage should read the database again before a retry rather than route what the stopped router left, and hold a hold margin of a few ps through the reroute; the ECO took 2 h 39 min.", "make eco in make signoff on run route-5 (runs/route-5.rst)"
+   "H7", "Route-4's signed-off database held 122 data-path buffers that drove nothing and 53 that fed only those. The 107 place* buffers were made by the placer's timing-driven repair on the nets from each scan flop's QN to its own SI, which the scan swap connects until the stitch, and the stitch then moved every SI to its chain.", "low", "The ECO stage removes every buffer and inverter off the clock nets that drives nothing, again until none is left, and reroutes the nets that fed them (flow/dead_cells.tcl): 175 on route-5. Since commit 2e94392 the stitch runs the same removal after global placement (flow/scan_stitch.tcl): 133 place* buffers on route-6 and on CI's run of de3d942. On route-6 the placement database holds none, but the tree database holds 65 wire* buffers that drive nothing, fed from 15 nets; the ECO stage removed them. They appear at the tree stage, whose restitch by leaf removes the idle buffers it finds from the old SI nets (14 here); which step leaves these 65 was not traced. The 8 dead clock leaf buffers and the tree builder's dummy loads stay, as their inputs load the tree as it was balanced.", "OpenDB count on route-4's stage databases (runs/route-5.rst); the stitch's and the ECO stage's logs on run route-6 (runs/route-6.rst); signoff equiv, gatesim and slack on run route-6"
+   "H8", "The ECO stage's router stopped with DRT-1231 in its third pass at a lane adder pin that the ECO had not touched. Its retry started from a database that had lost its routed wires, routed the block afresh (21,406 markers after the first pass) and ended after 64 passes with 269 Metal Spacing markers between clock nets under the tree's double-spacing rule and rails or clock gate pins. FF hold went from +1.02 to +0.58 ps.", "medium", "Since commit 2e94392 the edits end in 7_eco_edit.odb and detailed routing takes up to three sessions, each reading that database (flow/eco.tcl, flow/eco_route.tcl, Makefile); a session that stops with DRT-1231 lists the pin's cell, and the next destroys the wires of every net within 2 um of it. On route-6 the first session stopped in the third pass as route-5's had, at a full adder's output pin in u_rls, and the second started from the edited database with its wires (1,057 markers after its first pass against route-5's 21,406). The stop itself is not cured: each attempt takes about 40 min before its third pass.", "make eco in make signoff on run route-6 (runs/route-6.rst)"
+
+7 Findings of run route-6
+=========================
+
+Run route-6 is one ``make signoff`` of commit 2e94392 from an empty build
+folder. Each finding is listed below with its cause and the change that
+answers it.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "H9", "The tree stage's hold repair reported 4,876 inserted hold buffers (route-4: 1,137) for 2,141 endpoints with a TNS of -90.3 ns (-86.4 ns): its loop stalled for about 2,000 iterations on u_output/tag_write[2]/SI at -115 ps, a scan hop onto leaf clkbuf_leaf_88_core_clk_regs at the east edge, whose branch buffer stands 100 um west.", "low", "None. The tree database holds 1,795 hold* cells against route-4's 1,721 and 109,420 cells against 109,146, so the count is the repair's own and the hold fix is the size it was; the stage took 26.5 min (route-4: 24.7). The long branch is the tree builder's, as in route-4 (level-3 branches up to 173 um against 152 um).", "OpenDB count of the tree databases of runs route-4 and route-6 (runs/route-6.rst)"
+   "H10", "The ECO stage sources the SDC before it reads the SPEF, so the port budgets refer to the register nearest the mean clock arrival under wire-load timing. On route-6 it read hold at -13.80 ps on layer_tdata to u_input/skid_data; a timing of the same database at FF alone with the SDC read after the SPEF, as sign-off reads it, gives -3.56 ps.", "medium", "None in this run: its view was the more pessimistic, and its 19 hold buffers cover both. The stage should read the SPEF first and source the SDC after it, so that it repairs against sign-off's own budgets.", "make eco in make signoff on run route-6; OpenSTA timing of route-6's routed database at FF (runs/route-6.rst)"

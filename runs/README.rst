@@ -136,3 +136,14 @@ run's own record.
      - 111,500
      - 13,520
      - ``route-5.rst``
+   * - route-6
+     - 2e94392, clean checkout, empty build folder, 12 threads
+     - GDS; ECO stage in its second routing attempt when recorded
+     - -0.054 (flow, global route); +18.36 (flow, extracted)
+     - -0.0001
+     - +15.0 (flow, global route); -3.56 (FF, extracted, before the ECO)
+     - 0 (global route)
+     - 0 router markers (flow route)
+     - 
+     - 
+     - ``route-6.rst``

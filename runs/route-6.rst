@@ -1,0 +1,175 @@
+=========================================================
+Run route-6: one make signoff from an empty build folder
+=========================================================
+
+The run is ``make signoff RECORD=1 THREADS=12`` in a clean checkout of
+commit ``2e94392``, with ``build/`` a link to a new, empty cache folder: the
+flow from synthesis to GDS, the ECO stage, the whole sign-off and
+``scripts/signoff_checks.sh``, in one command and one folder. Route-4 ran in
+two parts and route-5 reused route-4's stages; this run is the first of the
+block that made every result afresh. It started at 10:24. This record was written while the run was in its
+ECO stage; the sections below end where the run stood then.
+
+Changes against route-5's flow
+==============================
+
+* ``flow/config.mk``: ``GPL_ROUTABILITY_DRIVEN = 0``. In route-5's flow the
+  placer ran seven routability passes; each reverted to its snapshot short
+  of the target, and the last ended on an inflation of 55 um2 (0.45%),
+  while route-4's global route had no overflow with at most 33% of any
+  layer in use. From the same input database at 8 threads and under the
+  same light load, the placer took 681 s with the passes and 549 s without
+  them (the stage 741 and 617 s, metric reports left out in both). The
+  comment in ``flow/config.mk`` quotes 554 against 670 s, a pair from runs
+  under different loads.
+* ``flow/scan_stitch.tcl``: after the stitch, the buffers that drive
+  nothing are removed (``flow/dead_cells.tcl``). Here it removed 133
+  ``place*`` buffers, which the placer's timing-driven repair had put on the
+  nets from each scan flop's QN to its own SI (review row H7).
+* ``flow/eco.tcl``, ``flow/eco_route.tcl``, ``Makefile``: the ECO stage's
+  edits end in ``7_eco_edit.odb``, and its detailed routing takes up to
+  three OpenROAD sessions, each of which reads that database. A session
+  that stops with DRT-1231 writes the pin's cell to a list, and the next
+  destroys the wires of every net on a cell within 2 um of each listed cell
+  before it routes (review row H8).
+
+Flow stages
+===========
+
+.. list-table:: Flow stage times of run route-6, 12 threads
+   :header-rows: 1
+
+   * - Stage
+     - Route-6
+     - Route-4
+   * - synthesis
+     - 7.1 min
+     - 5.8 min
+   * - floorplan
+     - 6.8 min
+     - 6.2 min
+   * - global placement and stitch
+     - 16.9 min
+     - 14.4 min
+   * - resizing, detailed placement and repair
+     - 29.2 min
+     - 29.8 min
+   * - clock tree and repair
+     - 26.5 min
+     - 24.7 min
+   * - global route and repair
+     - 61.7 min
+     - 62.9 min
+   * - detailed route
+     - 69.4 min
+     - 92 min
+   * - fill, final report and GDS
+     - 11.1 min
+     - 15 min
+
+For its first 40 minutes the run shared the machine with a CI run of
+``de3d942`` (8 threads and 6 jobs) and an ECO trial (4 threads), so its
+synthesis, floorplan and placement times are not a measure of the change:
+the placer alone took 682 s here against 659 s in route-4, where the test
+above, at equal load, gives 549 against 681 s.
+
+Global placement gave the same database as the test of the change from the
+same floorplan (placed cell area 12,944.58 um2, 422 iterations), and the
+placement figures are close to route-4's: after detailed placement and its
+repair, setup -6.52 ps (TNS -0.09 ns), against route-4's -7.05 ps (-0.07 ns).
+
+The tree stage. Its hold repair found 2,141 endpoints (route-4: 2,088) with
+a TNS of -90.3 ns (-86.4 ns) and reported 4,876 inserted hold buffers
+(1,137). The count is the repair's own: its loop stalled for about 2,000
+iterations on one scan input, ``u_output/tag_write[2]/SI``, at -115 ps, and
+inserted and removed buffers as it went. The tree database holds 1,795
+``hold*`` cells against route-4's 1,721 and 109,420 cells against 109,146,
+so the tree stage's hold fix is the size it was. It ended at setup -2.74 ps
+and hold +14.85 ps at the flow's margin (route-4: -3.18 and +14.68 ps).
+The stalled endpoint lies on leaf ``clkbuf_leaf_88_core_clk_regs`` at the
+east edge (x 190 um), whose parent branch buffer stands at x 89 um: the
+tree builder's level-3 branches reach up to 173 um (Manhattan) from their
+buffers, as in route-4 (152 um): the skew between leaves that the README
+lists among the known weaknesses.
+
+Global routing had no overflow, with the same use of each layer as route-4
+to within 0.3 points (M2 32.61%, M3 32.77%, M4 20.08%, M5 5.43%, M6 8.91%,
+M7 0.37%). The balance before routing took the worst core_clk port register
+from 74.8 ps to 37.2 ps of its mean in two rounds (cal_clk 8.9 ps). The
+stage's repair inserted 571 setup buffers and, for 642 hold endpoints, 1,077
+hold buffers (route-4: 591, 743 and 657) and ended at setup -0.054 ps on one
+endpoint (TNS -0.1 ps; route-4 +0.011 ps) and hold +15.0 ps at the flow's
+margin.
+
+The detailed router took 69.4 min and 36.4 GB at 12 threads, and its
+violations fell from 21,061 after the first pass to 2,954, 1,807, 11, 5, 5
+and 0 (route-4: 21,371, 3,415, 2,138, 32, 7, 7, 0 in 92 min). The routed
+signal wire is 521,869 um (M2 124,629, M3 214,257, M4 117,462, M5 27,607, M6
+36,529, M7 1,383 um) with 907,776 vias, against 519,436 um and 905,057 in
+route-4. The flow's final report read setup +18.36 ps.
+
+Hold on the routed layout. The ECO stage read hold at -13.80 ps, on the
+input paths from ``layer_tdata[*]`` to ``u_input/skid_data[*]``; route-4's
+routed layout read +1.02 ps. A separate timing of the same database at FF
+alone, with the SDC read after the SPEF as sign-off reads it, gives -3.56 ps
+on ``layer_tdata[1]`` to ``u_input/skid_data[1]``: the skid registers' clock
+arrives about 38 ps after that of the register nearest the mean
+(``g_lane[0].u_lane/g_three.k3_high[10]``), to which the input delay
+refers, so an input path needs about 53 ps of delay, and it has about 50.
+The two figures differ because the ECO stage sources the SDC before it reads
+the SPEF, so that its port budgets refer to the register nearest the mean
+under wire-load timing; its view was the more pessimistic here, but the
+order is wrong in principle (review row H10).
+
+ECO stage
+=========
+
+The ECO stage read the routed layout with its SPEF at both corners::
+
+  eco: routed layout as read
+  worst slack max 18.36
+  worst slack min -13.80
+  clock_ports: core_clk drives clkport_core_clk (BUFx4_ASAP7_75t_L) at its pin, which drives wire17645/A
+  clock_ports: cal_clk drives clkport_cal_clk (BUFx4_ASAP7_75t_L) at its pin, which drives delaybuf_0_cal_clk/A, clkbuf_0_cal_clk/A
+  clock_ports: 2 of 2 clock ports given a buffer at the pin
+  dead_cells: 65 buffers and inverters that drove nothing removed, by name prefix: wire 65; 15 nets that fed them to route again
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 25 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 19 hold buffers.
+  eco: 21 cells added or resized, 65 removed
+  clock_ports: core_clk load clkport_core_clk (BUFx4_ASAP7_75t_L) 1.9 um from the pin
+  clock_ports: cal_clk load clkport_cal_clk (BUFx4_ASAP7_75t_L) 1.5 um from the pin
+  eco: 21 cells moved, added or resized, 943 nets to reroute
+
+The hold repair took the 25 input paths into ``u_input/skid_data[*]`` from
+-14.67 ps to +0.23 ps in its own view. The stitch's removal left no
+``place*`` buffer for the stage to find; the 65 ``wire*`` buffers appear at
+the tree stage (an OpenDB count finds none in the placement database and
+the same 65, fed from 15 nets, in the tree and global route databases).
+
+Detailed routing, in sessions of its own from ``7_eco_edit.odb``::
+
+  eco_route: attempt 1, the edits' nets only
+  markers after each pass: 915 247, then in the third pass:
+  [ERROR DRT-1231] Pin u_rls/_58256_/CON does not have access point
+  eco_route: attempt 1 stopped at u_rls/_58256_/CON (DRT-1231)
+  eco_route: attempt 2, wires of 236 nets destroyed around 1 instances where an earlier attempt stopped
+  markers after each pass: 1057 ...
+
+The first attempt stopped as route-5's did: in the router's third pass, at
+an output pin of a full adder that the ECO had not touched, after 37 min.
+Unlike route-5's retry, the second attempt started from the edited database
+with its wires (1,057 markers after its first pass, against 21,406 in
+route-5's retry, which had routed the block afresh).
+
+At the time of this record the second attempt was in its second pass. The
+run continues in the same folder: the ECO stage's final report and GDS, the
+sign-off and the project checks come after it, and their results are not
+part of this record.
+
+Sign-off and project checks
+===========================
+
+Not reached at the time of this record. Until they pass, the block's
+signed-off database stays run route-5's (``route-5.rst``), made by the flow
+of commit ``bd22bfe``.
