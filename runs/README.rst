@@ -138,7 +138,7 @@ run's own record.
      - ``route-5.rst``
    * - route-6
      - 2e94392, clean checkout, empty build folder, 12 threads
-     - GDS; ECO stage in its second routing attempt when recorded
+     - GDS and ECO stage (routed clean at its second attempt); sign-off running when recorded
      - -0.054 (flow, global route); +18.36 (flow, extracted)
      - -0.0001
      - +15.0 (flow, global route); -3.56 (FF, extracted, before the ECO)

@@ -7,8 +7,8 @@ commit ``2e94392``, with ``build/`` a link to a new, empty cache folder: the
 flow from synthesis to GDS, the ECO stage, the whole sign-off and
 ``scripts/signoff_checks.sh``, in one command and one folder. Route-4 ran in
 two parts and route-5 reused route-4's stages; this run is the first of the
-block that made every result afresh. It started at 10:24. This record was written while the run was in its
-ECO stage; the sections below end where the run stood then.
+block that made every result afresh. It started at 10:24. This record was first written while the run was in its
+sign-off; the sections below end where the run stood then.
 
 Changes against route-5's flow
 ==============================
@@ -154,18 +154,20 @@ Detailed routing, in sessions of its own from ``7_eco_edit.odb``::
   [ERROR DRT-1231] Pin u_rls/_58256_/CON does not have access point
   eco_route: attempt 1 stopped at u_rls/_58256_/CON (DRT-1231)
   eco_route: attempt 2, wires of 236 nets destroyed around 1 instances where an earlier attempt stopped
-  markers after each pass: 1057 ...
+  markers after each pass: 1057 250 225 4 0
+  21 cells changed, 65 removed, 943 nets rerouted; routed at attempt 2
 
 The first attempt stopped as route-5's did: in the router's third pass, at
 an output pin of a full adder that the ECO had not touched, after 37 min.
 Unlike route-5's retry, the second attempt started from the edited database
 with its wires (1,057 markers after its first pass, against 21,406 in
-route-5's retry, which had routed the block afresh).
-
-At the time of this record the second attempt was in its second pass. The
-run continues in the same folder: the ECO stage's final report and GDS, the
-sign-off and the project checks come after it, and their results are not
-part of this record.
+route-5's retry, which had routed the block afresh), passed the point of the
+first stop and ended clean after five passes, in 48 min (45 min in the
+router, peak 36.9 GB). The routed signal wire is 519,583 um with 907,006
+vias. The edits, the two routing attempts and the fill took 1 h 39 min,
+against route-5's 2 h 39 min. The session's own last report (placement
+parasitics on routed wires, setup -22.69 ps, hold -119.05 ps) is no figure
+of the layout; the final report extracts it.
 
 Sign-off and project checks
 ===========================

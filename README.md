@@ -10,7 +10,7 @@ The picture shows the signed-off database of run route-5 (the power-only M8 and 
 
 The block is **signed off**: `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output of run route-5 (`runs/route-5.rst`), `make signoff RECORD=1 THREADS=12` at commit `bd22bfe`, and every project check of `scripts/signoff_checks.sh` passed in the same run: the routed-layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the views read-back check and its bad case, and the power ratio. Route-5 ran in a copy of the closing run route-4's checkout and build folder, so make reused route-4's stages up to GDS, whose inputs `bd22bfe` leaves unchanged, and ran the ECO stage, the final report, the GDS, the sign-off and the checks afresh. Its ECO stage puts one clock buffer at each clock pin, which closed the views read-back check, and removes 175 data-path buffers that drove nothing. Figures below come from run route-5 unless a row names another run; `runs/signoff.csv` holds its figures. Release 1.1 (`runs/release-1.1.rst`) is this database: `signoff run signoff/precoder.toml --release` on it gave **SIGNOFF PASS** as well (29 passed, `record` included), and its tag `v1.1` is commit `17d7178`, whose build inputs are those of `bd22bfe`; later commits change only documents. Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) is route-4's.
 
-Commits after `66eb0de` change the flow itself: `2e94392` places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database; `de3d942` leaves the stages' metric reports out of CI. The signed-off figures above are those of `bd22bfe`'s flow. Run route-6 (`runs/route-6.rst`), one `make signoff RECORD=1 THREADS=12` of `2e94392` from an empty build folder, judges the new flow. When this README was written it had routed the block (0 router markers, global route without overflow, the flow's extracted setup +18.36 ps) and was in its ECO stage's second routing attempt; its sign-off and project checks had not run, so main's flow is not yet signed off.
+Commits after `66eb0de` change the flow itself: `2e94392` places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database; `de3d942` leaves the stages' metric reports out of CI. The signed-off figures above are those of `bd22bfe`'s flow. Run route-6 (`runs/route-6.rst`), one `make signoff RECORD=1 THREADS=12` of `2e94392` from an empty build folder, judges the new flow. When this README was written it had routed the block (0 router markers, global route without overflow, the flow's extracted setup +18.36 ps) and its ECO stage had routed its edits clean at the second attempt; its sign-off and project checks had not ended, so main's flow is not yet signed off.
 
 ## Targets
 
@@ -63,7 +63,7 @@ These were found by reading the design and its reports, or by runs, and no targe
 - Hold at FF is met by 0.58 ps, on a path from the weight memory's read register to a lane accumulator (`runs/route-5.rst`; 1.02 ps in route-4 before the ECO's reroute moved its wires), so a top that times the block flat should keep some margin. The ECO stage repairs hold at a margin of 0 before its reroute and does not time the rerouted layout again.
 - The macros' write-data pins need about 50 ps of hold at every corner, which takes about 1,200 hold buffers in front of them.
 - Buffers that drive nothing: the scan stitch now removes those that the placer's repair put on the nets from each scan flop's QN to its own SI (133 on route-6, review row H7), but 65 `wire*` buffers that drive nothing appear at the tree stage, from a step not traced, and only the ECO stage removes them. 8 clock leaf buffers that the port register balance emptied (5 `clkleaf_split_*`, 3 `clkleaf_port_*` on route-5) stay, since their inputs load the tree as it was balanced, and still switch every cycle. The tree builder's `clkload*` cells are its intended dummy loads.
-- The ECO stage's router stops with DRT-1231 in its third pass at a pin that the ECO did not touch: on route-5 at a lane adder's CI pin, on route-6 at a full adder's CON pin in `u_rls` (review row H8). Since `2e94392` each retry starts from the edited database with its wires, which route-5's did not (it routed the block afresh and left 269 M1 and M2 spacing markers between clock nets under the tree's double-spacing rule and rails, which the sign-off's router check and the kit's deck do not flag). Each attempt takes about 40 min up to its third pass, and the stop itself is not cured.
+- The ECO stage's router stops with DRT-1231 in its third pass at a pin that the ECO did not touch: on route-5 at a lane adder's CI pin, on route-6 at a full adder's CON pin in `u_rls` (review row H8). Since `2e94392` each retry starts from the edited database with its wires, which route-5's did not (it routed the block afresh and left 269 M1 and M2 spacing markers between clock nets under the tree's double-spacing rule and rails, which the sign-off's router check and the kit's deck do not flag). On route-6 the second attempt passed the point of the first stop and routed clean (the stage 1 h 39 min against route-5's 2 h 39 min), but each attempt takes about 40 min up to its third pass, and the stop itself is not cured.
 - The ECO stage sources the SDC before it reads the SPEF, so its port budgets refer to the register nearest the mean clock arrival under wire-load timing (review row H10): on route-6 it read input hold at -13.80 ps where a timing with the SDC read after the SPEF gives -3.56 ps. It was the more pessimistic view there, but the order is wrong in principle and is not changed in the flow that route-6 runs.
 - The power check of the sign-off counts the macros at 47.9 mW (the specification's 19.8 mW on top of their Liberty files' power), while the power split of the specification's section 9.4 scales the estimate by access rate to 5.5 mW. The IR analysis carries the larger figure, so its drop is pessimistic on the macros' share.
 
