@@ -3,7 +3,8 @@ Implementation runs
 ===================
 
 Release 1.0 is run route-4 (``release-1.0.rst``) and release 1.1 is run
-route-5 (``release-1.1.rst``). Each run below was made at
+route-5 (``release-1.1.rst``); run route-6 (``route-6.rst``) is the first
+signed off from one ``make signoff`` in an empty build folder. Each run below was made at
 the commit named, at the thread count given in its
 record. WNS and TNS are the flow's own figures at the slow corner (SS, 0.63 V,
 100 C) in functional mode, with scan flops and the SDC's 5% derates: ideal
@@ -138,12 +139,12 @@ run's own record.
      - ``route-5.rst``
    * - route-6
      - 2e94392, clean checkout, empty build folder, 12 threads
-     - GDS and ECO stage (routed clean at its second attempt); sign-off running when recorded
-     - -0.054 (flow, global route); +18.36 (flow, extracted)
-     - -0.0001
-     - +15.0 (flow, global route); -3.56 (FF, extracted, before the ECO)
+     - GDS, ECO stage (routed at its second attempt) and whole sign-off: SIGNOFF PASS
+     - +20.1 (sign-off, func SS)
+     - 0
+     - +6.84 (FF), both modes
      - 0 (global route)
-     - 0 router markers (flow route)
-     - 
-     - 
+     - 0 router markers; deck 0
+     - 111,967
+     - 13,562
      - ``route-6.rst``

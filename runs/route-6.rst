@@ -7,8 +7,8 @@ commit ``2e94392``, with ``build/`` a link to a new, empty cache folder: the
 flow from synthesis to GDS, the ECO stage, the whole sign-off and
 ``scripts/signoff_checks.sh``, in one command and one folder. Route-4 ran in
 two parts and route-5 reused route-4's stages; this run is the first of the
-block that made every result afresh. It started at 10:24. This record was first written while the run was in its
-sign-off; the sections below end where the run stood then.
+block that made every result afresh. It started at 10:24. This record was written while the run's last project checks were
+still running; the last section ends where the run stood then.
 
 Changes against route-5's flow
 ==============================
@@ -169,9 +169,167 @@ against route-5's 2 h 39 min. The session's own last report (placement
 parasitics on routed wires, setup -22.69 ps, hold -119.05 ps) is no figure
 of the layout; the final report extracts it.
 
-Sign-off and project checks
-===========================
+Sign-off
+========
 
-Not reached at the time of this record. Until they pass, the block's
-signed-off database stays run route-5's (``route-5.rst``), made by the flow
-of commit ``bd22bfe``.
+The ECO stage's final report (``6_report``, the flow's own extraction) read
+setup +20.07 ps. ``make signoff``'s sign-off step, ``signoff run
+signoff/precoder.toml -D variant=lvt_eco -j 12 --record``, took 39 min::
+
+  PASS  ir           2 of 2 items passed, 2074 s
+  PASS  rtl          7 of 7 items passed, 2346 s
+  SIGNOFF PASS precoder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` had nothing to compare in this checkout, ``frozen`` freezes nothing,
+the kit has no antenna rules, no macro is a hardened block (``levels``), no
+fault case is configured, and ``record`` wrote its figures to
+``runs/signoff.csv`` without comparing them. The DRC deck ran its 258 rules
+on the windows that the tool draws and does not judge 58,630 markers of the
+rules that stock blocks break too.
+
+.. list-table:: Route-6 against routes 5 and 4
+   :header-rows: 1
+
+   * - Figure
+     - Route-4
+     - Route-5
+     - Route-6
+   * - setup, worst (func, SS)
+     - +15.6 ps
+     - +16.9 ps
+     - +20.1 ps
+   * - hold, SS / TT / FF
+     - +9.7 / +6.0 / +1.02 ps
+     - +9.2 / +5.5 / +0.58 ps
+     - +18.1 / +13.5 / +6.84 ps
+   * - placed cells, cell area, utilization
+     - 111,673, 13,535 um2, 57.1%
+     - 111,500, 13,520 um2, 57.1%
+     - 111,967, 13,562 um2, 57.2%
+   * - wire, vias
+     - 519,436 um, 905,057
+     - 517,070 um, 903,725
+     - 519,584 um, 907,006
+   * - power at SS, virus window
+     - 83.27 mW
+     - 83.21 mW
+     - 83.36 mW (macros 47.86)
+   * - static drop VDD, VSS (limit 2.4%)
+     - 1.53%, 1.95%
+     - 1.53% (9.64 mV), 1.95% (12.30 mV)
+     - 1.53% (9.65 mV), 1.95% (12.31 mV)
+   * - mean register clock arrival at SS, core_clk and cal_clk
+     - 432.8, 187.0 ps
+     - 448.2, 189.9 ps
+     - 459.8, 192.4 ps
+   * - port register skew core_clk at SS / TT / FF (limit 58.8 ps)
+     - 29.4 / 22.9 / 19.9 ps
+     - 29.1 / 22.6 / 19.5 ps
+     - 26.4 / 17.0 / 12.7 ps
+   * - clock slew at TT (limit 60 ps)
+     - 29.1 ps
+     - 28.9 ps
+     - 25.2 ps
+   * - signal slew, worst (limit 320 ps)
+     - 274.4 ps
+     - 
+     - 291.3 ps at FF, ``clkbuf_leaf_87_core_clk_regs/A``
+   * - DRC judged markers, stock-rule markers
+     - 0, 58,236
+     - 0, 58,395
+     - 0, 58,630
+
+Hold at FF is +6.84 ps, the most margin of any run: the input paths into
+``u_input/skid_data`` that missed by 3.56 ps before the ECO are no longer
+among the worst five, and the worst is again a path from the weight
+memory's read register to a lane accumulator. The worst signal slew is at
+the input of a leaf buffer on the level-3 core_clk branch
+``clknet_3_7_0_core_clk_regs``, which reaches 173 um from its driver
+(review row H9), 29 ps under the limit at FF.
+
+Worst paths and clocks
+======================
+
+Worst five setup and hold paths of the sign-off run by mode and corner
+(``scripts/path_summary.py`` on its timing reports; shift setup counts
+against the 100 MHz shift clock)::
+
+  func SS setup
+        20.1 ps  u_weight_mem/select_stage3[2]$_SDFF_PP0_ -> g_lane[2].u_lane/g_three.sum_ab[12]$_DFF_P_
+        23.1 ps  g_lane[3].u_lane/g_three.k3_high[13]$_DFF_P_ -> g_lane[3].u_lane/accumulator_real[30]$_DFFE_PP_
+        25.5 ps  g_lane[0].u_lane/g_three.k2_high[0]$_DFF_P_ -> g_lane[0].u_lane/accumulator_imag[28]$_DFFE_PP_
+        26.1 ps  g_lane[6].u_lane/g_three.k1_high[1]$_DFF_P_ -> g_lane[6].u_lane/accumulator_imag[16]$_DFFE_PP_
+        26.5 ps  u_weight_mem/select_stage3[2]$_SDFF_PP0_ -> g_lane[1].u_lane/g_three.sum_ab[12]$_DFF_P_
+  func SS hold
+        18.1 ps  scan_in[11] -> g_lane[2].u_lane/g_three.operand_a[2]$_DFF_P_
+        19.7 ps  u_weight_mem/g_bank[4].read_low_data[21]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[26]$_DFFE_PP_
+        23.0 ps  scan_in[13] -> g_lane[2].u_lane/g_three.k3_low[4]$_DFF_P_
+        31.7 ps  scan_in[10] -> u_weight_mem/g_bank[2].read_low_data[7]$_DFF_P_
+        33.2 ps  g_lane[2].u_lane/g_three.k1_high[4]$_DFF_P_ -> g_lane[2].u_lane/g_three.k3_high[2]$_DFF_P_
+  func FF setup
+       268.1 ps  antenna_tready -> u_sequencer/reserved[2]$_SDFF_PP0_
+       277.9 ps  antenna_tready -> u_output/g_entry[2].u_entry_gate/u_icg
+       280.0 ps  antenna_tready -> u_output/g_entry[0].u_entry_gate/u_icg
+       287.2 ps  antenna_tready -> u_output/g_entry[1].u_entry_gate/u_icg
+       291.0 ps  antenna_tready -> u_output/entry_count[2]$_SDFF_PP0_
+  func FF hold
+         6.8 ps  u_weight_mem/g_bank[4].read_low_data[21]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[26]$_DFFE_PP_
+         8.4 ps  u_weight_mem/g_bank[4].read_high_data[105]$_DFF_P_ -> g_lane[4].u_lane/out_data[6]$_SDFFCE_PN1P_
+         9.2 ps  u_weight_mem/g_bank[4].read_low_data[29]$_DFF_P_ -> u_output/g_entry[1].entry_data[7]$_DFF_P_
+         9.3 ps  u_rls/g_state[3].coef_register[21]$_DFF_P_ -> u_weight_write/coef_snapshot[117]$_DFF_P_
+        10.3 ps  u_rls/g_state[3].coef_register[22]$_DFF_P_ -> u_weight_write/coef_snapshot[118]$_DFF_P_
+  shift SS setup
+      5075.8 ps  weight_tvalid -> u_weight_write/words_open[1]$_SDFF_PP0_
+      5081.7 ps  weight_tvalid -> u_weight_write/u_snapshot_gate/u_icg
+      5084.0 ps  u_bist/active$_SDFFE_PP0P_ -> weight_tready
+      5167.2 ps  weight_tvalid -> u_weight_write/words_open[0]$_SDFF_PP0_
+      5170.2 ps  weight_tvalid -> u_weight_write/beat_count[11]$_SDFFE_PP0P_
+  shift SS hold
+        18.1 ps  scan_in[11] -> g_lane[2].u_lane/g_three.operand_a[2]$_DFF_P_
+        19.7 ps  u_weight_mem/g_bank[4].read_low_data[21]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[26]$_DFFE_PP_
+        23.0 ps  scan_in[13] -> g_lane[2].u_lane/g_three.k3_low[4]$_DFF_P_
+        31.7 ps  scan_in[10] -> u_weight_mem/g_bank[2].read_low_data[7]$_DFF_P_
+        33.2 ps  g_lane[2].u_lane/g_three.k1_high[4]$_DFF_P_ -> g_lane[2].u_lane/g_three.k3_high[2]$_DFF_P_
+  shift FF setup
+      5359.2 ps  weight_tvalid -> u_weight_write/u_snapshot_gate/u_icg
+      5360.1 ps  u_bist/active$_SDFFE_PP0P_ -> weight_tready
+      5376.9 ps  weight_tvalid -> u_weight_write/words_open[1]$_SDFF_PP0_
+      5416.9 ps  antenna_tready -> u_sequencer/reserved[2]$_SDFF_PP0_
+      5420.3 ps  weight_tvalid -> u_weight_write/words_open[0]$_SDFF_PP0_
+  shift FF hold
+         6.8 ps  u_weight_mem/g_bank[4].read_low_data[21]$_DFF_P_ -> g_lane[2].u_lane/accumulator_real[26]$_DFFE_PP_
+         8.4 ps  u_weight_mem/g_bank[4].read_high_data[105]$_DFF_P_ -> g_lane[4].u_lane/out_data[6]$_SDFFCE_PN1P_
+         9.2 ps  u_weight_mem/g_bank[4].read_low_data[29]$_DFF_P_ -> u_output/g_entry[1].entry_data[7]$_DFF_P_
+         9.3 ps  u_rls/g_state[3].coef_register[21]$_DFF_P_ -> u_weight_write/coef_snapshot[117]$_DFF_P_
+        10.3 ps  u_rls/g_state[3].coef_register[22]$_DFF_P_ -> u_weight_write/coef_snapshot[118]$_DFF_P_
+
+Clock summary (``clocks`` check, functional mode): slew at TT 25.2 ps
+(``u_output/tag_memory[2][1]``) against 60 ps on 9,615 pins; port skew of
+core_clk 26.4 ps at SS, 17.0 ps at TT and 12.7 ps at FF
+(``u_weight_write/beat_data[54]`` and ``[9]``) against 58.8 ps, 0 of 427
+registers over; port skew of cal_clk 4.8, 4.0 and 5.7 ps against 101.7 ps;
+mean register clock arrival of core_clk 459.8 ps at SS, 353.5 ps at TT and
+293.9 ps at FF, of cal_clk 192.4, 144.4 and 117.5 ps. Congestion is the
+global route's above: no overflow, M2 and M3 at 32.6% and 32.8% of their
+resources.
+
+Project checks
+==============
+
+``scripts/signoff_checks.sh lvt_eco 12`` in the same run. At the time of
+this record the layout check and its bad case, the scan shift simulation
+and the four-state reset simulation had passed::
+
+  PASS  placed cells against the plan      111967 cells, plan 115000 (+/-20%)
+  PASS  SLVT share                         3.0% of 111967 cells (limit 32%), LVT 34.6%
+  PASS  no instance in keep-out            none
+  PASS  signal nets routed                 128901 routed, 0 without wires
+  PASS  layout
+  PASS  layout-case
+  PASS  scan-shift
+  PASS  fourstate
+
+The scan shift simulation traced 16 chains (9,615 flops) on the final
+netlist and shifted 256 bits through each without a mismatch or an unknown.
+The views, the views read-back check and its bad case, and the power ratio
+were still running.

@@ -8,9 +8,9 @@ The picture shows the signed-off database of run route-5 (the power-only M8 and 
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output of run route-5 (`runs/route-5.rst`), `make signoff RECORD=1 THREADS=12` at commit `bd22bfe`, and every project check of `scripts/signoff_checks.sh` passed in the same run: the routed-layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the views read-back check and its bad case, and the power ratio. Route-5 ran in a copy of the closing run route-4's checkout and build folder, so make reused route-4's stages up to GDS, whose inputs `bd22bfe` leaves unchanged, and ran the ECO stage, the final report, the GDS, the sign-off and the checks afresh. Its ECO stage puts one clock buffer at each clock pin, which closed the views read-back check, and removes 175 data-path buffers that drove nothing. Figures below come from run route-5 unless a row names another run; `runs/signoff.csv` holds its figures. Release 1.1 (`runs/release-1.1.rst`) is this database: `signoff run signoff/precoder.toml --release` on it gave **SIGNOFF PASS** as well (29 passed, `record` included), and its tag `v1.1` is commit `17d7178`, whose build inputs are those of `bd22bfe`; later commits change only documents. Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) is route-4's.
+The block is **signed off** by run route-6 (`runs/route-6.rst`): one `make signoff RECORD=1 THREADS=12` of commit `2e94392` in a clean checkout with an empty build folder, from synthesis through global placement, the tree, routing, GDS and the ECO stage to the whole sign-off. `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output. Route-6 is the first signed-off database that one command made from nothing: route-4 ran in two parts and route-5 reused route-4's stages. Its flow places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database (commit `2e94392`); the ECO stage's router stopped once with DRT-1231 and routed clean at its second attempt. The project checks of `scripts/signoff_checks.sh` ran in the same command; their results are in the targets below and in the run's record. Figures below come from run route-6 unless a row names another run; `runs/signoff.csv` holds its figures. Later commits change only documents and CI (`de3d942` leaves the flow's metric reports out of CI alone).
 
-Commits after `66eb0de` change the flow itself: `2e94392` places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database; `de3d942` leaves the stages' metric reports out of CI. The signed-off figures above are those of `bd22bfe`'s flow. Run route-6 (`runs/route-6.rst`), one `make signoff RECORD=1 THREADS=12` of `2e94392` from an empty build folder, judges the new flow. When this README was written it had routed the block (0 router markers, global route without overflow, the flow's extracted setup +18.36 ps) and its ECO stage had routed its edits clean at the second attempt; its sign-off and project checks had not ended, so main's flow is not yet signed off.
+Release 1.1 (`runs/release-1.1.rst`, tag `v1.1`, commit `17d7178`) is route-5's database and release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) route-4's; no release has been cut from route-6, and `signoff run --release` has not been run on it.
 
 ## Targets
 
@@ -18,37 +18,36 @@ The table compares each target with its measured figure and names the run that g
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.33 | route-5 sign-off, bench on RTL | met |
-| Bench on RTL, synthesized and final netlists | all runs pass | 14 of 14, 20 of 20 | route-5 sign-off, `bench`, `gatesim` | met |
-| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-5 sign-off, `coverage` | met |
-| Mutants, overall and control | 85% and 70% | 86.7% and 90.0% | route-5 sign-off, `mutants` | met |
-| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 | route-5 sign-off, `equiv`, `rtl` | met |
-| Synthesized cells | at most 150,000 | 99,508 | route-5 sign-off, `size` | met |
-| Placed cells against the plan | 115,000 within 20% | 111,500 | route-5, `scripts/check_layout.py` | met |
-| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-5 sign-off, `goals` | met |
-| Setup, every mode and corner | 0 ps | +16.9 ps (func, SS) | route-5 sign-off, `slack` | met |
-| Hold, every mode and corner | 0 ps | +0.58 ps (FF), +5.5 ps (TT), +9.2 ps (SS) | route-5 sign-off, `slack` | met |
-| Port register skew, core_clk | 58.8 ps | 29.1 ps (SS), 22.6 (TT), 19.5 (FF) | route-5 sign-off, `clocks` | met |
-| Port register skew, cal_clk | 101.7 ps | 4.3 ps (SS) | route-5 sign-off, `clocks` | met |
-| Clock slew at typical | 60 ps | 28.9 ps | route-5 sign-off, `clocks` | met |
-| Slew, capacitance, port buffers | clean | clean, 0 ports without a buffer | route-5 sign-off, `electrical` | met |
-| Routing, router's checker | 0 markers | 0 (the ECO router's own report lists 269, review row H8) | route-5 sign-off, `routing` | met |
-| LVS | clean | 7 of 7 items | route-5 sign-off, `lvs` | met |
-| DRC | clean | 0 markers of the judged rules on the 97 windows that the tool drew; 58,395 markers of 15 rules that stock blocks break are not judged | route-5 sign-off, `drc` | met |
-| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.64 mV), VSS 1.95% (12.30 mV); times 1.25: 1.91% and 2.44% against 3% (estimate, macro power) | route-5 sign-off, `ir` | met |
-| Virus power at SS | | 83.2 mW: macros 47.9 mW (estimate), internal 47.1, switching 14.1, clock tree 8.8, leakage 2.2 mW | route-5 sign-off, `power` | recorded |
+| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.33 | route-6 sign-off, bench on RTL | met |
+| Bench on RTL, synthesized and final netlists | all runs pass | 14 of 14, 20 of 20 | route-6 sign-off, `bench`, `gatesim` | met |
+| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-6 sign-off, `coverage` | met |
+| Mutants, overall and control | 85% and 70% | 86.7% and 90.0% | route-6 sign-off, `mutants` | met |
+| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 | route-6 sign-off, `equiv`, `rtl` | met |
+| Synthesized cells | at most 150,000 | 99,508 | route-6 sign-off, `size` | met |
+| Placed cells against the plan | 115,000 within 20% | 111,967 | route-6, `scripts/check_layout.py` | met |
+| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-6 sign-off, `goals` | met |
+| Setup, every mode and corner | 0 ps | +20.1 ps (func, SS) | route-6 sign-off, `slack` | met |
+| Hold, every mode and corner | 0 ps | +6.84 ps (FF), +13.5 ps (TT), +18.1 ps (SS) | route-6 sign-off, `slack` | met |
+| Port register skew, core_clk | 58.8 ps | 26.4 ps (SS), 17.0 (TT), 12.7 (FF) | route-6 sign-off, `clocks` | met |
+| Port register skew, cal_clk | 101.7 ps | 4.8 ps (SS) | route-6 sign-off, `clocks` | met |
+| Clock slew at typical | 60 ps | 25.2 ps | route-6 sign-off, `clocks` | met |
+| Slew, capacitance, port buffers | clean | clean (worst slew 291.3 ps at FF against 320, at a leaf buffer's input), 0 ports without a buffer | route-6 sign-off, `electrical` | met |
+| Routing, router's checker | 0 markers | 0; the ECO router's own report ended at 0 | route-6 sign-off, `routing` | met |
+| LVS | clean | 7 of 7 items | route-6 sign-off, `lvs` | met |
+| DRC | clean | 0 markers of the judged rules on the windows that the tool drew; 58,630 markers of rules that stock blocks break are not judged | route-6 sign-off, `drc` | met |
+| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.65 mV), VSS 1.95% (12.31 mV); times 1.25: 1.92% and 2.44% against 3% (estimate, macro power) | route-6 sign-off, `ir` | met |
+| Virus power at SS | | 83.4 mW: macros 47.9 mW (estimate), internal 47.3, switching 14.1, clock tree 8.9, leakage 2.2 mW | route-6 sign-off, `power` | recorded |
 | Virus against sustained cell power | at least 1.15 times | 1.456 | route-5, `scripts/power_ratio.sh` | met |
-| Utilization | 54% at the start | 57.1% routed | route-5 sign-off, `placement` | met |
-| Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-5, `scripts/scan_shift.py` | met |
-| Four-state reset | no unknown control output | none unknown | route-5, `make fourstate` | met |
+| Utilization | 54% at the start | 57.2% routed | route-6 sign-off, `placement` | met |
+| Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-6, `scripts/scan_shift.py` | met |
+| Four-state reset | no unknown control output | none unknown | route-6, `make fourstate` | met |
 | Hand-off views read back | ports match, model within 5 ps of flat | ports match; capture stream setup +0.3 to +0.5 ps, 0 checks over 5 ps outside the model limits | route-5, `make check-views` | met |
 | CI time | about 20 min | 25.0 min (1,502 s) on `d3f65a5`; 27.8 min (1,666 s) on `de3d942` beside run route-6, against 33.3 min (1,995 s) on `c4b30ae` beside the release run | CI's run of `.ci/run` on commit `d3f65a5`; `.ci/run` on clean checkouts of `de3d942` and `c4b30ae` | open |
 
 ## What is open
 
 - CI is not shown at its 20-minute aim (review row H4). Its critical path is the signed-off flow's synthesis, floorplan and global placement. Commit `2e94392` drops the placer's routability passes (in the flow, judged by run route-6) and `de3d942` leaves the stages' metric reports out of CI, which leave the floorplan and placement databases bit for bit the same. On a clean checkout of `de3d942` beside run route-6 (load 6 to 8 on 15 cores) CI passed in 1,666 s, against 1,995 s for `c4b30ae` beside the release run; no run on an idle machine has been timed since `d3f65a5`'s 1,502 s.
-- No signed-off database comes from one `make signoff` in an empty folder: route-5 reused route-4's stages up to GDS (route-4 itself ran in two parts), and route-6, which is that run for the present flow, had not reached its sign-off when this README was written. In route-5 the power ratio also first reused route-4's sustained activity from the copied folder; run again on route-5's netlist it gave the same figures (`runs/route-5.rst`).
-- Route-6's routed layout, before its ECO stage, misses hold at FF by 3.56 ps on the input paths from `layer_tdata` to `u_input/skid_data` (OpenSTA at FF with the SDC read after the SPEF); the ECO stage inserted 19 hold buffers there, whose result sign-off has not yet judged.
+- Route-6's routed layout, before its ECO stage, missed hold at FF by 3.56 ps on the input paths from `layer_tdata` to `u_input/skid_data` (OpenSTA at FF with the SDC read after the SPEF); the ECO stage's 19 hold buffers closed them, and sign-off reads +6.84 ps at FF. The flow's own repair before routing ends at the flow's 15 ps margin on the global route's parasitics, which the routed clock wires do not keep.
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the run's checkout `lock` had nothing to compare.
 
 ## Known weaknesses
@@ -60,7 +59,8 @@ These were found by reading the design and its reports, or by runs, and no targe
 - The macros have typical-only, abstract timing views and no power model. Their timing carries the SDC's 10% derate, their power is the specification's estimate, and every IR and power figure that includes them is an estimate.
 - One RC set of the kit serves SS, TT and FF extraction, so the three corners' parasitics are equal.
 - The tree builder places leaf buffers at H-tree taps, far from gated registers; the flow moves and splits them afterwards (`flow/clock_leaves.tcl`), which moves their arrivals by up to 128 ps. Only the port registers are balanced again (`flow/port_balance.tcl`); the other registers' skew is left to hold and setup repair, which is one reason for the 1,137 hold insertions at the tree stage and 657 at global route.
-- Hold at FF is met by 0.58 ps, on a path from the weight memory's read register to a lane accumulator (`runs/route-5.rst`; 1.02 ps in route-4 before the ECO's reroute moved its wires), so a top that times the block flat should keep some margin. The ECO stage repairs hold at a margin of 0 before its reroute and does not time the rerouted layout again.
+- Hold at FF is met by 6.84 ps on route-6, on a path from the weight memory's read register to a lane accumulator (`runs/route-6.rst`; 0.58 ps on route-5, 1.02 ps on route-4), so a top that times the block flat should keep some margin. The ECO stage repairs hold at a margin of 0 before its reroute and does not time the rerouted layout again.
+- The worst signal slew is 291.3 ps at FF against 320 ps, at the input of a leaf buffer on the core_clk branch `clknet_3_7_0_core_clk_regs`, which reaches 173 um from its driver; the tree builder's level-3 branches span up to that far (152 um on route-4), see review row H9.
 - The macros' write-data pins need about 50 ps of hold at every corner, which takes about 1,200 hold buffers in front of them.
 - Buffers that drive nothing: the scan stitch now removes those that the placer's repair put on the nets from each scan flop's QN to its own SI (133 on route-6, review row H7), but 65 `wire*` buffers that drive nothing appear at the tree stage, from a step not traced, and only the ECO stage removes them. 8 clock leaf buffers that the port register balance emptied (5 `clkleaf_split_*`, 3 `clkleaf_port_*` on route-5) stay, since their inputs load the tree as it was balanced, and still switch every cycle. The tree builder's `clkload*` cells are its intended dummy loads.
 - The ECO stage's router stops with DRT-1231 in its third pass at a pin that the ECO did not touch: on route-5 at a lane adder's CI pin, on route-6 at a full adder's CON pin in `u_rls` (review row H8). Since `2e94392` each retry starts from the edited database with its wires, which route-5's did not (it routed the block afresh and left 269 M1 and M2 spacing markers between clock nets under the tree's double-spacing rule and rails, which the sign-off's router check and the kit's deck do not flag). On route-6 the second attempt passed the point of the first stop and routed clean (the stage 1 h 39 min against route-5's 2 h 39 min), but each attempt takes about 40 min up to its third pass, and the stop itself is not cured.
