@@ -329,7 +329,28 @@ and the four-state reset simulation had passed::
   PASS  scan-shift
   PASS  fourstate
 
+  PASS  views
+  FAIL  views-check
+  PASS  views-case
+
 The scan shift simulation traced 16 chains (9,615 flops) on the final
 netlist and shifted 256 bits through each without a mismatch or an unknown.
-The views, the views read-back check and its bad case, and the power ratio
-were still running.
+
+The views read-back check failed on one port check. Every view is present
+and read back, and the ports of the LEF, the three Liberty models and the
+netlist match the RTL (467 pins); the SPEF annotates 128,901 nets at each
+corner. Model minus flat slack at SS without derates is within 5 ps on the
+capture stream (setup +0.3 to +0.5 ps, hold +0.5 to +0.6 ps), and 280 more
+differences are the model limits (output hold arcs up to 26.3 ps and the
+bounded checks of paths under a max delay or false path). The one check
+outside::
+
+  port                  check             flat ps  model ps   diff ps
+  layer_tvalid          input hold          105.2     110.3       5.1
+  FAIL  model against flat slack, no derates, within 5 ps: 1 port checks outside
+
+The model is the more optimistic by 0.1 ps over the bound. The difference
+was not diagnosed in this run; it is the class of route-2's ``layer_tdata``
+hold differences (up to 7.6 ps), where the model lumps a port's internal
+wire into one pin capacitance. It is listed in ``signoff/pending``. The
+power ratio step was still running when this record was written.

@@ -8,7 +8,7 @@ The picture shows the signed-off database of run route-5 (the power-only M8 and 
 
 ## Status
 
-The block is **signed off** by run route-6 (`runs/route-6.rst`): one `make signoff RECORD=1 THREADS=12` of commit `2e94392` in a clean checkout with an empty build folder, from synthesis through global placement, the tree, routing, GDS and the ECO stage to the whole sign-off. `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output. Route-6 is the first signed-off database that one command made from nothing: route-4 ran in two parts and route-5 reused route-4's stages. Its flow places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database (commit `2e94392`); the ECO stage's router stopped once with DRT-1231 and routed clean at its second attempt. The project checks of `scripts/signoff_checks.sh` ran in the same command; their results are in the targets below and in the run's record. Figures below come from run route-6 unless a row names another run; `runs/signoff.csv` holds its figures. Later commits change only documents and CI (`de3d942` leaves the flow's metric reports out of CI alone).
+The block is **signed off** by run route-6 (`runs/route-6.rst`): one `make signoff RECORD=1 THREADS=12` of commit `2e94392` in a clean checkout with an empty build folder, from synthesis through global placement, the tree, routing, GDS and the ECO stage to the whole sign-off. `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output. Route-6 is the first signed-off database that one command made from nothing: route-4 ran in two parts and route-5 reused route-4's stages. Its flow places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database (commit `2e94392`); the ECO stage's router stopped once with DRT-1231 and routed clean at its second attempt. The project checks of `scripts/signoff_checks.sh` ran in the same command: the layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views and the views check's bad case passed, and the views read-back check failed by 0.1 ps on one port check (`layer_tvalid` input hold, the SS model 5.1 ps more optimistic than flat timing against a 5 ps bound), listed in `signoff/pending`; see the targets below and the run's record for the power ratio. Figures below come from run route-6 unless a row names another run; `runs/signoff.csv` holds its figures. Later commits change only documents and CI (`de3d942` leaves the flow's metric reports out of CI alone).
 
 Release 1.1 (`runs/release-1.1.rst`, tag `v1.1`, commit `17d7178`) is route-5's database and release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) route-4's; no release has been cut from route-6, and `signoff run --release` has not been run on it.
 
@@ -41,11 +41,12 @@ The table compares each target with its measured figure and names the run that g
 | Utilization | 54% at the start | 57.2% routed | route-6 sign-off, `placement` | met |
 | Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-6, `scripts/scan_shift.py` | met |
 | Four-state reset | no unknown control output | none unknown | route-6, `make fourstate` | met |
-| Hand-off views read back | ports match, model within 5 ps of flat | ports match; capture stream setup +0.3 to +0.5 ps, 0 checks over 5 ps outside the model limits | route-5, `make check-views` | met |
-| CI time | about 20 min | 25.0 min (1,502 s) on `d3f65a5`; 27.8 min (1,666 s) on `de3d942` beside run route-6, against 33.3 min (1,995 s) on `c4b30ae` beside the release run | CI's run of `.ci/run` on commit `d3f65a5`; `.ci/run` on clean checkouts of `de3d942` and `c4b30ae` | open |
+| Hand-off views read back | ports match, model within 5 ps of flat | ports match; 1 check over 5 ps outside the model limits: `layer_tvalid` input hold, model 5.1 ps more optimistic than flat (capture stream setup +0.3 to +0.5 ps) | route-6, `make check-views` | missed, listed in `signoff/pending` |
+| CI time | about 20 min | 24.5 min (1,472 s) on `3f32d5e` beside route-6's view and power checks (3 to 4 single-threaded sessions); 27.8 min (1,666 s) on `de3d942` beside route-6's flow; 25.0 min (1,502 s) on `d3f65a5` alone | `.ci/run` on clean checkouts of `3f32d5e` and `de3d942`; CI's own run of `d3f65a5` | open |
 
 ## What is open
 
+- The views read-back check misses on route-6 by 0.1 ps: on `layer_tvalid`'s input hold the SS Liberty model reads 110.3 ps of slack where flat timing reads 105.2 ps, against a 5 ps bound (`signoff/pending`). Not diagnosed; it is the class of route-2's `layer_tdata` hold differences, where the model lumps a port's internal wire into one pin capacitance.
 - CI is not shown at its 20-minute aim (review row H4). Its critical path is the signed-off flow's synthesis, floorplan and global placement. Commit `2e94392` drops the placer's routability passes (in the flow, judged by run route-6) and `de3d942` leaves the stages' metric reports out of CI, which leave the floorplan and placement databases bit for bit the same. On a clean checkout of `de3d942` beside run route-6 (load 6 to 8 on 15 cores) CI passed in 1,666 s, against 1,995 s for `c4b30ae` beside the release run; no run on an idle machine has been timed since `d3f65a5`'s 1,502 s.
 - Route-6's routed layout, before its ECO stage, missed hold at FF by 3.56 ps on the input paths from `layer_tdata` to `u_input/skid_data` (OpenSTA at FF with the SDC read after the SPEF); the ECO stage's 19 hold buffers closed them, and sign-off reads +6.84 ps at FF. The flow's own repair before routing ends at the flow's 15 ps margin on the global route's parasitics, which the routed clock wires do not keep.
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the run's checkout `lock` had nothing to compare.
@@ -77,7 +78,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. The flow stages in CI run without their metric reports (`SKIP_REPORT_METRICS=1`), which only report: the floorplan and global placement databases came out with the same sha1 either way. CI time: `.ci/run` on a clean checkout of commit `de3d942` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), `--early` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that `c4b30ae` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of `d3f65a5`, before these changes, passed in 1,502 s (25.0 min) on the machine alone; no run of the present CI on an idle machine has been timed, so the 20-minute aim stays open (review row H4).
+It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. The flow stages in CI run without their metric reports (`SKIP_REPORT_METRICS=1`), which only report: the floorplan and global placement databases came out with the same sha1 either way. CI time: `.ci/run` on a clean checkout of commit `de3d942` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), `--early` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that `c4b30ae` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of `d3f65a5`, before these changes, passed in 1,502 s (25.0 min) on the machine alone; `.ci/run` on a clean checkout of `3f32d5e` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks; no run of the present CI on an idle machine has been timed, so the 20-minute aim stays open (review row H4).
 
 The whole sign-off, which takes hours and runs outside CI, is:
 
