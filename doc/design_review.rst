@@ -126,3 +126,4 @@ answers it.
 
    "H9", "The tree stage's hold repair reported 4,876 inserted hold buffers (route-4: 1,137) for 2,141 endpoints with a TNS of -90.3 ns (-86.4 ns): its loop stalled for about 2,000 iterations on u_output/tag_write[2]/SI at -115 ps, a scan hop onto leaf clkbuf_leaf_88_core_clk_regs at the east edge, whose branch buffer stands 100 um west.", "low", "None. The tree database holds 1,795 hold* cells against route-4's 1,721 and 109,420 cells against 109,146, so the count is the repair's own and the hold fix is the size it was; the stage took 26.5 min (route-4: 24.7). The long branch is the tree builder's, as in route-4 (level-3 branches up to 173 um against 152 um).", "OpenDB count of the tree databases of runs route-4 and route-6 (runs/route-6.rst)"
    "H10", "The ECO stage sources the SDC before it reads the SPEF, so the port budgets refer to the register nearest the mean clock arrival under wire-load timing. On route-6 it read hold at -13.80 ps on layer_tdata to u_input/skid_data; a timing of the same database at FF alone with the SDC read after the SPEF, as sign-off reads it, gives -3.56 ps.", "medium", "None in this run: its view was the more pessimistic, and its 19 hold buffers cover both. The stage should read the SPEF first and source the SDC after it, so that it repairs against sign-off's own budgets.", "make eco in make signoff on run route-6; OpenSTA timing of route-6's routed database at FF (runs/route-6.rst)"
+   "H11", "On route-6's views the SS Liberty model reads layer_tvalid's input hold 5.1 ps more optimistically than flat timing without derates (110.3 against 105.2 ps), over the read-back check's 5 ps bound; every other check lies within 5 ps or within the model limits.", "low", "None in this run; not diagnosed. It is the class of route-2's layer_tdata hold differences (up to 7.6 ps), where the model lumps a port's internal wire into one pin capacitance; the ECO's hold buffers on the layer stream's inputs are the first suspect. Listed in signoff/pending.", "make check-views in make signoff on run route-6 (runs/route-6.rst)"
