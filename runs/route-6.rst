@@ -7,8 +7,7 @@ commit ``2e94392``, with ``build/`` a link to a new, empty cache folder: the
 flow from synthesis to GDS, the ECO stage, the whole sign-off and
 ``scripts/signoff_checks.sh``, in one command and one folder. Route-4 ran in
 two parts and route-5 reused route-4's stages; this run is the first of the
-block that made every result afresh. It started at 10:24. This record was written while the run's last project checks were
-still running; the last section ends where the run stood then.
+block that made every result afresh. It started at 10:24. It ended at 17:29 with SIGNOFF PASS and one project check failed.
 
 Changes against route-5's flow
 ==============================
@@ -352,5 +351,14 @@ outside::
 The model is the more optimistic by 0.1 ps over the bound. The difference
 was not diagnosed in this run; it is the class of route-2's ``layer_tdata``
 hold differences (up to 7.6 ps), where the model lumps a port's internal
-wire into one pin capacitance. It is listed in ``signoff/pending``. The
-power ratio step was still running when this record was written.
+wire into one pin capacitance. It is listed in ``signoff/pending``.
+
+The power ratio passed: virus 35.48 mW against sustained 24.35 mW of
+standard-cell power, ratio 1.457 (at least 1.15); switching 11.250 against
+6.912 mW (1.628), internal 14.655 against 9.835 (1.490), clock tree 8.767
+against 6.658 (1.317), leakage 0.803 against 0.942 (0.852). The build
+folder was empty, so every activity file was simulated in this run.
+
+``scripts/signoff_checks.sh`` ended with 7 passed and 1 failed (its
+checkout had no pending row yet), so ``make signoff`` ended with exit
+status 2 after SIGNOFF PASS, 7 h 05 min after it started (10:24 to 17:29).

@@ -8,7 +8,7 @@ The picture shows the signed-off database of run route-5 (the power-only M8 and 
 
 ## Status
 
-The block is **signed off** by run route-6 (`runs/route-6.rst`): one `make signoff RECORD=1 THREADS=12` of commit `2e94392` in a clean checkout with an empty build folder, from synthesis through global placement, the tree, routing, GDS and the ECO stage to the whole sign-off. `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output. Route-6 is the first signed-off database that one command made from nothing: route-4 ran in two parts and route-5 reused route-4's stages. Its flow places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database (commit `2e94392`); the ECO stage's router stopped once with DRT-1231 and routed clean at its second attempt. The project checks of `scripts/signoff_checks.sh` ran in the same command: the layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views and the views check's bad case passed, and the views read-back check failed by 0.1 ps on one port check (`layer_tvalid` input hold, the SS model 5.1 ps more optimistic than flat timing against a 5 ps bound), listed in `signoff/pending`; see the targets below and the run's record for the power ratio. Figures below come from run route-6 unless a row names another run; `runs/signoff.csv` holds its figures. Later commits change only documents and CI (`de3d942` leaves the flow's metric reports out of CI alone).
+The block is **signed off** by run route-6 (`runs/route-6.rst`): one `make signoff RECORD=1 THREADS=12` of commit `2e94392` in a clean checkout with an empty build folder, from synthesis through global placement, the tree, routing, GDS and the ECO stage to the whole sign-off. `signoff run signoff/precoder.toml` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output. Route-6 is the first signed-off database that one command made from nothing: route-4 ran in two parts and route-5 reused route-4's stages. Its flow places without the placer's routability passes, removes at the scan stitch the buffers that the stitch leaves dead, and runs the ECO stage's detailed routing in sessions of its own, each from the edited database (commit `2e94392`); the ECO stage's router stopped once with DRT-1231 and routed clean at its second attempt. The project checks of `scripts/signoff_checks.sh` ran in the same command: the layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views and the views check's bad case passed, and the views read-back check failed by 0.1 ps on one port check (`layer_tvalid` input hold, the SS model 5.1 ps more optimistic than flat timing against a 5 ps bound), listed in `signoff/pending`; the power ratio passed (1.457). `make signoff` therefore ended with exit status 2 after SIGNOFF PASS: the run's checkout of `2e94392` had no pending row, so its checks counted 7 passed and 1 failed. Figures below come from run route-6 unless a row names another run; `runs/signoff.csv` holds its figures. Later commits change only documents and CI (`de3d942` leaves the flow's metric reports out of CI alone).
 
 Release 1.1 (`runs/release-1.1.rst`, tag `v1.1`, commit `17d7178`) is route-5's database and release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) route-4's; no release has been cut from route-6, and `signoff run --release` has not been run on it.
 
@@ -37,7 +37,7 @@ The table compares each target with its measured figure and names the run that g
 | DRC | clean | 0 markers of the judged rules on the windows that the tool drew; 58,630 markers of rules that stock blocks break are not judged | route-6 sign-off, `drc` | met |
 | Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.65 mV), VSS 1.95% (12.31 mV); times 1.25: 1.92% and 2.44% against 3% (estimate, macro power) | route-6 sign-off, `ir` | met |
 | Virus power at SS | | 83.4 mW: macros 47.9 mW (estimate), internal 47.3, switching 14.1, clock tree 8.9, leakage 2.2 mW | route-6 sign-off, `power` | recorded |
-| Virus against sustained cell power | at least 1.15 times | 1.456 | route-5, `scripts/power_ratio.sh` | met |
+| Virus against sustained cell power | at least 1.15 times | 1.457 | route-6, `scripts/power_ratio.sh` | met |
 | Utilization | 54% at the start | 57.2% routed | route-6 sign-off, `placement` | met |
 | Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-6, `scripts/scan_shift.py` | met |
 | Four-state reset | no unknown control output | none unknown | route-6, `make fourstate` | met |
