@@ -9,25 +9,38 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] clock_ports.tcl]
 source [file join [file dirname [file normalize [info script]]] dead_cells.tcl]
+source [file join [file dirname [file normalize [info script]]] port_cells.tcl]
 load_design 6_1_fill.odb 6_1_fill.sdc
 set ::clock_tree_built 1
-source $::env(PRECODER_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PRE_FINAL_REPORT_TCL)
 
 # Repair works on the routed parasitics. New nets read none and count as short.
+# The SPEF comes before the SDC: the SDC counts the port budgets from the
+# registers' mean clock arrival, which must be read on the routed wires, as
+# sign-off reads it. Sourced the other way round on route-6, the budgets came
+# from wire-load arrivals and FF input hold read -13.80 ps, against -3.56 ps
+# at FF alone in sign-off's order and -2.79 ps with both corners loaded in
+# this order (the same routed database).
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+source $::env(PRECODER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PRE_FINAL_REPORT_TCL)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The routed layout is held to sign-off's own bars. On route-3 the flow's
-# extraction read FF hold at +1.25 ps, as sign-off did, so the hold margin is
-# 0 by default (ECO_HOLD_MARGIN, ps as the SDC): the stage repairs only what
-# is still violated.
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+# The routed layout is held to sign-off's bars with a margin for hold
+# (ECO_HOLD_MARGIN, ps as the SDC). This session reads both corners at once,
+# and on route-6's routed layout it read FF hold 0.77 ps more optimistic than
+# sign-off's one-corner timing; the cells moved to the ports are timed on
+# their old wires until rerouted. 8 ps keeps the repaired paths at or above
+# route-6's signed-off FF hold (+6.84 ps).
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set setup_margin 0
+
+# The cell behind a data port stands within this distance of its pin
+# (flow/port_cells.tcl).
+set port_reach 10.0
 
 puts "eco: routed layout as read"
 report_worst_slack -max
@@ -46,6 +59,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 clock_port_receivers BUFx4_ASAP7_75t_L 5.0
+set port_moved {}
+foreach inst [port_cells_to_pins $port_reach] {
+    lappend port_moved [$inst getName]
+}
 lassign [remove_dead_buffers] removed_count removed_inputs
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
@@ -58,6 +75,16 @@ foreach inst [$block getInsts] {
     if {![info exists before($name)] || [lindex $before($name) 1] ne [[$inst getMaster] getName]} {
         lappend changed $inst
         set is_changed($name) 1
+    }
+}
+# The port cells moved to their pins are placed again with the new ones.
+set moved_ports 0
+foreach name $port_moved {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![info exists is_changed($name)]} {
+        lappend changed $inst
+        set is_changed($name) 1
+        incr moved_ports
     }
 }
 
@@ -75,7 +102,7 @@ if {[llength $changed] == 0 && $removed_count == 0} {
     close $marker
     exit
 }
-puts "eco: [llength $changed] cells added or resized, $removed_count removed"
+puts "eco: [expr {[llength $changed] - $moved_ports}] cells added or resized, $moved_ports port cells moved, $removed_count removed"
 
 # ---------------------------------------------------------------- placement
 
@@ -98,6 +125,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 report_clock_ports
+set port_cells {}
+foreach name $port_moved {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend port_cells $inst
+    }
+}
+report_port_cells $port_cells $port_reach
 
 # ---------------------------------------------------------------- reroute
 
