@@ -4,7 +4,9 @@ Implementation runs
 
 Release 1.0 is run route-4 (``release-1.0.rst``) and release 1.1 is run
 route-5 (``release-1.1.rst``); run route-6 (``route-6.rst``) is the first
-signed off from one ``make signoff`` in an empty build folder. Each run below was made at
+signed off from one ``make signoff`` in an empty build folder, and run
+route-7 (``route-7.rst``) redid route-6's ECO stage with each port's cell at
+its pin, with every project check passing. Each run below was made at
 the commit named, at the thread count given in its
 record. WNS and TNS are the flow's own figures at the slow corner (SS, 0.63 V,
 100 C) in functional mode, with scan flops and the SDC's 5% derates: ideal
@@ -148,3 +150,14 @@ run's own record.
      - 111,967
      - 13,562
      - ``route-6.rst``
+   * - route-7
+     - d033957, route-6's checkout and stages to the routed database, 12 threads
+     - ECO stage (port cells at their pins, SPEF before SDC; routed at its second attempt) and whole sign-off: SIGNOFF PASS
+     - +20.1 (sign-off, func SS)
+     - 0
+     - +2.25 (FF), both modes
+     - 0 (route-6's global route)
+     - 0 router markers; deck 0
+     - 111,962
+     - 13,562
+     - ``route-7.rst``
