@@ -2,8 +2,9 @@
 Implementation runs
 ===================
 
-Release 1.0 is run route-4 (``release-1.0.rst``) and release 1.1 is run
-route-5 (``release-1.1.rst``); run route-6 (``route-6.rst``) is the first
+Release 1.0 is run route-4 (``release-1.0.rst``), release 1.1 is run
+route-5 (``release-1.1.rst``) and release 1.2 is run route-7
+(``release-1.2.rst``); run route-6 (``route-6.rst``) is the first
 signed off from one ``make signoff`` in an empty build folder, and run
 route-7 (``route-7.rst``) redid route-6's ECO stage with each port's cell at
 its pin, with every project check passing. Each run below was made at

@@ -10,7 +10,7 @@ The picture shows the signed-off database of run route-7 (the power-only M8 and 
 
 The block is **signed off** by run route-7 (`runs/route-7.rst`), and every project check passes: `make signoff RECORD=1 THREADS=12` of commit `d033957` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output, then `scripts/signoff_checks.sh` passed all 8 project checks (the layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the views read-back check and its bad case, and the power ratio, 1.457), and the command ended with exit status 0. Route-7 ran in a copy of run route-6's checkout and build folder moved to `d033957`, whose flow changes only the ECO stage, so make reused route-6's stages from synthesis to the routed database (route-6 was one `make signoff` of `2e94392` in an empty build folder, SIGNOFF PASS, `runs/route-6.rst`) and redid the ECO stage, the final report, the GDS, the sign-off and the project checks (2 h 43 min). The ECO stage now puts the one cell behind each data port at its pin (`flow/port_cells.tcl`, 119 cells that stood 10 to 76 um away), which brings the SS Liberty model within 1.1 ps of flat timing on every port's setup and hold (route-6: 5.1 ps on `layer_tvalid`'s input hold, over the check's 5 ps bound), and reads the SPEF before the SDC (review rows H10 and H11). Figures below come from run route-7 unless a row names another run; `runs/signoff.csv` holds its figures.
 
-Release 1.1 (`runs/release-1.1.rst`, tag `v1.1`, commit `17d7178`) is route-5's database and release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) route-4's.
+Release 1.2 (`runs/release-1.2.rst`, tag `v1.2`) is route-7's database: `signoff run --release` on it gave SIGNOFF PASS with 29 checks passed, `record` included. Release 1.1 (`runs/release-1.1.rst`, tag `v1.1`, commit `17d7178`) is route-5's database and release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) route-4's.
 
 ## Targets
 
@@ -42,14 +42,13 @@ The table compares each target with its measured figure and names the run that g
 | Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-7, `scripts/scan_shift.py` | met |
 | Four-state reset | no unknown control output | none unknown | route-7, `make fourstate` | met |
 | Hand-off views read back | ports match, model within 5 ps of flat | ports match; every input and output setup and hold check within 1.1 ps (`layer_tvalid` input hold +0.5 ps, route-6: +5.1 ps); 280 checks are the model limits | route-7, `make check-views` | met |
-| CI time | about 20 min | 20.3 min (1,220 s) on `a5883e6`; 27.8 min (1,666 s) on `de3d942` beside route-6's flow | CI's own run of `a5883e6`; `.ci/run` on a clean checkout of `de3d942` | met |
+| CI time | about 20 min | 20.3 min (1,220 s) on `a5883e6`; 19.6 min (1,173 s) on `5f3cf46` beside the release 1.2 run (4 jobs); 27.8 min (1,666 s) on `de3d942` beside route-6's flow | CI's own run of `a5883e6`; `.ci/run` on clean checkouts of `5f3cf46` and `de3d942` with an empty HOME | met |
 
 ## What is open
 
 Nothing that a target or a project check holds is open: route-7 signs off and passes every project check, and CI is at its aim. What remains:
 
 - Hold at FF fell from +6.84 ps (route-6) to +2.25 ps (route-7), on the input paths from `layer_tdata` to `u_input/skid_data` whose first cells the ECO stage moved to the pins. The SDC's driving cell used to drive the pin's long wire (8.0 ps on `layer_tdata[18]`); with the buffer at the pin the wire hangs on the buffer and costs almost nothing. The ECO stage's hold repair did not see it, since the moved cells' nets keep their SPEF parasitics until rerouted (its view read +12.1 ps on that endpoint), and re-estimating them (`est::estimate_parasitic_net`) crashed in this OpenROAD build. The port cells belong at their pins from placement on, where the flow's repair and extraction see them; that needs a run from placement (`runs/route-7.rst`, review row H12).
-- No release has been cut from route-6 or route-7; release 1.1 (route-5) stays the released database, and the specification's sections 9.4 and 9.5 and the integration notes describe it. The IR maps and the layout picture are route-7's.
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the run's checkout `lock` had nothing to compare.
 
 ## Known weaknesses
@@ -78,7 +77,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. The flow stages in CI run without their metric reports (`SKIP_REPORT_METRICS=1`), which only report: the floorplan and global placement databases came out with the same sha1 either way. CI time: `.ci/run` on a clean checkout of commit `de3d942` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), `--early` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that `c4b30ae` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of `d3f65a5`, before these changes, passed in 1,502 s (25.0 min) on the machine alone; `.ci/run` on a clean checkout of `3f32d5e` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of `a5883e6`, which runs the same steps as `de3d942`, passed in 1,220 s (20.3 min), which meets the 20-minute aim (review row H4).
+It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. The flow stages in CI run without their metric reports (`SKIP_REPORT_METRICS=1`), which only report: the floorplan and global placement databases came out with the same sha1 either way. CI time: `.ci/run` on a clean checkout of commit `de3d942` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), `--early` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that `c4b30ae` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of `d3f65a5`, before these changes, passed in 1,502 s (25.0 min) on the machine alone; `.ci/run` on a clean checkout of `3f32d5e` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of `a5883e6`, which runs the same steps as `de3d942`, passed in 1,220 s (20.3 min), and `.ci/run` on a clean checkout of `5f3cf46` with an empty HOME in 1,173 s (19.6 min) beside the release 1.2 run, which meets the 20-minute aim (review row H4).
 
 The whole sign-off, which takes hours and runs outside CI, is:
 
