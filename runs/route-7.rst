@@ -110,8 +110,10 @@ The moved cells by port group: 60 ``antenna_tdata`` output buffers (10.2 to
 19 ``weight_tdata`` (10.3 to 20.7 um), and ``layer_tvalid`` (53.8 um),
 ``layer_tlast`` (30.1), ``layer_tuser`` (25.4), ``weight_tvalid`` (23.1),
 ``weight_tlast`` (22.4), ``capture_tready`` (15.9), ``capture_tvalid``
-(14.8) and ``weight_tready`` (13.4). Legalisation moved no cell more than
-4.6 um. The hold repair, at the new 8 ps margin, took the worst of its 18
+(14.8) and ``weight_tready`` (13.4). By kind, 62 were output buffers, 7
+input buffers, and 50 hold buffers that the tree and route stages' repair had
+put on the port nets, between the pin and its input buffer. Legalisation
+moved no cell more than 4.6 um. The hold repair, at the new 8 ps margin, took the worst of its 18
 endpoints (``u_input/skid_data[1]``, -3.66 ps in its view once the cells had
 moved) to +8.05 ps.
 
@@ -348,7 +350,10 @@ What stays open
 * FF hold is +2.25 ps against route-6's +6.84 ps (section Hold at FF). The
   ECO stage does not see the moved port cells' new wires before it repairs;
   the port cells belong at their pins from placement on, which needs a run
-  from placement.
+  from placement. Since 50 of the 119 moved cells were hold buffers that
+  later stages put on the port nets, the port nets must also stay closed to
+  later repair (for instance dont_touch once their buffer stands at the pin),
+  so that its buffers go behind the port's cell.
 * The ECO router's DRT-1231 stop at ``u_rls/_58256_/CON`` came back at the
   same pin and pass; it costs one 45-minute attempt a run (review row H8).
 * The 65 ``wire*`` buffers that drive nothing still come from the tree
