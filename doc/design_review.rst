@@ -110,7 +110,7 @@ Each finding is listed below with its cause and the change that answers it.
    :widths: 5, 35, 8, 32, 20
 
    "H6", "The clock ports met long nets: cal_clk drove two BUFx24 roots over 40 um of wire (8.39 fF), core_clk a repair buffer 25 um from its pin. The chip's clock driver sees the wire, and the block's Liberty model, which lumps a pin's load, misses the wire's resistance (row H3).", "medium", "The ECO stage puts a BUFx4_ASAP7_75t_L at each clock pin that takes every load of the port net (flow/clock_ports.tcl), 1.5 and 2.4 um from the pins on route-5. core_clk's insertion grows by 15.4 ps at SS; the port budgets count from the registers' mean arrival and do not move.", "signoff slack, clocks and electrical on run route-5; make check-views on run route-5"
-   "H7", "Route-4's signed-off database held 122 data-path buffers that drove nothing and 53 that fed only those. The 107 place* buffers were made by the placer's timing-driven repair on the nets from each scan flop's QN to its own SI, which the scan swap connects until the stitch, and the stitch then moved every SI to its chain.", "low", "The ECO stage removes every buffer and inverter off the clock nets that drives nothing, again until none is left, and reroutes the nets that fed them (flow/dead_cells.tcl): 175 on route-5. Since commit 2e94392 the stitch runs the same removal after global placement (flow/scan_stitch.tcl): 133 place* buffers on route-6 and on CI's run of de3d942. On route-6 the placement database holds none, but the tree database holds 65 wire* buffers that drive nothing, fed from 15 nets; the ECO stage removed them. They appear at the tree stage, whose restitch by leaf removes the idle buffers it finds from the old SI nets (14 here); which step leaves these 65 was not traced. The 8 dead clock leaf buffers and the tree builder's dummy loads stay, as their inputs load the tree as it was balanced.", "OpenDB count on route-4's stage databases (runs/route-5.rst); the stitch's and the ECO stage's logs on run route-6 (runs/route-6.rst); signoff equiv, gatesim and slack on run route-6"
+   "H7", "Route-4's signed-off database held 122 data-path buffers that drove nothing and 53 that fed only those. The 107 place* buffers were made by the placer's timing-driven repair on the nets from each scan flop's QN to its own SI, which the scan swap connects until the stitch, and the stitch then moved every SI to its chain.", "low", "The ECO stage removes every buffer and inverter off the clock nets that drives nothing, again until none is left, and reroutes the nets that fed them (flow/dead_cells.tcl): 175 on route-5. Since commit 2e94392 the stitch runs the same removal after global placement (flow/scan_stitch.tcl): 133 place* buffers on route-6 and on CI's run of de3d942. On route-6 the placement database holds none, but the tree database holds 65 wire* buffers that drive nothing, fed from 15 nets; the ECO stage removed them. They appear at the tree stage: in the placement database they are the placer's repair buffers on the wire from each chain's last flop to its scan_out buffer (on chain 1, u_weight_write/partial_odd[138] QN through wire17458 to wire17455 into scan_out_buffer_1), and the restitch by leaf connects each scan_out buffer to its chain's new last flop but walks only the old SI nets for idle buffers (14 removed there), not the old scan_out nets; 15 such chains end in the 15 dead wire* buffers of the tree database. Adding each old scan_out net to that walk (flow/scan_order.tcl) would remove them at the tree stage; not changed, as it needs a run from the tree stage. The 8 dead clock leaf buffers and the tree builder's dummy loads stay, as their inputs load the tree as it was balanced.", "OpenDB count on route-4's stage databases (runs/route-5.rst); the stitch's and the ECO stage's logs on run route-6 (runs/route-6.rst); signoff equiv, gatesim and slack on run route-6; OpenDB trace of route-6's placement and tree databases (this row)"
    "H8", "The ECO stage's router stopped with DRT-1231 in its third pass at a lane adder pin that the ECO had not touched. Its retry started from a database that had lost its routed wires, routed the block afresh (21,406 markers after the first pass) and ended after 64 passes with 269 Metal Spacing markers between clock nets under the tree's double-spacing rule and rails or clock gate pins. FF hold went from +1.02 to +0.58 ps.", "medium", "Since commit 2e94392 the edits end in 7_eco_edit.odb and detailed routing takes up to three sessions, each reading that database (flow/eco.tcl, flow/eco_route.tcl, Makefile); a session that stops with DRT-1231 lists the pin's cell, and the next destroys the wires of every net within 2 um of it. On route-6 the first session stopped in the third pass as route-5's had, at a full adder's output pin in u_rls, and the second started from the edited database with its wires (1,057 markers after its first pass against route-5's 21,406), passed the point of the first stop and ended with 0 markers after five passes; the stage took 1 h 39 min against 2 h 39 min. The stop itself is not cured: each attempt takes about 40 min before its third pass. On route-7 the first session stopped at the same pin (u_rls/_58256_/CON) at the same point, although the ECO's edits differed (135 cells and 1,909 nets against 21 and 943): the stop follows the routed database, not the edits. The second routed clean in five passes again (stage 1 h 37 min).", "make eco in make signoff on run route-6 (runs/route-6.rst); make eco in make signoff on run route-7 (runs/route-7.rst)"
 
 7 Findings of run route-6

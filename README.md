@@ -63,7 +63,7 @@ These were found by reading the design and its reports, or by runs, and no targe
 - Hold at FF is met by 2.25 ps on route-7, on the input path from `layer_tdata[18]` to `u_input/skid_data[18]` (`runs/route-7.rst`; 6.84 ps on route-6, 0.58 ps on route-5, 1.02 ps on route-4), so a top that times the block flat should keep some margin at the layer stream's inputs. The ECO stage repairs hold at a margin of 8 ps in its own view, which does not see the moved port cells' new wires, and does not time the rerouted layout again.
 - The worst signal slew is 291.3 ps at FF against 320 ps, at the input of a leaf buffer on the core_clk branch `clknet_3_7_0_core_clk_regs`, which reaches 173 um from its driver; the tree builder's level-3 branches span up to that far (152 um on route-4), see review row H9.
 - The macros' write-data pins need about 50 ps of hold at every corner, which takes about 1,200 hold buffers in front of them.
-- Buffers that drive nothing: the scan stitch now removes those that the placer's repair put on the nets from each scan flop's QN to its own SI (133 on route-6, review row H7), but 65 `wire*` buffers that drive nothing appear at the tree stage, from a step not traced, and only the ECO stage removes them. 8 clock leaf buffers that the port register balance emptied (5 `clkleaf_split_*`, 3 `clkleaf_port_*` on route-5) stay, since their inputs load the tree as it was balanced, and still switch every cycle. The tree builder's `clkload*` cells are its intended dummy loads.
+- Buffers that drive nothing: the scan stitch now removes those that the placer's repair put on the nets from each scan flop's QN to its own SI (133 on route-6, review row H7), but 65 `wire*` buffers that drive nothing appear at the tree stage, and only the ECO stage removes them. They are the placer's repair buffers on the wire from each chain's last flop to its `scan_out` buffer, which the restitch by leaf (`flow/scan_order.tcl`) leaves behind when it moves each `scan_out` buffer to the chain's new last flop, since it looks for idle buffers on the old SI nets only (review row H7); adding the old `scan_out` nets to that walk needs a run from the tree stage. 8 clock leaf buffers that the port register balance emptied (5 `clkleaf_split_*`, 3 `clkleaf_port_*` on route-5) stay, since their inputs load the tree as it was balanced, and still switch every cycle. The tree builder's `clkload*` cells are its intended dummy loads.
 - The ECO stage's router stops with DRT-1231 in its third pass at a pin that the ECO did not touch: on route-5 at a lane adder's CI pin, on route-6 and route-7 at the same full adder's CON pin in `u_rls` at the same pass, although the two runs' edits differ (review row H8). Each retry starts from the edited database with its wires and clears the stop's surroundings; on route-6 and route-7 the second attempt routed clean, but the first costs about 45 minutes, and the stop itself is not cured.
 - The power check of the sign-off counts the macros at 47.9 mW (the specification's 19.8 mW on top of their Liberty files' power), while the power split of the specification's section 9.4 scales the estimate by access rate to 5.5 mW. The IR analysis carries the larger figure, so its drop is pessimistic on the macros' share.
 
