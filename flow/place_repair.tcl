@@ -3,6 +3,36 @@
 # Setup repair on the legal placement, before the clock tree
 # ----------------------------------------------------------------------------
 
+# Trial, off unless PORT_CELLS_AT_PLACEMENT is 1: the one buffer behind each
+# data port goes to its pin here rather than in the ECO stage
+# (flow/port_cells.tcl, review row H12), and the port net is made dont_touch,
+# so that later repair puts its buffers behind the port's cell and the pin
+# keeps a stub. On route-6, 50 of the 119 cells that the ECO stage moved were
+# hold buffers that the tree and route stages had put on the port nets.
+if {[info exists ::env(PORT_CELLS_AT_PLACEMENT)] && $::env(PORT_CELLS_AT_PLACEMENT) eq "1"} {
+    source [file join [file dirname [info script]] port_cells.tcl]
+    set port_moved [port_cells_to_pins 10.0]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND CLOCK}
+            || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        $net setDoNotTouch 1
+        incr held
+    }
+    puts "port_cells: $held port nets with one cell set dont_touch"
+    detailed_placement
+    report_port_cells $port_moved 10.0
+}
+
 # The stock placement stage repairs only slew, capacitance and fanout. Setup is
 # repaired here too, at the slow corner with placement parasitics and ideal
 # clocks, so that the tree is built on a placement that meets the period.
