@@ -151,6 +151,17 @@ run's own record.
      - 111,967
      - 13,562
      - ``route-6.rst``
+   * - place-4
+     - ae502db, route-6's resized placement, PORT_CELLS_AT_PLACEMENT=1, 12 threads
+     - detailed placement and tree (trial, stopped as planned)
+     - -3.31 (tree stage)
+     - 
+     - +14.85 at the flow's 15 ps margin
+     - 
+     - 
+     - 116,389 (OpenDB count)
+     - 
+     - ``place-4.rst``
    * - route-7
      - d033957, route-6's checkout and stages to the routed database, 12 threads
      - ECO stage (port cells at their pins, SPEF before SDC; routed at its second attempt) and whole sign-off: SIGNOFF PASS
