@@ -140,4 +140,4 @@ answers it.
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "H12", "FF hold fell from +6.84 ps (route-6) to +2.25 ps, on the input paths from layer_tdata to u_input/skid_data whose first cells the ECO stage moved to the pins. On layer_tdata[18] the port's own delay fell from 8.0 to 1.2 ps: the SDC's driving cell no longer drives 36 um of wire. The ECO stage's view kept the moved cells' nets at their routed parasitics and read +12.1 ps on that endpoint after the move, so its repair left it.", "medium", "None in this run; hold is met at every corner. Re-estimating the moved cells' nets before the repair (est::estimate_parasitic_net on a net annotated from SPEF) crashed in this OpenROAD build. The port cells belong at their pins from placement on, where the flow's repair and extraction see them, and the port nets closed to later repair: 50 of the 119 cells moved on route-7 were hold buffers that the tree and route stages had put between a pin and its input buffer. Commit ae502db adds this as a placement trial switch, PORT_CELLS_AT_PLACEMENT, off by default: on run place-4 (route-6's resized placement, to the tree stage) it moved 140 port cells and kept every port net free of hold buffers (route-6's tree stage had put them on 165), with the stage's hold buffer count and hold margin unchanged and setup 0.6 ps worse. FF hold after routing is not yet measured; that needs a full run with the switch on.", "signoff slack on run route-7; OpenSTA at FF alone on the final databases of routes 6 and 7, and on route-6's routed database with the ECO's corners, order and move (runs/route-7.rst); run place-4 (runs/place-4.rst)"
+   "H12", "FF hold fell from +6.84 ps (route-6) to +2.25 ps, on the input paths from layer_tdata to u_input/skid_data whose first cells the ECO stage moved to the pins. On layer_tdata[18] the port's own delay fell from 8.0 to 1.2 ps: the SDC's driving cell no longer drives 36 um of wire. The ECO stage's view kept the moved cells' nets at their routed parasitics and read +12.1 ps on that endpoint after the move, so its repair left it.", "medium", "None in this run; hold is met at every corner. Re-estimating the moved cells' nets before the repair (est::estimate_parasitic_net on a net annotated from SPEF) crashed in this OpenROAD build. The port cells belong at their pins from placement on, where the flow's repair and extraction see them, and the port nets closed to later repair: 50 of the 119 cells moved on route-7 were hold buffers that the tree and route stages had put between a pin and its input buffer. Commit ae502db adds this as a placement trial switch, PORT_CELLS_AT_PLACEMENT, off by default: on run place-4 (route-6's resized placement, through global route) it moved 140 port cells and kept every port net free of hold buffers (route-6's tree stage had put them on 165), with no overflow and the tree and global route stages' repair counts and hold margins as in route-6 (setup at global route -0.14 against -0.05 ps). FF hold after detailed routing is not yet measured; that needs a full run with the switch on.", "signoff slack on run route-7; OpenSTA at FF alone on the final databases of routes 6 and 7, and on route-6's routed database with the ECO's corners, order and move (runs/route-7.rst); run place-4 (runs/place-4.rst)"

@@ -153,13 +153,13 @@ run's own record.
      - ``route-6.rst``
    * - place-4
      - ae502db, route-6's resized placement, PORT_CELLS_AT_PLACEMENT=1, 12 threads
-     - detailed placement and tree (trial, stopped as planned)
-     - -3.31 (tree stage)
+     - detailed placement, tree and global route (trial, stopped as planned)
+     - -0.141 (global route)
+     - -0.0001
+     - +15.0 at the flow's 15 ps margin
+     - 0 (global route)
      - 
-     - +14.85 at the flow's 15 ps margin
-     - 
-     - 
-     - 116,389 (OpenDB count)
+     - 116,389 at the tree stage (OpenDB count)
      - 
      - ``place-4.rst``
    * - route-7

@@ -11,8 +11,9 @@ build folder at commit ``ae502db``, with the trial switch on and 12 threads::
 
   make do-3_5_place_dp do-3_place do-3_place.sdc do-cts THREADS=12 EXTRA=PORT_CELLS_AT_PLACEMENT=1
 
-It stopped after the tree stage, as planned, and took 36 min (2,155 s). The
-switch is off by default, so ``make signoff`` builds what release 1.2 signed
+The two stages took 36 min (2,155 s). Global routing followed in a second
+command, ``make do-5_1_grt THREADS=12`` (50 min, 2,987 s), and the run
+stopped there, as planned. The switch is off by default, so ``make signoff`` builds what release 1.2 signed
 off; the figures below are the flow's own, not sign-off's.
 
 Detailed placement
@@ -65,11 +66,42 @@ and the repair's totals are those of route-6. The two weight ports moved a
 few microns in the tree stage's legalisation; the ECO stage's own pass
 (``flow/port_cells.tcl``) would bring them back.
 
+Global route
+============
+
+.. list-table:: Global route stage, trial against route-6
+   :header-rows: 1
+
+   * - Figure
+     - Route-6
+     - Place-4
+   * - overflow; M2 and M3 usage
+     - 0; 32.6% and 32.8%
+     - 0; 32.69% and 32.84%
+   * - setup repair: endpoints, WNS before, buffers inserted, WNS after
+     - 544, -62.60 ps, 571, -0.054 ps
+     - 540, -62.61 ps, 548, -0.141 ps
+   * - hold repair: endpoints, buffers inserted, hold after (flow margin 15 ps)
+     - 642, 1,077, +15.0 ps
+     - 651, 1,081, +15.0 ps
+   * - data ports whose one cell is a hold buffer
+     - 165
+     - 0
+   * - data ports whose one cell stands more than 10 um from the pin
+     - 120
+     - 6 (``weight_tdata[4]``, ``[13]``, ``[21]``, ``[23]``, ``[27]``, ``[31]``, 10.3 to 14.9 um)
+
+The six weight inputs moved in the legalisation after the stage's repairs
+(its largest move 9.8 um); the ECO stage's pass would take them back to
+their pins.
+
 What it decides
 ===============
 
-The placement-stage move keeps the port nets as stubs through the tree stage
-at no cost in hold buffers and 0.6 ps of setup at the stage's end. Global
-routing, detailed routing and sign-off were not run, so FF hold at the
-inputs (review row H12) is not measured: the next full run (``make signoff``
-with the switch on, or the switch made the default) has to show it.
+The placement-stage move keeps the port nets free of hold buffers through
+the tree stage and global routing, with no overflow and the same repair
+effort and margins as route-6 (setup at global route -0.14 against -0.05 ps,
+which detailed routing has so far improved by about 20 ps). Detailed
+routing, the ECO stage and sign-off were not run, so FF hold at the inputs
+(review row H12) is not measured: the next full run (``make signoff`` with
+the switch on, or the switch made the default) has to show it.

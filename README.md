@@ -48,7 +48,7 @@ The table compares each target with its measured figure and names the run that g
 
 Nothing that a target or a project check holds is open: route-7 signs off and passes every project check, and CI is at its aim. What remains:
 
-- Hold at FF fell from +6.84 ps (route-6) to +2.25 ps (route-7), on the input paths from `layer_tdata` to `u_input/skid_data` whose first cells the ECO stage moved to the pins. The SDC's driving cell used to drive the pin's long wire (8.0 ps on `layer_tdata[18]`); with the buffer at the pin the wire hangs on the buffer and costs almost nothing. The ECO stage's hold repair did not see it, since the moved cells' nets keep their SPEF parasitics until rerouted (its view read +12.1 ps on that endpoint), and re-estimating them (`est::estimate_parasitic_net`) crashed in this OpenROAD build. The port cells belong at their pins from placement on, where the flow's repair and extraction see them, with the port nets closed to later repair: 50 of the 119 cells that route-7's ECO stage moved were hold buffers that the tree and route stages had put between a pin and its input buffer. Commit `ae502db` adds this as a placement trial switch (`PORT_CELLS_AT_PLACEMENT=1`, off by default, so `make signoff` still builds release 1.2's flow). Run place-4 took route-6's resized placement through detailed placement and the tree stage with it: 140 port cells at their pins, no hold buffer on any port net (route-6: 165), the same hold buffer count and hold margin, setup 0.6 ps worse at the tree stage (`runs/place-4.rst`). FF hold after routing is not measured; that needs a full run with the switch on (`runs/route-7.rst`, review row H12).
+- Hold at FF fell from +6.84 ps (route-6) to +2.25 ps (route-7), on the input paths from `layer_tdata` to `u_input/skid_data` whose first cells the ECO stage moved to the pins. The SDC's driving cell used to drive the pin's long wire (8.0 ps on `layer_tdata[18]`); with the buffer at the pin the wire hangs on the buffer and costs almost nothing. The ECO stage's hold repair did not see it, since the moved cells' nets keep their SPEF parasitics until rerouted (its view read +12.1 ps on that endpoint), and re-estimating them (`est::estimate_parasitic_net`) crashed in this OpenROAD build. The port cells belong at their pins from placement on, where the flow's repair and extraction see them, with the port nets closed to later repair: 50 of the 119 cells that route-7's ECO stage moved were hold buffers that the tree and route stages had put between a pin and its input buffer. Commit `ae502db` adds this as a placement trial switch (`PORT_CELLS_AT_PLACEMENT=1`, off by default, so `make signoff` still builds release 1.2's flow). Run place-4 took route-6's resized placement through detailed placement, the tree and global route with it: 140 port cells at their pins, no hold buffer on any port net (route-6: 165), no overflow, and the repair counts and hold margins of route-6 (setup at global route -0.14 against -0.05 ps; `runs/place-4.rst`). FF hold after detailed routing is not measured; that needs a full run with the switch on (`runs/route-7.rst`, review row H12).
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the run's checkout `lock` had nothing to compare.
 
 ## Known weaknesses
