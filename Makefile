@@ -139,6 +139,15 @@ scan-shift:
 	python3 scripts/scan_shift.py --odb $(ODB) --out $(OUT)/scan_shift \
 	    --simulator $(SIMULATOR) --threads $(THREADS)
 
+.PHONY: hold-report
+
+# Hold repair cells of the ECO stage's layout, counted by cause
+HOLD_ODB ?= $(ECO_RESULTS)/6_final.odb
+
+hold-report:
+	mkdir -p $(OUT)
+	ODB=$(HOLD_ODB) OUT=$(OUT)/hold_cells.json openroad -exit -no_splash -threads 1 scripts/hold_cells.tcl
+
 picture:
 	openroad -exit -no_splash <(echo 'read_db $(OUT)/placed.odb; write_def $(OUT)/placed.def')
 	$(PYTHON_EXE) scripts/picture.py --def $(OUT)/placed.def --out $(BUILD)/precoder_placed.png

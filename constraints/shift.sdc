@@ -29,6 +29,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# Clock paths are held to 100 ps of slew at SS, the target the tree is built to.
+set_max_transition -clock_path 100 [all_clocks]
+
 # ---------------------------------------------------------------- derates
 
 set_timing_derate -early 0.95 -cell_delay

@@ -174,3 +174,99 @@ proc report_leaves {label rows} {
         puts [format "  %8.0f %6d %9.1f %9.1f  %s" {*}$row]
     }
 }
+
+# ---------------------------------------------------------------- long inputs
+
+# A clock pin whose wire from its driver is long reads a slow edge. Placement
+# estimates of clock slew came out about 0.6 times the extracted values on
+# route-7 (166 against 277 ps at SS on the worst leaf input), so a pin over
+# limit_ps (SS, placement parasitics) gets a repeater of the driver's master
+# halfway along its wire. The repeater adds a stage to that branch only.
+proc repeat_long_clock_inputs {limit_ps} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_master [[$driver getInst] getMaster]
+        if {![regexp {^BUF} [$driver_master getName]]} {
+            set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || $pin eq "NULL"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $limit_ps} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set name "clkrepeat_[llength [$block getInsts]]"
+            set repeater [odb::dbInst_create $block $driver_master $name]
+            set output [odb::dbNet_create $block "${name}_net"]
+            $output setSigType CLOCK
+            $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+            $repeater setPlacementStatus PLACED
+            $iterm disconnect
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm Y] connect $output
+            $iterm connect $output
+            puts [format "clock_leaves: %s/%s at %.1f ps, repeater %s" [[$iterm getInst] getName] \
+                      [[$iterm getMTerm] getName] $slew $name]
+            incr count
+        }
+    }
+    puts "clock_leaves: $count repeaters on long clock inputs"
+    return $count
+}
+
+# ---------------------------------------------------------------- idle buffers
+
+# Clock buffers left with no load (a gate hung on another tap, a leaf emptied
+# by the port balance) still switch every cycle, so they are removed.
+proc remove_idle_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set idle {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|INV|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                lappend idle [list [$driver getInst] $net]
+            }
+        }
+        if {[llength $idle] == 0} {
+            break
+        }
+        foreach pair $idle {
+            lassign $pair inst net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "clock_leaves: $removed idle clock buffers removed"
+    return $removed
+}

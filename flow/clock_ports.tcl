@@ -11,7 +11,7 @@
 # wire's resistance and sees less (7.26 fF on cal_clk's capture edge), so the
 # SS model's capture-stream setup slack came out 5.4 to 5.7 ps above flat
 # timing's. With a buffer at the pin the port net is a stub, its lumped and
-# effective loads agree, and the chip's driver sees one BUFx4 input.
+# effective loads agree, and the chip's driver sees one buffer input.
 #
 # clock_port_receivers MASTER REACH_UM: for each port that an SDC clock is
 # defined on, unless its net already has a single load within REACH_UM of the
@@ -67,7 +67,7 @@ proc clock_port_receivers {master_name reach_um} {
             }
             set names {}
             foreach iterm $loads {
-                lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                lappend names [$iterm getInst]
                 $iterm disconnect
                 $iterm connect $output
             }
@@ -79,7 +79,7 @@ proc clock_port_receivers {master_name reach_um} {
             set y [expr {max([$core yMin], min($pin_y - $height / 2, [$core yMax] - $height))}]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            puts "clock_ports: $name drives $buffer_name ($master_name) at its pin, which drives [join $names {, }]"
+            puts "clock_ports: $name drives $buffer_name ($master_name) at its pin, which drives [llength $names] pins"
             incr added
         }
     }

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 # The global router follows the edits from here, so that it routes their nets.
 remove_fillers
 global_route -start_incremental
-clock_port_receivers BUFx4_ASAP7_75t_L 5.0
+clock_port_receivers BUFx12f_ASAP7_75t_L 5.0
 set port_moved {}
 foreach inst [port_cells_to_pins $port_reach] {
     lappend port_moved [$inst getName]
@@ -189,6 +189,52 @@ foreach inst [$block getInsts] {
 foreach name $removed_inputs {
     dict set touched $name [$block findNet $name]
 }
+
+# Wires split on their own pin
+# The route stage leaves a few wires cut at a gcell edge a few nm inside the
+# end of their own pin, past its last access point. The ECO router works on the
+# same gcell edges in its third pass and stops with DRT-1231 when it reopens
+# such a wire there, so these nets are routed again from their access points.
+set gcell_grid [$block getGCellGrid]
+set edge_x [dict create]
+foreach x [$gcell_grid getGridX] {
+    dict set edge_x $x 1
+}
+set edge_y [dict create]
+foreach y [$gcell_grid getGridY] {
+    dict set edge_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    $decoder begin [$net getWire]
+    set split 0
+    while {!$split && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op != $odb::dbWireDecoder_POINT_EXT} {
+            continue
+        }
+        lassign [$decoder getPoint_ext] x y extension
+        if {$extension != 0 || !([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set split 1
+                break
+            }
+        }
+    }
+    if {$split} {
+        dict set touched [$net getName] $net
+        incr split_count
+    }
+}
+puts "eco: $split_count nets split on their own pin at a gcell edge, routed again"
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -95,9 +95,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+# No timing here: the wires are new and not yet extracted, and placement
+# estimates on a routed layout mean nothing. The final report extracts them.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 set handle [open $::env(RESULTS_DIR)/7_eco_edit.txt]

@@ -3,13 +3,12 @@
 # Setup repair on the legal placement, before the clock tree
 # ----------------------------------------------------------------------------
 
-# Trial, off unless PORT_CELLS_AT_PLACEMENT is 1: the one buffer behind each
-# data port goes to its pin here rather than in the ECO stage
-# (flow/port_cells.tcl, review row H12), and the port net is made dont_touch,
-# so that later repair puts its buffers behind the port's cell and the pin
-# keeps a stub. On route-6, 50 of the 119 cells that the ECO stage moved were
-# hold buffers that the tree and route stages had put on the port nets.
-if {[info exists ::env(PORT_CELLS_AT_PLACEMENT)] && $::env(PORT_CELLS_AT_PLACEMENT) eq "1"} {
+# The one buffer behind each data port goes to its pin here, and the port
+# net is made dont_touch, so that later repair puts its buffers behind the
+# port's cell and the pin keeps a stub (review row H12). On route-6, 50 of the
+# 119 cells that the ECO stage moved were hold buffers that the tree and route
+# stages had put on the port nets. PORT_CELLS_AT_PLACEMENT=0 turns it off.
+if {![info exists ::env(PORT_CELLS_AT_PLACEMENT)] || $::env(PORT_CELLS_AT_PLACEMENT) ne "0"} {
     source [file join [file dirname [info script]] port_cells.tcl]
     set port_moved [port_cells_to_pins 10.0]
     set clock_ports {}

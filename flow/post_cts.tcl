@@ -37,63 +37,188 @@ proc leaf_clock_nets {root} {
     return $leaves
 }
 
-# Each macro gets a buffer of its own beside its clock pin, driven from the
-# net above the nearest leaf buffer, so that it is clocked at the leaves'
-# depth without loading a leaf net with a long wire.
+# Nets of the tree below a clock net, through buffers only, as
+# {net arrival x y}: the arrival at the driver's output and the pins' places.
+proc tree_taps {root} {
+    set taps {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [$net getFirstOutput]
+        set arrival ""
+        if {$driver ne "NULL"} {
+            set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+            set arrival [get_property $pin arrival_max_rise]
+        }
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$arrival ne "" && abs($arrival) < 1e20} {
+                lappend taps [list $net $arrival $x $y]
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $taps
+}
+
+# Clock arrivals of the registers that launch into a macro's inputs, found
+# back through buffers and inverters from each input pin.
+proc macro_launch_arrivals {inst clock_pin} {
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set hop 0} {$hop < 8} {incr hop} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set master [[[$driver getInst] getMaster] getName]
+            if {[regexp {^S?DF} $master]} {
+                set pin [sta::find_pin "[[$driver getInst] getName]/CLK"]
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival ne "" && abs($arrival) < 1e20} {
+                    lappend arrivals $arrival
+                }
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} $master]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+    }
+    return $arrivals
+}
+
+# Each macro is clocked MACRO_CLOCK_LEAD ps (SS, placement parasitics) ahead
+# of the earliest register that launches into its inputs. Its write data,
+# address and enables then meet the macro's 50 ps hold without delay cells,
+# while its write setup (50 ps) keeps most of the period. Hung on the register
+# tree at the leaves' depth, route-7's macros were clocked 135 to 150 ps after
+# the registers at SS, and 3,733 hold cells stood on their input pins.
+#
+# A macro's buffer stands halfway between the tap and the macro's 25 fF clock
+# pin: at the tap it drove up to 120 um of wire at 425 ps of slew (SS,
+# placement parasitics) in a trial tree, and at the pin it loads the tap with
+# the whole wire. The tap is chosen by a delay model of the buffer and its
+# wire, 30 ps and 1 ps per um to a macro (0.3 ps per um to a clock gate's
+# small input), taken from trial trees, and a second round moves the buffers
+# that missed the aim by their miss.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 100.0}]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+estimate_parasitics -placement
+
+set macro_entries {}
+set tap_lists [dict create]
 set macro_index 0
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name net_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set root [$block findNet $net_name]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-
-    set leaf $root
-    set best_distance 1e30
-    foreach candidate [leaf_clock_nets $root] {
-        set driver [$candidate getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set leaf $candidate
-        }
+    set launches [lsort -real [macro_launch_arrivals $inst $iterm]]
+    if {[llength $launches] == 0} {
+        utl::error FLW 960 "no register launches into $inst_name"
     }
-    set leaf_driver [$leaf getFirstOutput]
-    if {$leaf eq $root || $leaf_driver eq "NULL"} {
-        $iterm connect $root
-        puts "post_cts: $inst_name/$pin_name back on [$root getName]"
-        continue
+    if {![dict exists $tap_lists $net_name]} {
+        dict set tap_lists $net_name [tree_taps $root]
     }
-    set leaf_buffer [$leaf_driver getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
-
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "macro_clkbuf_$macro_index"]
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clkbuf_$macro_index"]
     set clock_net [odb::dbNet_create $block "macro_clknet_$macro_index"]
     $clock_net setSigType CLOCK
-    set macro_box [$inst getBBox]
-    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set buffer_x [expr {[$macro_box xMin] - round(3.0 * $dbu)}]
-    } else {
-        set buffer_x [expr {[$macro_box xMax] + round(1.0 * $dbu)}]
-    }
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $clock_net
     $iterm connect $clock_net
-    puts [format "post_cts: %s/%s on %s from %s (leaf %s, %.1f um)" $inst_name $pin_name \
-              [$buffer getName] [$parent getName] [$leaf getName] [expr {$best_distance / double($dbu)}]]
+    lappend macro_entries [list $inst_name $pin_name $net_name $buffer [expr {[lindex $launches 0] - $macro_lead}] 0.0 1.0]
     incr macro_index
 }
+
+# Tap for each macro: predicted arrival closest to the aim, not later than
+# 10 ps past it; a tap that another macro uses counts 15 ps more.
+proc place_macro_buffers {entries tap_lists} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set used [dict create]
+    foreach entry $entries {
+        lassign $entry inst_name pin_name net_name buffer target correction slope
+        lassign [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getAvgXY] found pin_x pin_y
+        set best ""
+        set best_error 1e30
+        foreach tap [dict get $tap_lists $net_name] {
+            lassign $tap net arrival x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set predicted [expr {$arrival + 30.0 + $slope * $distance + $correction}]
+            if {[dict exists $used [$net getName]]} {
+                set predicted [expr {$predicted + 15.0 * [dict get $used [$net getName]]}]
+            }
+            if {$predicted > $target + 10.0} {
+                continue
+            }
+            set error [expr {abs($predicted - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $tap
+            }
+        }
+        if {$best eq ""} {
+            set best [list [[ord::get_db_block] findNet $net_name] 0.0 $pin_x $pin_y]
+        }
+        lassign $best net arrival x y
+        dict incr used [$net getName]
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+        $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts [format "post_cts: %s/%s from %s (tap at %.1f ps, %.1f um away, aim %.1f ps)" $inst_name $pin_name \
+                  [$net getName] $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] $target]
+    }
+}
+
+# Arrival at each macro against its aim; returns the entries with the error
+# added to their correction.
+proc check_macro_clocks {entries} {
+    set checked {}
+    foreach entry $entries {
+        lassign $entry inst_name pin_name net_name buffer target correction slope
+        set arrival [get_property [sta::find_pin "$inst_name/$pin_name"] arrival_max_rise]
+        puts [format "post_cts: %s/%s clocked at %.1f ps, aim %.1f ps (%+.1f)" $inst_name $pin_name \
+                  $arrival $target [expr {$arrival - $target}]]
+        lappend checked [list $inst_name $pin_name $net_name $buffer $target \
+                             [expr {$correction + $arrival - $target}] $slope]
+    }
+    return $checked
+}
+
+place_macro_buffers $macro_entries $tap_lists
 global_connect
 detailed_placement
 estimate_parasitics -placement
+set macro_entries [check_macro_clocks $macro_entries]
+place_macro_buffers $macro_entries $tap_lists
+global_connect
+detailed_placement
+estimate_parasitics -placement
+check_macro_clocks $macro_entries
 
 # ---------------------------------------------------------------- leaf nets
 
@@ -109,7 +234,124 @@ split_leaves 30 500 25
 global_connect
 detailed_placement
 estimate_parasitics -placement
+repeat_long_clock_inputs 65
+global_connect
+detailed_placement
+estimate_parasitics -placement
 report_leaves "leaves centred and split" 12
+
+# ---------------------------------------------------------------- gated subtrees
+
+# The tree builder balances levels across the clock gates, but the leaf pass
+# and the repeaters move whole subtrees: in a trial tree the four gates of
+# u_output ended 68 ps ahead of the free registers. A gate whose registers'
+# mean arrival is more than 15 ps off the free registers' is hung, through a
+# buffer of its own, on the tap of the free tree that brings it back.
+proc register_mean {net} {
+    set sum 0.0
+    set count 0
+    foreach leaf [leaf_clock_nets $net] {
+        foreach load [$leaf getITerms] {
+            if {[$load isInputSignal] && [regexp {^S?DF} [[[$load getInst] getMaster] getName]]} {
+                set arrival [get_property [sta::find_pin "[[$load getInst] getName]/CLK"] arrival_max_rise]
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+proc gated_subtrees {root} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[$root getName] ni [clock_nets_above [$inst findITerm CLK]]} {
+            continue
+        }
+        lappend gates $inst
+    }
+    return $gates
+}
+
+# Clock nets above a pin, through buffers and inverters
+proc clock_nets_above {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        lappend nets [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $nets
+}
+
+set gate_entries {}
+set gate_index 0
+foreach root_name [dict keys $tap_lists] {
+    set root [$block findNet $root_name]
+    set free_mean [register_mean $root]
+    if {$free_mean eq ""} {
+        continue
+    }
+    foreach gate [gated_subtrees $root] {
+        set gated_mean [register_mean [[$gate findITerm GCLK] getNet]]
+        if {$gated_mean eq "" || abs($gated_mean - $free_mean) <= 15.0} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set arrival [get_property [sta::find_pin "[$gate getName]/CLK"] arrival_max_rise]
+        set buffer [odb::dbInst_create $block $buffer_master "gate_clkbuf_$gate_index"]
+        set clock_net [odb::dbNet_create $block "gate_clknet_$gate_index"]
+        $clock_net setSigType CLOCK
+        $clock_pin disconnect
+        [$buffer findITerm Y] connect $clock_net
+        $clock_pin connect $clock_net
+        puts [format "post_cts: %s, registers at %.1f ps against %.1f ps free" [$gate getName] $gated_mean $free_mean]
+        lappend gate_entries [list [$gate getName] CLK $root_name $buffer [expr {$arrival - ($gated_mean - $free_mean)}] 0.0 0.3]
+        incr gate_index
+    }
+}
+# The taps are read again, as the leaf pass has moved their arrivals.
+set gate_taps [dict create]
+dict for {root_name taps} $tap_lists {
+    set fresh {}
+    foreach tap [tree_taps [$block findNet $root_name]] {
+        if {![regexp {^(macro|gate)_clknet_} [[lindex $tap 0] getName]]} {
+            lappend fresh $tap
+        }
+    }
+    dict set gate_taps $root_name $fresh
+}
+if {[llength $gate_entries] > 0} {
+    place_macro_buffers $gate_entries $gate_taps
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set gate_entries [check_macro_clocks $gate_entries]
+    place_macro_buffers $gate_entries $gate_taps
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    check_macro_clocks $gate_entries
+}
+remove_idle_clock_buffers
+foreach root_name [dict keys $tap_lists] {
+    set root [$block findNet $root_name]
+    set free_mean [register_mean $root]
+    foreach gate [gated_subtrees $root] {
+        set gated_mean [register_mean [[$gate findITerm GCLK] getNet]]
+        if {$gated_mean ne ""} {
+            puts [format "post_cts: subtree %s at %.1f ps, %+.1f ps from the free registers" [$gate getName] \
+                      $gated_mean [expr {$gated_mean - $free_mean}]]
+        }
+    }
+}
 
 # ---------------------------------------------------------------- port registers
 
@@ -119,6 +361,8 @@ report_leaves "leaves centred and split" 12
 # after its own leaf pass.
 source [file join [file dirname [file normalize [info script]]] port_balance.tcl]
 run_port_balance 3 40 60
+remove_idle_clock_buffers
+estimate_parasitics -placement
 report_leaves "port registers balanced" 12
 
 # ---------------------------------------------------------------- scan order

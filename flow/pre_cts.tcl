@@ -1,11 +1,27 @@
 # ----------------------------------------------------------------------------
 # pre_cts.tcl
-# Clock wire parasitics and macro clock pins before the tree
+# Clock ports, gates and macro clock pins before the tree
 # ----------------------------------------------------------------------------
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and
 # above, so its wires are estimated with M5.
 set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------- clock ports
+
+# Each clock port drives one buffer at its pin, and the tree is built from
+# that buffer's output (flow/clock_ports.tcl). Done in the ECO stage on route-7,
+# the buffers cost a reroute there.
+source [file join [file dirname [file normalize [info script]]] clock_ports.tcl]
+clock_port_receivers BUFx12f_ASAP7_75t_L 5.0
+detailed_placement
+
+# ---------------------------------------------------------------- clock gates
+
+source [file join [file dirname [file normalize [info script]]] clock_gates.tcl]
+if {![info exists ::env(CLOCK_GATES_AT_REGISTERS)] || $::env(CLOCK_GATES_AT_REGISTERS) ne "0"} {
+    place_clock_gates
+}
 
 # ---------------------------------------------------------------- macro clock pins
 

@@ -25,6 +25,10 @@ centre_leaf_drivers 8
 split_leaves 30 500 25
 global_connect
 detailed_placement
+estimate_parasitics -placement
+repeat_long_clock_inputs 65
+global_connect
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -34,7 +38,16 @@ estimate_parasitics -placement
 # routed wires move the arrivals once more.
 source [file join [file dirname [file normalize [info script]]] port_balance.tcl]
 run_port_balance 3 35 60 30 500 1
+remove_idle_clock_buffers
+estimate_parasitics -placement
 report_leaves "before routing" 12
+
+# ---------------------------------------------------------------- scan order
+
+# The leaf pass and the balance change leaf membership, so the chains are
+# stitched again from the final leaves.
+source [file join [file dirname [file normalize [info script]]] scan_order.tcl]
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------- layers
 

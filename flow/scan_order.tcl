@@ -6,8 +6,11 @@
 # Once the tree is built, a chain that steps between flops of different leaf
 # nets sees their skew as a hold check on SI, and at the first stitch about
 # half the steps did. The chains are built again from whole leaves: core leaves
-# are cut into 15 vertical strips of equal flop count by their centre, each
-# strip is walked south to north, and the flops of one leaf follow each other.
+# are cut into 15 vertical strips of equal flop count by their centre, and the
+# flops of one leaf follow each other. Within a strip the leaves are taken
+# latest clock first, so that a step between leaves goes to a leaf clocked no
+# later than SCAN_ORDER_WINDOW ps after the one it leaves, and shift setup,
+# with about 5 ns to spare, pays for the skew in place of a hold buffer.
 # Chain 15 keeps the cal_clk flops. The ports and their buffers stay.
 source [file join [file dirname [file normalize [info script]]] scan_lib.tcl]
 
@@ -26,19 +29,26 @@ foreach inst [$block getInsts] {
     dict lappend leaf_flops [[$clock_pin getNet] getName] $inst
 }
 
+set window [expr {[info exists ::env(SCAN_ORDER_WINDOW)] ? $::env(SCAN_ORDER_WINDOW) : 8.0}]
 set core_leaves {}
 set cal_leaves {}
 set core_count 0
 dict for {leaf members} $leaf_flops {
     set sum_x 0
     set sum_y 0
+    set sum_arrival 0.0
     foreach inst $members {
         lassign [$inst getLocation] x y
         incr sum_x $x
         incr sum_y $y
+        set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e20} {
+            utl::error FLW 957 "no clock arrival at [$inst getName]/CLK"
+        }
+        set sum_arrival [expr {$sum_arrival + $arrival}]
     }
     set count [llength $members]
-    set entry [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+    set entry [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count [expr {$sum_arrival / $count}]]
     switch -- [dict get $domains [[lindex $members 0] getName]] {
         core_clk {
             lappend core_leaves $entry
@@ -92,8 +102,39 @@ proc walk_leaf {members from_x from_y} {
     return $order
 }
 
+# Leaves of one strip, latest first: the next leaf is the nearest of those
+# within the window of the latest leaf left.
+proc order_leaves {entries x y window} {
+    set order {}
+    while {[llength $entries]} {
+        set latest -1e30
+        foreach entry $entries {
+            set latest [expr {max($latest, [lindex $entry 4])}]
+        }
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach entry $entries {
+            lassign $entry leaf leaf_x leaf_y count arrival
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$arrival >= $latest - $window && $distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
+        }
+        set entry [lindex $entries $best]
+        set entries [lreplace $entries $best $best]
+        lappend order $entry
+        lassign $entry leaf x y
+    }
+    return $order
+}
+
 set chains {}
 set crossings 0
+set later_steps 0
+set later_worst 0.0
 for {set chain 0} {$chain < 16} {incr chain} {
     set in_buffer [$block findInst "scan_in_buffer_$chain"]
     set out_buffer [$block findInst "scan_out_buffer_$chain"]
@@ -102,11 +143,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     lassign [$in_buffer getLocation] x y
     set flops {}
-    foreach entry [lsort -integer -index 2 [lindex $strips $chain]] {
+    set previous_arrival ""
+    foreach entry [order_leaves [lindex $strips $chain] $x $y $window] {
         set walked [walk_leaf [dict get $leaf_flops [lindex $entry 0]] $x $y]
         lassign [[lindex $walked end] getLocation] x y
         set flops [concat $flops $walked]
         incr crossings
+        set arrival [lindex $entry 4]
+        if {$previous_arrival ne "" && $arrival > $previous_arrival} {
+            incr later_steps
+            set later_worst [expr {max($later_worst, $arrival - $previous_arrival)}]
+        }
+        set previous_arrival $arrival
     }
     if {![llength $flops]} {
         utl::error FLW 952 "scan chain $chain is empty"
@@ -129,8 +177,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 # ---------------------------------------------------------------- stitch
 
-# Buffers that served only SI pins are dropped once nothing reads them.
+# Buffers that served only SI pins, or the wire from a chain's old last flop
+# to its scan_out buffer, are dropped once nothing reads them.
 set old_si_nets {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[[$block findInst "scan_out_buffer_$chain"] findITerm A] getNet]
+    if {$net ne "NULL"} {
+        lappend old_si_nets [$net getName]
+    }
+}
 foreach chain $chains {
     foreach inst $chain {
         set net [[$inst findITerm SI] getNet]
@@ -190,6 +245,8 @@ while {[llength $pending]} {
     }
 }
 utl::info FLW 956 "scan chains restitched by leaf: $total flops, $crossings leaf runs, $removed idle buffers removed"
+utl::info FLW 958 [format "scan chains: %d of %d steps between leaves go to a later leaf, by at most %.1f ps" \
+                       $later_steps [expr {$crossings - 16}] $later_worst]
 
 set record [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
 for {set chain 0} {$chain < 16} {incr chain} {
