@@ -148,6 +148,27 @@ hold-report:
 	mkdir -p $(OUT)
 	ODB=$(HOLD_ODB) OUT=$(OUT)/hold_cells.json openroad -exit -no_splash -threads 1 scripts/hold_cells.tcl
 
+.PHONY: clock-report
+
+# Clock tree figures of a finished sign-off run, one session per corner side
+# by side, each with its table in clock_CORNER.log
+CLOCK_RUN ?= $(BUILD)/signoff/precoder
+
+clock-report:
+	mkdir -p $(OUT)
+	declare -A pids; status=0; \
+	for corner in SS TT FF; do \
+	    ODB=$(CLOCK_RUN)/layout/final.odb SPEF=$(CLOCK_RUN)/parasitics/$$corner.spef CORNER=$$corner \
+	        SDC=constraints/func.sdc OUT=$(OUT)/clock_$$corner.json \
+	        openroad -exit -no_splash -threads 1 scripts/clock_tree_report.tcl > $(OUT)/clock_$$corner.log 2>&1 & \
+	    pids[$$corner]=$$!; \
+	done; \
+	for corner in SS TT FF; do \
+	    if wait $${pids[$$corner]}; then echo "clock-report: $$corner in $(OUT)/clock_$$corner.json"; \
+	    else status=1; echo "clock-report: $$corner failed"; grep -h 'FAIL\|Error' $(OUT)/clock_$$corner.log; fi; \
+	done; \
+	exit $$status
+
 picture:
 	openroad -exit -no_splash <(echo 'read_db $(OUT)/placed.odb; write_def $(OUT)/placed.def')
 	$(PYTHON_EXE) scripts/picture.py --def $(OUT)/placed.def --out $(BUILD)/precoder_placed.png
