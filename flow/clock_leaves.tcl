@@ -182,7 +182,24 @@ proc report_leaves {label rows} {
 # route-7 (166 against 277 ps at SS on the worst leaf input), so a pin over
 # limit_ps (SS, placement parasitics) gets a repeater of the driver's master
 # halfway along its wire. The repeater adds a stage to that branch only.
+# Legalisation moves new buffers, so the pass runs up to three rounds.
 proc repeat_long_clock_inputs {limit_ps} {
+    set total 0
+    for {set round 0} {$round < 3} {incr round} {
+        set count [repeat_long_clock_round $limit_ps]
+        incr total $count
+        if {$count == 0} {
+            break
+        }
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "clock_leaves: $total repeaters on long clock inputs in [expr {$round + 1}] rounds"
+    return $total
+}
+
+proc repeat_long_clock_round {limit_ps} {
     set block [ord::get_db_block]
     set count 0
     foreach net [$block getNets] {
@@ -226,7 +243,6 @@ proc repeat_long_clock_inputs {limit_ps} {
             incr count
         }
     }
-    puts "clock_leaves: $count repeaters on long clock inputs"
     return $count
 }
 

@@ -108,11 +108,16 @@ proc macro_launch_arrivals {inst clock_pin} {
 }
 
 # Each macro is clocked MACRO_CLOCK_LEAD ps (SS, placement parasitics) ahead
-# of the earliest register that launches into its inputs. Its write data,
-# address and enables then meet the macro's 50 ps hold without delay cells,
+# of the earliest register that launches into its inputs, so that its write
+# data, address and enables meet the macro's 50 ps hold with few delay cells
 # while its write setup (50 ps) keeps most of the period. Hung on the register
 # tree at the leaves' depth, route-7's macros were clocked 135 to 150 ps after
 # the registers at SS, and 3,733 hold cells stood on their input pins.
+#
+# The lead has a window. The macros' read delay (218 ps, typical view only)
+# does not scale with the corner while the tree does, so write hold binds at
+# FF and read hold into the read registers at SS. With a lead of 100 ps, run
+# tree-1 left no hold cell on a macro input but put 1,352 on read paths.
 #
 # A macro's buffer stands halfway between the tap and the macro's 25 fF clock
 # pin: at the tap it drove up to 120 um of wire at 425 ps of slew (SS,
@@ -123,7 +128,7 @@ proc macro_launch_arrivals {inst clock_pin} {
 # that missed the aim by their miss.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 100.0}]
+set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 80.0}]
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 estimate_parasitics -placement
 
@@ -235,8 +240,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repeat_long_clock_inputs 65
-global_connect
-detailed_placement
 estimate_parasitics -placement
 report_leaves "leaves centred and split" 12
 

@@ -27,8 +27,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repeat_long_clock_inputs 65
-global_connect
-detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -4,12 +4,21 @@
 # Project checks that run beside the sign-off command
 # ----------------------------------------------------------------------------
 
-# Run with: scripts/signoff_checks.sh VARIANT THREADS
+# Run with: scripts/signoff_checks.sh VARIANT THREADS [PHASE]
+# PHASE beside runs the checks that need nothing from the sign-off run, so that
+# they can run while it does; after runs the rest; all (the default) runs both.
 
 set -u
 cd "$(dirname "$0")/.."
 variant=${1:-lvt}
 threads=${2:-8}
+phase=${3:-all}
+case $phase in
+    all|beside|after) ;;
+    *) echo "signoff_checks: unknown phase $phase"; exit 2 ;;
+esac
+beside() { [ "$phase" != after ]; }
+after() { [ "$phase" != beside ]; }
 results=build/flow/results/asap7/precoder/$variant
 out=build/precoder/$variant/signoff_checks
 mkdir -p "$out"
@@ -45,28 +54,43 @@ step() {
 }
 
 # ---------------------------------------------------------------- layout
-step layout openroad -python -exit -no_splash scripts/check_layout.py --odb "$results/6_final.odb"
-step layout-case bash -c "! openroad -python -exit -no_splash scripts/check_layout.py \
-    --odb $results/6_final.odb --edit tests/cases/layout_keepout_wire.py"
+if beside; then
+    step layout openroad -python -exit -no_splash scripts/check_layout.py --odb "$results/6_final.odb"
+    step layout-case bash -c "! openroad -python -exit -no_splash scripts/check_layout.py \
+        --odb $results/6_final.odb --edit tests/cases/layout_keepout_wire.py"
+fi
 
 # ---------------------------------------------------------------- scan
-step scan-shift python3 scripts/scan_shift.py --odb "$results/6_final.odb" --out "$out/scan_shift" \
-    --threads "$threads"
+if beside; then
+    step scan-shift python3 scripts/scan_shift.py --odb "$results/6_final.odb" --out "$out/scan_shift" \
+        --threads "$threads"
+fi
 
 # ---------------------------------------------------------------- reset
-step fourstate make --no-print-directory fourstate
+if beside; then
+    step fourstate make --no-print-directory fourstate
+fi
 
 # ---------------------------------------------------------------- hand-off views
-step views make --no-print-directory views VARIANT="$variant" THREADS="$threads"
-step views-check make --no-print-directory check-views VARIANT="$variant"
-step views-case make --no-print-directory check-views-case VARIANT="$variant"
+# The timing views and the virus activity come first; the IR map needs the
+# sign-off run's drop.
+if beside; then
+    step views make --no-print-directory views-timing activity VARIANT="$variant" THREADS="$threads"
+fi
+if after; then
+    step views-ir make --no-print-directory ir-map VARIANT="$variant"
+    step views-check make --no-print-directory check-views VARIANT="$variant"
+    step views-case make --no-print-directory check-views-case VARIANT="$variant"
+fi
 
 # ---------------------------------------------------------------- power
 # The gate-level build and the virus activity of the views are reused, so only
 # the sustained run is simulated again.
-spef=$results/6_final.spef
-step power-ratio scripts/power_ratio.sh --odb "$results/6_final.odb" --spef "$spef" \
-    --variant "$variant" --threads "$threads" --out "build/precoder/$variant/activity" --reuse
+if after; then
+    spef=$results/6_final.spef
+    step power-ratio scripts/power_ratio.sh --odb "$results/6_final.odb" --spef "$spef" \
+        --variant "$variant" --threads "$threads" --out "build/precoder/$variant/activity" --reuse
+fi
 
 echo "$opened checks open as pending, $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
