@@ -40,11 +40,14 @@ proc port_register_insts {} {
         }
         foreach end $ends {
             if {![get_property $end is_port]} {
-                lappend insts [sta::sta_to_db_inst [get_cells -of_objects $end]]
+                lappend insts [[sta::sta_to_db_inst [get_cells -of_objects $end]] getName]
             }
         }
     }
-    return [lsort -unique $insts]
+    # Sorted by name: the handles' text is a memory address, whose order
+    # changes from run to run.
+    set block [ord::get_db_block]
+    return [lmap name [lsort -unique $insts] {$block findInst $name}]
 }
 
 # The clock port above a net, through buffers and clock gates.
@@ -222,7 +225,8 @@ proc balance_port_registers {margin reach {span_limit 0} {load_limit 0} {new_lea
     }
     # leaf nets by branch: {net mean_arrival x y}
     set branches [dict create]
-    dict for {leaf count} $leaf_count {
+    foreach leaf [lsort [dict keys $leaf_count]] {
+        set count [dict get $leaf_count $leaf]
         set net [$block findNet $leaf]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
