@@ -40,12 +40,9 @@ remove_idle_clock_buffers
 estimate_parasitics -placement
 report_leaves "before routing" 12
 
-# ---------------------------------------------------------------- scan order
-
-# The leaf pass and the balance change leaf membership, so the chains are
-# stitched again from the final leaves.
-source [file join [file dirname [file normalize [info script]]] scan_order.tcl]
-estimate_parasitics -placement
+# The chains are not stitched again here. Restitched after this pass on run
+# tree-1, they came out in a new order and left 1,057 of the tree stage's
+# repair buffers idle, for a few leaves whose membership had changed.
 
 # ---------------------------------------------------------------- layers
 
