@@ -141,3 +141,41 @@ answers it.
    :widths: 5, 35, 8, 32, 20
 
    "H12", "FF hold fell from +6.84 ps (route-6) to +2.25 ps, on the input paths from layer_tdata to u_input/skid_data whose first cells the ECO stage moved to the pins. On layer_tdata[18] the port's own delay fell from 8.0 to 1.2 ps: the SDC's driving cell no longer drives 36 um of wire. The ECO stage's view kept the moved cells' nets at their routed parasitics and read +12.1 ps on that endpoint after the move, so its repair left it.", "medium", "None in this run; hold is met at every corner. Re-estimating the moved cells' nets before the repair (est::estimate_parasitic_net on a net annotated from SPEF) crashed in this OpenROAD build. The port cells belong at their pins from placement on, where the flow's repair and extraction see them, and the port nets closed to later repair: 50 of the 119 cells moved on route-7 were hold buffers that the tree and route stages had put between a pin and its input buffer. Commit ae502db adds this as a placement trial switch, PORT_CELLS_AT_PLACEMENT, off by default: on run place-4 (route-6's resized placement, through global route) it moved 140 port cells and kept every port net free of hold buffers (route-6's tree stage had put them on 165), with no overflow and the tree and global route stages' repair counts and hold margins as in route-6 (setup at global route -0.14 against -0.05 ps). FF hold after detailed routing is not yet measured; that needs a full run with the switch on.", "signoff slack on run route-7; OpenSTA at FF alone on the final databases of routes 6 and 7, and on route-6's routed database with the ECO's corners, order and move (runs/route-7.rst); run place-4 (runs/place-4.rst)"
+
+
+9 Review of the clock tree and hold recovery plan
+=================================================
+
+The plan for release 1.3, a clock tree and hold fix rebuilt at every target
+of release 1.2, was read against the statement of work and the records of
+runs route-4 to route-7 before work began. Its findings are listed below with
+the change made and the run that covers it. Release 1.3's clean run has not
+been made yet, so a row that names it is still open.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "C1", "Lowering the flow's 15 ps hold repair margin. Routes 4 to 7 ended global route at +15 ps and signed off FF hold at +1.02, +0.58, +6.84 and +2.25 ps, so 8 to 14 ps is lost between the flow's estimate and extracted timing.", "high", "HOLD_SLACK_MARGIN stays at 15 ps. Hold cells are cut at their causes instead (macro clock lead, restitch, port cells at the pins).", "open: release 1.3's clean run, drift from global route to sign-off at FF"
+   "C2", "Scan hops between leaves. The restitch keeps runs within a leaf, but orders leaves by position only and stitches before the leaf pass and port balance change membership.", "medium", "Leaves of a strip are taken latest clock first within an 8 ps window (flow/scan_order.tcl). A second stitch before routing was tried and dropped (finding C8).", "run tree-1: SI hold cells 980 at the tree stage against 1,091 on route-7; open: release 1.3's run and its scan shift simulation"
+   "C3", "Gated subtrees without a latency target move the worst setup and FF hold paths, which cross between subtrees, by tens of ps.", "high", "Clock gates at their registers, levels balanced by the tree builder, and every gate whose registers' mean arrival is more than 15 ps off the free registers' hung on a tap that brings it back (flow/post_cts.tcl). The port balance stays.", "run tree-1: subtree means within -18 and +34 ps of the free registers at the tree stage (route-7 signed off: -69.5 to +11.2 ps at SS); the port balance moved no register at the tree stage"
+   "C4", "A clock slew bound of 60 ps at TT in the constraints would be judged at every corner, and repair does not buffer clock nets.", "medium", "One clock-path limit of 100 ps in both modes' SDC; the tree is built to it with a buffer every 50 um and repeaters on clock inputs estimated over 65 ps. The 60 ps at TT stays sign-off's register-pin check.", "open: signoff electrical and clocks on release 1.3's run (route-7: 78 clock pins over 100 ps at SS)"
+   "C5", "Run time: of route-6's 7 h 05 min the ECO stage took 1 h 39 min, sign-off 39 min and the project checks about 58 min.", "medium", "Clock-port buffers and port cells placed before routing, no idle buffer left by the restitch, the ECO router's DRT-1231 cured at its cause (finding C7), project checks that need nothing from sign-off run beside it.", "open: stage times of release 1.3's clean run"
+
+10 Findings of the tree trials
+==============================
+
+The trials of the rebuilt tree ran on run place-4's placement: tree-stage
+trials stopped after the leaf pass, then runs tree-1 and tree-2 through global
+route (``runs/tree-1.rst``). Each finding is listed below with its cause and
+the change that answers it.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "C6", "Route-7's macros were clocked 135 to 150 ps after the mean register at SS (120 to 135 ps at FF): hung on the register tree up to 126 um from their taps, five on one net. Route-7 holds 5,967 hold cells, not about 2,900 as its record said (it counted top-level names only), and 3,733 of them stand on macro input pins, up to 18 in series.", "high", "Macros clocked ahead of the registers that launch into them, from a tap chosen by a delay model, buffer halfway (flow/post_cts.tcl). The lead has a window: the typical-only read delay does not scale with the corner, so write hold binds at FF and read hold at SS.", "run tree-1: no hold cell on a macro input at the tree stage (route-7: 3,008), but 1,352 on read paths at a 100 ps lead; lead now 80 ps, open: run tree-2"
+   "C7", "The ECO router's DRT-1231 at u_rls/_58256_/CON (routes 6 and 7). The route stage left that net's M2 wire split at a gcell edge 21 nm inside the pin's end, past its last access point; the ECO router's third pass starts a tile on that edge and keeps only access points inside the tile.", "medium", "The ECO stage reroutes every net whose wire is split on its own pin at a gcell edge (25 nets on route-7's database).", "a 20 x 17 um cut of route-7's ECO database stops without the change and routes with it; open: a full ECO stage"
+   "C8", "A second scan stitch before global routing, after the last change to leaf membership, reordered the chains and left 1,057 of the tree stage's repair buffers idle on run tree-1.", "medium", "The chains are stitched once, at the tree stage; the few hops whose leaves change later are left to global route's hold repair.", "run tree-2"
+   "C9", "Two builds of the same inputs parted: a rerun of route-6's global route stage from its own tree database (same bytes, 12 threads) wrote a different database, and a rerun of its tree stage wrote a different database with the same log. The logs part at the port balance, which took port registers in the order of their database handles' text, a memory address.", "high", "Port registers sorted by name and leaf nets walked in name order (flow/port_balance.tcl).", "synthesis to detailed placement repeated byte for byte; open: run tree-2 against a second build of the same commit (repeat-1)"
+   "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open"

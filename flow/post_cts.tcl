@@ -72,9 +72,33 @@ proc tree_taps {root} {
     return $taps
 }
 
-# Clock arrivals of the registers that launch into a macro's inputs, found
-# back through buffers and inverters from each input pin.
-proc macro_launch_arrivals {inst clock_pin} {
+# The clock port above a clock net, through buffers, inverters and gates
+proc clock_port_of {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Clock arrivals of the registers of one clock that launch into a macro's
+# inputs, found back through buffers and inverters from each input pin. The
+# capture buffer's two clocks each time their own pins.
+proc macro_launch_arrivals {inst clock_pin port} {
     set arrivals {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} {
@@ -88,6 +112,9 @@ proc macro_launch_arrivals {inst clock_pin} {
             }
             set master [[[$driver getInst] getMaster] getName]
             if {[regexp {^S?DF} $master]} {
+                if {[clock_port_of [[[$driver getInst] findITerm CLK] getNet]] ne $port} {
+                    break
+                }
                 set pin [sta::find_pin "[[$driver getInst] getName]/CLK"]
                 set arrival [get_property $pin arrival_max_rise]
                 if {$arrival ne "" && abs($arrival) < 1e20} {
@@ -140,7 +167,7 @@ foreach entry $::macro_clock_pins {
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set root [$block findNet $net_name]
-    set launches [lsort -real [macro_launch_arrivals $inst $iterm]]
+    set launches [lsort -real [macro_launch_arrivals $inst $iterm [clock_port_of $root]]]
     if {[llength $launches] == 0} {
         utl::error FLW 960 "no register launches into $inst_name"
     }
