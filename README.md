@@ -8,9 +8,9 @@ The picture shows the signed-off database of run route-7 (the power-only M8 and 
 
 ## Status
 
-The block is **signed off** by run route-7 (`runs/route-7.rst`), and every project check passes: `make signoff RECORD=1 THREADS=12` of commit `d033957` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels, faults and record not applicable) on the ECO stage's output, then `scripts/signoff_checks.sh` passed all 8 project checks (the layout check and its bad case, the scan shift simulation, the four-state reset simulation, the views, the views read-back check and its bad case, and the power ratio, 1.457), and the command ended with exit status 0. Route-7 ran in a copy of run route-6's checkout and build folder moved to `d033957`, whose flow changes only the ECO stage, so make reused route-6's stages from synthesis to the routed database (route-6 was one `make signoff` of `2e94392` in an empty build folder, SIGNOFF PASS, `runs/route-6.rst`) and redid the ECO stage, the final report, the GDS, the sign-off and the project checks (2 h 43 min). The ECO stage now puts the one cell behind each data port at its pin (`flow/port_cells.tcl`, 119 cells that stood 10 to 76 um away), which brings the SS Liberty model within 1.1 ps of flat timing on every port's setup and hold (route-6: 5.1 ps on `layer_tvalid`'s input hold, over the check's 5 ps bound), and reads the SPEF before the SDC (review rows H10 and H11). Figures below come from run route-7 unless a row names another run; `runs/signoff.csv` holds its figures.
+Release 1.2 is **signed off** by run route-7 (`runs/route-7.rst`, tag `v1.2`): `make signoff RECORD=1 THREADS=12` of commit `d033957` gave **SIGNOFF PASS** (28 checks passed) on the ECO stage's output, and all 8 project checks passed. `signoff run --release` on the same database gave SIGNOFF PASS with 29 checks passed, `record` included (`runs/release-1.2.rst`). Route-7 ran in a copy of route-6's checkout and build folder moved to `d033957`, so make reused route-6's stages up to the routed database (route-6 was one `make signoff` of `2e94392` in an empty build folder, `runs/route-6.rst`). Every figure in the table below is route-7's unless a row names another run; `runs/signoff.csv` holds them.
 
-Release 1.2 (`runs/release-1.2.rst`, tag `v1.2`) is route-7's database: `signoff run --release` on it gave SIGNOFF PASS with 29 checks passed, `record` included. Release 1.1 (`runs/release-1.1.rst`, tag `v1.1`, commit `17d7178`) is route-5's database and release 1.0 (`runs/release-1.0.rst`, tag `v1.0`, commit `80c1ffb`) route-4's.
+Main (from commit `0dcd13d` on) carries the flow of release 1.3, which is **not signed off**: a clock tree rebuilt by plan (clock port buffers, clock gates at their registers, clusters of 12 within 20 um and a buffer every 50 um, macros clocked ahead of the registers that launch into them, gated subtrees brought to the free registers' arrival, one clock-path slew limit of 100 ps in both modes), hold repaired at its causes, a scan restitch by clock arrival that leaves no idle buffer, port cells at their pins from placement, the cause of the ECO router's DRT-1231 answered, stages that repeat byte for byte, and the project checks that need nothing from the sign-off run beside it. It has been run through the tree stage and global route on run place-4's placement only (`runs/tree-1.rst`); `make signoff` of main has not been run, so tag `v1.2` is the flow to build for a signed-off database.
 
 ## Targets
 
@@ -46,10 +46,15 @@ The table compares each target with its measured figure and names the run that g
 
 ## What is open
 
-Nothing that a target or a project check holds is open: route-7 signs off and passes every project check, and CI is at its aim. What remains:
+Release 1.2 meets every target and project check. Release 1.3 is open:
 
-- Hold at FF fell from +6.84 ps (route-6) to +2.25 ps (route-7), on the input paths from `layer_tdata` to `u_input/skid_data` whose first cells the ECO stage moved to the pins. The SDC's driving cell used to drive the pin's long wire (8.0 ps on `layer_tdata[18]`); with the buffer at the pin the wire hangs on the buffer and costs almost nothing. The ECO stage's hold repair did not see it, since the moved cells' nets keep their SPEF parasitics until rerouted (its view read +12.1 ps on that endpoint), and re-estimating them (`est::estimate_parasitic_net`) crashed in this OpenROAD build. The port cells belong at their pins from placement on, where the flow's repair and extraction see them, with the port nets closed to later repair: 50 of the 119 cells that route-7's ECO stage moved were hold buffers that the tree and route stages had put between a pin and its input buffer. Commit `ae502db` adds this as a placement trial switch (`PORT_CELLS_AT_PLACEMENT=1`, off by default, so `make signoff` still builds release 1.2's flow). Run place-4 took route-6's resized placement through detailed placement, the tree and global route with it: 140 port cells at their pins, no hold buffer on any port net (route-6: 165), no overflow, and the repair counts and hold margins of route-6 (setup at global route -0.14 against -0.05 ps; `runs/place-4.rst`). FF hold after detailed routing is not measured; that needs a full run with the switch on (`runs/route-7.rst`, review row H12).
-- No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` had nothing to judge; in the run's checkout `lock` had nothing to compare.
+- No `make signoff` of main's flow has been run, from a clean checkout or otherwise, and no release 1.3 is tagged. Its clean run, the stage times against the 6-hour aim, and `signoff run --release` beside the locked files (so that `lock` passes in the record) remain to be done.
+- The clock-path limit of 100 ps is in both modes' constraints from commit `0dcd13d` on, so sign-off will judge every clock pin against it at SS, TT and FF. Route-7's tree had 78 clock pins over it at SS (worst 276.8 ps at `clkbuf_leaf_87_core_clk_regs/A`, `make clock-report`). The rebuilt tree meets it on the flow's placement estimates, which read a long clock wire at about 0.6 times its extracted slew; no routed, extracted run has judged it yet.
+- Hold cells: route-7 holds 5,967 (3,733 on macro input pins, 1,347 on scan hops, 563 behind port inputs, 324 on functional paths). Run tree-1's tree stage put none on macro inputs, but 1,352 on the macros' read paths at a 100 ps clock lead, which is now 80 ps; the scan hops and the port inputs kept about as many as before. The flow's 15 ps hold margin stays (review row C1).
+- The bank-select path (`u_weight_mem/select_stage3[2]` to a lane's `g_three.sum_ab`) is the worst setup path of route-7 (+20.1 ps) and of a clean rebuild of release 1.2 (+5.6 ps); it has not been given more margin.
+- The register tree still starts with seven BUFx24 delay buffers in series, about 175 ps at SS, which balance it against the clock gates' subtrees (review row C10).
+- The ECO stage's fix for DRT-1231 (review row C7) was shown on a cut of route-7's database, not in a full ECO stage.
+- No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` have nothing to judge.
 
 ## Known weaknesses
 
@@ -59,13 +64,14 @@ These were found by reading the design and its reports, or by runs, and no targe
 - The Liberty models carry no on-chip variation: OpenSTA sets the 5% derates aside while it writes them, and their output hold arcs are the late clock-to-output arcs. Against flat timing with derates, input setup reads up to 38.5 ps better on the model (run route-2's views). The chip should time hold at this block's outputs on its netlist.
 - The macros have typical-only, abstract timing views and no power model. Their timing carries the SDC's 10% derate, their power is the specification's estimate, and every IR and power figure that includes them is an estimate.
 - One RC set of the kit serves SS, TT and FF extraction, so the three corners' parasitics are equal.
-- The tree builder places leaf buffers at H-tree taps, far from gated registers; the flow moves and splits them afterwards (`flow/clock_leaves.tcl`), which moves their arrivals by up to 128 ps. Only the port registers are balanced again (`flow/port_balance.tcl`); the other registers' skew is left to hold and setup repair, which is one reason for the 1,137 hold insertions at the tree stage and 657 at global route.
+- In route-7 (release 1.2) the tree builder placed leaf buffers at H-tree taps, far from gated registers, and the flow moved and split them afterwards (`flow/clock_leaves.tcl`), which moved their arrivals by up to 128 ps; gated subtrees ended up to 69.5 ps off the free registers at SS, and leaves within 30 um of each other up to 126.9 ps apart (`make clock-report`). With the hold repair this cost, route-7 holds 5,967 hold cells (`scripts/hold_cells.tcl`); earlier records counted 1,795 after the tree stage, the cells with top-level names only.
 - Hold at FF is met by 2.25 ps on route-7, on the input path from `layer_tdata[18]` to `u_input/skid_data[18]` (`runs/route-7.rst`; 6.84 ps on route-6, 0.58 ps on route-5, 1.02 ps on route-4), so a top that times the block flat should keep some margin at the layer stream's inputs. The ECO stage repairs hold at a margin of 8 ps in its own view, which does not see the moved port cells' new wires, and does not time the rerouted layout again.
-- The worst signal slew is 291.3 ps at FF against 320 ps, at the input of a leaf buffer on the core_clk branch `clknet_3_7_0_core_clk_regs`, which reaches 173 um from its driver; the tree builder's level-3 branches span up to that far (152 um on route-4), see review row H9.
-- The macros' write-data pins need about 50 ps of hold at every corner, which takes about 1,200 hold buffers in front of them.
-- Buffers that drive nothing: the scan stitch now removes those that the placer's repair put on the nets from each scan flop's QN to its own SI (133 on route-6, review row H7), but 65 `wire*` buffers that drive nothing appear at the tree stage, and only the ECO stage removes them. They are the placer's repair buffers on the wire from each chain's last flop to its `scan_out` buffer, which the restitch by leaf (`flow/scan_order.tcl`) leaves behind when it moves each `scan_out` buffer to the chain's new last flop, since it looks for idle buffers on the old SI nets only (review row H7); adding the old `scan_out` nets to that walk needs a run from the tree stage. 8 clock leaf buffers that the port register balance emptied (5 `clkleaf_split_*`, 3 `clkleaf_port_*` on route-5) stay, since their inputs load the tree as it was balanced, and still switch every cycle. The tree builder's `clkload*` cells are its intended dummy loads.
-- The ECO stage's router stops with DRT-1231 in its third pass at a pin that the ECO did not touch: on route-5 at a lane adder's CI pin, on route-6 and route-7 at the same full adder's CON pin in `u_rls` at the same pass, although the two runs' edits differ (review row H8). Each retry starts from the edited database with its wires and clears the stop's surroundings; on route-6 and route-7 the second attempt routed clean, but the first costs about 45 minutes, and the stop itself is not cured.
+- The worst signal slew of route-7 is 291.3 ps at FF against 320 ps, at the input of a leaf buffer on the core_clk branch `clknet_3_7_0_core_clk_regs`, which reaches 173 um from its driver (review row H9).
+- Route-7's macros were clocked 135 to 150 ps after the mean register at SS, so their input pins need about 50 ps of hold plus that skew: 3,733 of route-7's hold cells stand on them, up to 18 in series (review row C6).
+- Buffers that drive nothing on route-7: 65 `wire*` buffers from the placer's repair on the wires from each chain's old last flop to its `scan_out` buffer, left by the restitch, which only the ECO stage removed (review row H7; the restitch now removes them, run tree-1), and 6 clock buffers, some emptied by the port register balance (the flow now removes idle clock buffers). The tree builder's `clkload*` cells are its intended dummy loads.
+- The ECO stage's router stopped with DRT-1231 in its third pass on routes 5, 6 and 7, each time costing a 45-minute attempt. On route-6 and route-7 the route stage had left the net at `u_rls/_58256_/CON` split at a global-routing cell edge 21 nm inside the pin, past its last access point (review row C7); the ECO stage now reroutes such nets with its edits, which routed a cut of that database clean.
 - The power check of the sign-off counts the macros at 47.9 mW (the specification's 19.8 mW on top of their Liberty files' power), while the power split of the specification's section 9.4 scales the estimate by access rate to 5.5 mW. The IR analysis carries the larger figure, so its drop is pessimistic on the macros' share.
+
 
 ## Tools
 
@@ -77,13 +83,13 @@ The test command, which CI runs, is:
 
     make ci
 
-It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. The flow stages in CI run without their metric reports (`SKIP_REPORT_METRICS=1`), which only report: the floorplan and global placement databases came out with the same sha1 either way. CI time: `.ci/run` on a clean checkout of commit `de3d942` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), `--early` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that `c4b30ae` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of `d3f65a5`, before these changes, passed in 1,502 s (25.0 min) on the machine alone; `.ci/run` on a clean checkout of `3f32d5e` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of `a5883e6`, which runs the same steps as `de3d942`, passed in 1,220 s (20.3 min), and `.ci/run` on a clean checkout of `5f3cf46` with an empty HOME in 1,173 s (19.6 min) beside the release 1.2 run, which meets the 20-minute aim (review row H4).
+It starts the flow through global placement at 8 threads (`make gp`, which runs synthesis, the floorplan and global placement with the scan stitch and writes `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, and then runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation, so the pinned counts add up to 15 cores. On the flow's database it runs `signoff run --early` and holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases. Resizing, detailed placement and its setup repair are left to `make place`. A step that fails or cannot run fails CI. Only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. The flow stages in CI run without their metric reports (`SKIP_REPORT_METRICS=1`), which only report: the floorplan and global placement databases came out with the same sha1 either way. CI's own run of `a5883e6` passed in 1,220 s (20.3 min); earlier CI times are in `runs/README.rst`.
 
 The whole sign-off, which takes hours and runs outside CI, is:
 
     make signoff
 
-It rebuilds the layout from synthesis to GDS, runs the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: a clock buffer at each clock pin (`flow/clock_ports.tcl`), the one cell behind each data port moved to its pin (`flow/port_cells.tcl`), removal of the data-path buffers that drive nothing (`flow/dead_cells.tcl`), repair of whatever the routed, extracted layout still violates, rerouting of the nets around every changed cell, fill and the final views; with nothing to change it writes the routed database unchanged and says so), regenerates the supply sources under the bumps, and runs `signoff run signoff/precoder.toml` in both modes on the ECO's output. It then runs the project's own checks in `scripts/signoff_checks.sh`: the routed-layout check and its bad case, the scan shift simulation through every chain of the final netlist, the four-state reset simulation, the hand-off views with their read-back check and its bad case, and the virus against sustained power ratio. A check listed in `signoff/pending` prints OPEN with its reason.
+It rebuilds the layout from synthesis to GDS, runs the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: repair of whatever the routed, extracted layout still violates, rerouting of the nets around every changed cell and of nets split on their own pin, fill and the final views; with nothing to change it writes the routed database unchanged and says so), regenerates the supply sources under the bumps, and runs `signoff run signoff/precoder.toml` in both modes on the ECO's output. The clock port buffers, the port cells at their pins and the removal of idle buffers, which the ECO stage did up to release 1.2, happen in the flow from commit `0dcd13d` on; the ECO stage still calls them, and they find nothing to do on a database that the flow built. Beside the sign-off command it runs the project's checks that need nothing from it (`scripts/signoff_checks.sh VARIANT THREADS beside`: the routed-layout check and its bad case, the scan shift simulation through every chain of the final netlist, the four-state reset simulation, the timing views and the virus activity), and after it the rest (`after`: the IR map of the sign-off's drop, the views' read-back check and its bad case, and the virus against sustained power ratio). A check listed in `signoff/pending` prints OPEN with its reason. `make clock-report` and `make hold-report` report the clock tree (cells, insertion delay, gated subtree and neighbouring-leaf skew, worst slew by level, at SS, TT and FF) and the hold cells by cause of a finished run.
 
 The hand-off views are built by
 
