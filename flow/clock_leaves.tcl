@@ -185,7 +185,9 @@ proc report_leaves {label rows} {
 # Legalisation moves new buffers, so the pass runs up to three rounds.
 proc repeat_long_clock_inputs {limit_ps} {
     set total 0
-    for {set round 0} {$round < 3} {incr round} {
+    set rounds 0
+    while {$rounds < 3} {
+        incr rounds
         set count [repeat_long_clock_round $limit_ps]
         incr total $count
         if {$count == 0} {
@@ -195,7 +197,7 @@ proc repeat_long_clock_inputs {limit_ps} {
         detailed_placement
         estimate_parasitics -placement
     }
-    puts "clock_leaves: $total repeaters on long clock inputs in [expr {$round + 1}] rounds"
+    puts "clock_leaves: $total repeaters on long clock inputs in $rounds rounds, $count in the last"
     return $total
 }
 
