@@ -3,6 +3,12 @@
 # Scan enable tree, clock leaves, routing layers
 # ----------------------------------------------------------------------------
 
+# Clock wires are estimated on M5 here too, as in the tree stage. With the
+# platform's 51 ohm/um, run tree-3 read its clock inputs at up to 2.5 times
+# the tree stage's slew and put 127 repeaters on them, one at the root of the
+# register tree, which moved the port registers' mean arrival by 87 ps.
+set_wire_rc -clock -layer M5
+
 # ---------------------------------------------------------------- scan enable
 
 # scan_en reaches every scan flop and clock gate, but the functional case
