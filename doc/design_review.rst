@@ -179,3 +179,5 @@ the change that answers it.
    "C8", "A second scan stitch before global routing, after the last change to leaf membership, reordered the chains and left 1,057 of the tree stage's repair buffers idle on run tree-1.", "medium", "The chains are stitched once, at the tree stage; the few hops whose leaves change later are left to global route's hold repair.", "run tree-2"
    "C9", "Two builds of the same inputs parted: a rerun of route-6's global route stage from its own tree database (same bytes, 12 threads) wrote a different database, and a rerun of its tree stage wrote a different database with the same log. The logs part at the port balance, which took port registers in the order of their database handles' text, a memory address.", "high", "Port registers sorted by name and leaf nets walked in name order (flow/port_balance.tcl).", "synthesis to detailed placement repeated byte for byte; open: run tree-2 against a second build of the same commit (repeat-1)"
    "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open"
+   "C11", "The global route stage's hooks estimated clock wires with the platform's 51 ohm/um, while the tree stage sets M5's 19.3. On run tree-3 the repeater pass before routing read clock inputs at up to 225 ps, put 127 repeaters on them (one ahead of the register tree's root), and the port balance then found the port registers' mean 87 ps later, with 66 of them beyond its margin after three rounds.", "high", "flow/pre_route.tcl sets the M5 clock wire estimate before its passes; the stage was run again.", "run tree-3, global route from its own tree database"
+

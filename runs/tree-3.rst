@@ -1,0 +1,95 @@
+==========================================
+Run tree-3: the rebuilt clock tree, onward
+==========================================
+
+Run tree-3 takes commit ``aa26780`` (the rebuilt tree with the fixes that
+runs tree-1 and tree-2 called for) from run place-4's placement on, in a copy
+of place-4's build folder at 12 threads. Place-4's placement is route-6's
+resized placement with the port cells at their pins, which main's placement
+stage now does by default, so the run starts where main's flow would be after
+detailed placement. It is not a clean build: synthesis to detailed placement
+are place-4's (route-6's, which repeat byte for byte).
+
+Run tree-2 (commit ``3fa9fb6``, the same placement) is not recorded on its
+own. Its tree stage hung the capture buffer's read clock on the clock port's
+own net, about 385 ps ahead of its registers, and the hold repair stopped
+with ``u_capture/read_data`` at -33.7 ps (RSZ-0064); commit ``aa26780``
+fixed the aim. Tree-2 and its twin served the repeatability check
+(``tree-1.rst``).
+
+Tree stage
+==========
+
+The stage took 26 min 28 s (04:37:10 to 05:03:38) beside other runs::
+
+  clock_ports: core_clk drives clkport_core_clk (BUFx12f_ASAP7_75t_L) at its pin, which drives 1583 pins
+  clock_gates: 31 clock gates moved to their registers' centre, 1339 um in all
+  clock_leaves: 69 leaf buffers moved to their registers' centre
+  clock_leaves: 138 leaf buffers added
+  clock_leaves: 33 repeaters on long clock inputs in 4 rounds
+  post_cts: core_clk, 458 port registers, mean arrival 473.0 ps, 0 beyond 40 ps
+  [INFO FLW-0956] scan chains restitched by leaf: 9615 flops, 965 leaf runs, 79 idle buffers removed
+  [INFO FLW-0958] scan chains: 446 of 949 steps between leaves go to a later leaf, by at most 8.0 ps
+  [INFO RSZ-0046] Found 1484 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1667 hold buffers.
+  worst slack max -9.34
+  worst slack min 14.98
+
+The weight memory's macros ended within -33.7 and +46.8 ps of their aim
+(80 ps ahead of the earliest register that launches into each), eight of the
+ten within 13 ps; the capture buffer's write clock 5.3 ps after its aim and its
+read clock 77.2 ps ahead of it. 16 gated subtrees were hung on new taps, and
+every subtree's mean then lay within -25.6 and +36.6 ps of the free
+registers'. The port balance moved port registers in its first round only
+(11 beyond 40 ps). The repeater pass ran all three of its rounds and still
+added repeaters in the third, so clock inputs over its 65 ps limit may remain
+(its message read "in 4 rounds" where 3 ran; commit ``aa85428`` corrects the
+count and reports the last round's repeaters).
+
+.. list-table:: Hold cells by cause after the tree stage (scripts/hold_cells.tcl)
+   :header-rows: 1
+
+   * - Cause
+     - Route-7
+     - Tree-1
+     - Tree-3
+   * - macro input pins
+     - 3,008
+     - 0
+     - 0
+   * - scan, same leaf
+     - 87
+     - 75
+     - 70
+   * - scan, other leaf
+     - 1,004
+     - 905
+     - 780
+   * - port inputs
+     - 522
+     - 424
+     - 377
+   * - functional (of which launched by a macro)
+     - 255
+     - 2,191 (1,352)
+     - 1,010 (159)
+   * - total
+     - 4,876
+     - 3,595
+     - 2,237
+
+Global route
+============
+
+The first global route stage (commit ``aa26780``, 05:03 to 05:18) was stopped
+after its passes before routing. Its hooks estimated clock wires with the
+platform's 51 ohm/um, as no stage but the tree stage sets M5's 19.3, so its
+repeater pass read clock inputs at up to 225 ps and put 127 repeaters on
+them, one ahead of the register tree's root (``clkbuf_0_clkport_core_clk_net/A``
+at 121.6 ps). The port balance then read the port registers' mean at 560.1 ps
+(473.0 ps at the end of the tree stage), moved registers in three rounds and
+left 66 beyond its 35 ps margin (review row C11). Commit ``2342db2`` sets the
+M5 estimate in ``flow/pre_route.tcl``, and the stage was started again at
+05:18:04 from the same tree database, followed in one script by detailed
+routing, the final stage, the ECO stage and the sign-off.
+
