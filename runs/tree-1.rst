@@ -260,3 +260,23 @@ place-4's placement, in two copies of its build folder side by side at 12
 threads (run tree-2 and its twin). Both wrote the same ``4_1_cts.odb`` (sha1
 ``c0a94f9ba42227e28a6c`` in both logs), the same ``4_cts.sdc`` and the same
 scan chains.
+
+Their global route stages then ran side by side from the same tree database
+(commit ``2959df9``'s ``flow/pre_route.tcl``). Both logs agree line for line:
+the same passes before routing, the same setup repair (551 buffers inserted,
+1,328 cells resized, 654 pin swaps, ending at +0.020 ps) and the same 772 hold
+endpoints. Both stopped in the same hold repair, after 48 min 38 s, with the
+same error::
+
+  [ERROR ODB-1200] InsertBufferBeforeLoads: Load pin 'u_rls/_62910_/SN' is not connected to net 'u_rls/_26143_'.
+
+``u_rls/_62910_`` is a half adder (HAxp5); the net is its other output's
+(CON). The repair took one output pin of a two-output cell for a load of the
+other's net. This is a fault of the repair command, not of the flow, and the
+two stages hit it at the same place, so the stage repeats up to it. Neither
+stage wrote a database, so the two global route databases could not be
+compared by checksum. The stray lines at the head of tree-2's log come from a
+second global route that its first script started on place-4's old tree when
+its tree stage was stopped; that process was stopped in its setup repair and wrote
+nothing.
+
