@@ -93,3 +93,53 @@ M5 estimate in ``flow/pre_route.tcl``, and the stage was started again at
 05:18:04 from the same tree database, followed in one script by detailed
 routing, the final stage, the ECO stage and the sign-off.
 
+The stage run again took 41 min 40 s (05:18:04 to 05:59:44)::
+
+  clock_leaves: 22 leaf buffers moved to their registers' centre
+  clock_leaves: 15 leaf buffers added
+  clock_leaves: 15 repeaters on long clock inputs in 3 rounds, 3 in the last
+  post_cts: core_clk, 458 port registers, mean arrival 473.6 ps, 19 beyond 35 ps
+  post_cts: core_clk, 458 port registers, mean arrival 472.6 ps, 4 beyond 35 ps
+  [INFO GRT-0018] Total wirelength: 681945 um
+  [INFO RSZ-0094] Found 493 endpoints with setup violations.
+  [INFO RSZ-0040] Inserted 531 buffers.
+  [INFO RSZ-0051] Resized 1167 instances: 70 up, 0 up match, 0 down, 1097 VT
+  [INFO RSZ-0046] Found 331 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 373 hold buffers.
+
+Global routing had no overflow (M2 32.04%, M3 33.04%, M4 20.75%). The setup
+repair started at -57.0 ps (place-4: -62.6 ps) and ended at +0.027 ps; the
+hold repair ended at the flow's 15 ps margin. The port balance left 4 port
+registers beyond its 35 ps margin, within sign-off's 58.8 ps if routing moves
+them by less than 23 ps.
+
+.. list-table:: Hold cells by cause after global route (scripts/hold_cells.tcl)
+   :header-rows: 1
+
+   * - Cause
+     - Route-7
+     - Tree-3
+   * - macro input pins
+     - 3,733
+     - 1
+   * - scan, same leaf
+     - 128
+     - 81
+   * - scan, other leaf
+     - 1,218
+     - 903
+   * - port inputs
+     - 550
+     - 438
+   * - functional (of which launched by a macro)
+     - 324 (0)
+     - 1,187 (180)
+   * - total
+     - 5,953
+     - 2,610
+
+Hold endpoints at global route fell from 651 (place-4) to 331. Detailed
+routing started at 05:59:44, followed by the final stage, the ECO stage and
+the sign-off in one script (``run_t3b.sh`` in the run's folder, not in the
+repository).
+
