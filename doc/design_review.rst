@@ -180,5 +180,5 @@ the change that answers it.
    "C9", "Two builds of the same inputs parted: a rerun of route-6's global route stage from its own tree database (same bytes, 12 threads) wrote a different database, and a rerun of its tree stage wrote a different database with the same log. The logs part at the port balance, which took port registers in the order of their database handles' text, a memory address.", "high", "Port registers sorted by name and leaf nets walked in name order (flow/port_balance.tcl).", "synthesis to detailed placement repeated byte for byte; with the change, two tree stages wrote the same database and two global route stages ran line for line alike to the same stop (row C12), so their databases were not compared"
    "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open"
    "C11", "The global route stage's hooks estimated clock wires with the platform's 51 ohm/um, while the tree stage sets M5's 19.3. On run tree-3 the repeater pass before routing read clock inputs at up to 225 ps, put 127 repeaters on them (one ahead of the register tree's root), and the port balance then found the port registers' mean 87 ps later, with 66 of them beyond its margin after three rounds.", "high", "flow/pre_route.tcl sets the M5 clock wire estimate before its passes; the stage was run again.", "run tree-3, global route from its own tree database"
-   "C12", "The global route stage's hold repair can stop with ODB-1200 (InsertBufferBeforeLoads: a half adder's SN pin taken for a load of its CON net). Run tree-2 and its twin stopped there after 48 min; run tree-3, whose tree differs, did not.", "high", "None in the flow: it is a fault of the repair command. A stage that stops is not a pass; a stop on the release run would need a workaround such as a different hold repair order.", "listed as open; run tree-3's global route passed"
+   "C12", "The global route stage's hold repair can stop with ODB-1200 (InsertBufferBeforeLoads: a half adder's SN pin taken for a load of its CON net). Run tree-2 and its twin stopped there after 48 min; run tree-3, whose tree differs, did not.", "high", "None yet. The fault is known upstream (OpenROAD issue ""repair_timing hold repair crashes with ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch"", open), where the setup repair's unbuffer move is reported to leave the stale pin; SKIP_BUFFER_REMOVAL = 1 would avoid that move, untried here. A stage that stops is not a pass.", "listed as open; run tree-3's global route passed"
 
