@@ -138,8 +138,14 @@ them by less than 23 ps.
      - 5,953
      - 2,610
 
-Hold endpoints at global route fell from 651 (place-4) to 331. Detailed
-routing started at 05:59:44, followed by the final stage, the ECO stage and
-the sign-off in one script (``run_t3b.sh`` in the run's folder, not in the
-repository).
+Hold endpoints at global route fell from 651 (place-4) to 331.
+
+Detailed route
+==============
+
+Detailed routing ran from 05:59:44 to 07:08:56 (69 min), followed by the
+final stage, the ECO stage and the sign-off in one script (``run_t3b.sh`` in
+the run's folder, not in the repository). The router's markers after each
+pass were 21,237, 2,793, 1,882, 8, 2, 2 and 0 (route-6: 21,061, 2,954, 1,807,
+11, 5, 5 and 0).
 
