@@ -184,6 +184,17 @@ run's own record.
      - 
      - 
      - ``tree-1.rst``
+   * - tree-3
+     - aa26780 (global route and later 2342db2), place-4's placement and build folder, 12 threads
+     - tree stage, global route, detailed route, final stage, ECO stage (trial of release 1.3's flow)
+     - +2.49 (ECO stage's read of the routed layout)
+     - 0
+     - +6.80 at the ECO stage's read, both corners
+     - 0 (global route)
+     - 0 router markers
+     - 
+     - 
+     - ``tree-3.rst``
 
 
 CI times

@@ -149,3 +149,28 @@ the run's folder, not in the repository). The router's markers after each
 pass were 21,237, 2,793, 1,882, 8, 2, 2 and 0 (route-6: 21,061, 2,954, 1,807,
 11, 5, 5 and 0).
 
+ECO stage
+=========
+
+The final stage ran from 07:08:56 to 07:20:33. The ECO stage read the routed
+layout with its extracted parasitics at both corners at setup +2.49 ps and
+hold +6.80 ps, and found::
+
+  clock_ports: core_clk drives one cell 2.0 um from its pin, kept
+  clock_ports: cal_clk drives one cell 1.4 um from its pin, kept
+  port_cells: 6 port cells moved to their pins (the farthest 15.3 um away), 458 within 10.0 um kept
+  dead_cells: 0 buffers and inverters that drove nothing removed, by name prefix: ; 0 nets that fed them to route again
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 1 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1 hold buffers.
+  eco: 27 nets split on their own pin at a gcell edge, routed again
+  eco: 7 cells moved, added or resized, 642 nets to reroute
+
+So the flow now leaves the ECO stage no clock port buffer and no idle
+buffer to deal with (route-7's ECO stage: 2 clock port buffers, 119 port cells,
+65 idle buffers). Six input cells of ``weight_tdata`` had drifted 10.4 to
+15.3 um from their pins after placement, as on run place-4, so the stage
+still had something to move; the one hold endpoint under its 8 ps margin
+(``u_weight_write/coef_snapshot[117]``, +6.8 ps) took one buffer. Its routing
+started at 07:25.
+

@@ -10,7 +10,7 @@ The picture shows the signed-off database of run route-7 (the power-only M8 and 
 
 Release 1.2 is **signed off** by run route-7 (`runs/route-7.rst`, tag `v1.2`): `make signoff RECORD=1 THREADS=12` of commit `d033957` gave **SIGNOFF PASS** (28 checks passed) on the ECO stage's output, and all 8 project checks passed. `signoff run --release` on the same database gave SIGNOFF PASS with 29 checks passed, `record` included (`runs/release-1.2.rst`). Route-7 ran in a copy of route-6's checkout and build folder moved to `d033957`, so make reused route-6's stages up to the routed database (route-6 was one `make signoff` of `2e94392` in an empty build folder, `runs/route-6.rst`). Every figure in the table below is route-7's unless a row names another run; `runs/signoff.csv` holds them.
 
-Main (from commit `0dcd13d` on) carries the flow of release 1.3, which is **not signed off**: a clock tree rebuilt by plan (clock port buffers, clock gates at their registers, clusters of 12 within 20 um and a buffer every 50 um, macros clocked ahead of the registers that launch into them, gated subtrees brought to the free registers' arrival, one clock-path slew limit of 100 ps in both modes), hold repaired at its causes, a scan restitch by clock arrival that leaves no idle buffer, port cells at their pins from placement, the cause of the ECO router's DRT-1231 answered, stages that repeat byte for byte, and the project checks that need nothing from the sign-off run beside it. Its trials ran the tree stage and global route on run place-4's placement (`runs/tree-1.rst`, `runs/tree-3.rst`); run tree-3 went on from there to detailed routing. `make signoff` of main has not been run, so tag `v1.2` is the flow to build for a signed-off database. The stages now repeat: from the same inputs two tree stages wrote the same database, and two global route stages ran line for line alike (`runs/tree-1.rst`, review row C9).
+Main (from commit `0dcd13d` on) carries the flow of release 1.3, which is **not signed off**: a clock tree rebuilt by plan (clock port buffers, clock gates at their registers, clusters of 12 within 20 um and a buffer every 50 um, macros clocked ahead of the registers that launch into them, gated subtrees brought to the free registers' arrival, one clock-path slew limit of 100 ps in both modes), hold repaired at its causes, a scan restitch by clock arrival that leaves no idle buffer, port cells at their pins from placement, the cause of the ECO router's DRT-1231 answered, stages that repeat byte for byte, and the project checks that need nothing from the sign-off run beside it. Its trials ran the tree stage and global route on run place-4's placement (`runs/tree-1.rst`, `runs/tree-3.rst`); run tree-3 went on from there through detailed routing (clean in 69 min) to the ECO stage, which read setup +2.49 ps and hold +6.80 ps on the routed, extracted layout and found no clock port buffer to add and no idle buffer to remove. `make signoff` of main has not been run, so tag `v1.2` is the flow to build for a signed-off database. The stages now repeat: from the same inputs two tree stages wrote the same database, and two global route stages ran line for line alike (`runs/tree-1.rst`, review row C9).
 
 ## Targets
 
