@@ -54,6 +54,7 @@ Release 1.2 meets every target and project check. Release 1.3 is open:
 - The bank-select path (`u_weight_mem/select_stage3[2]` to a lane's `g_three.sum_ab`) is the worst setup path of route-7 (+20.1 ps) and of a clean rebuild of release 1.2 (+5.6 ps); it has not been given more margin.
 - The register tree still starts with seven BUFx24 delay buffers in series, about 175 ps at SS, which balance it against the clock gates' subtrees (review row C10).
 - The global route stage's hold repair can stop with ODB-1200 on a half adder's second output (review row C12): runs tree-2 and its twin stopped there, run tree-3 did not. It is a fault of the repair command, and the flow has no workaround for it yet.
+- Port cells placed at their pins drift: on run tree-3 six `weight_tdata` input cells stood 10.4 to 15.3 um from their pins after routing (the dont_touch holds the port net, not the cell's place), so the ECO stage still moved them and rerouted their nets.
 - The ECO stage's fix for DRT-1231 (review row C7) was shown on a cut of route-7's database, not in a full ECO stage.
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` have nothing to judge.
 
