@@ -181,4 +181,4 @@ the change that answers it.
    "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open"
    "C11", "The global route stage's hooks estimated clock wires with the platform's 51 ohm/um, while the tree stage sets M5's 19.3. On run tree-3 the repeater pass before routing read clock inputs at up to 225 ps, put 127 repeaters on them (one ahead of the register tree's root), and the port balance then found the port registers' mean 87 ps later, with 66 of them beyond its margin after three rounds.", "high", "flow/pre_route.tcl sets the M5 clock wire estimate before its passes; the stage was run again.", "run tree-3, global route from its own tree database"
    "C12", "The global route stage's hold repair can stop with ODB-1200 (InsertBufferBeforeLoads: a half adder's SN pin taken for a load of its CON net). Run tree-2 and its twin stopped there after 48 min; run tree-3, whose tree differs, did not.", "high", "None yet. The fault is known upstream (OpenROAD issue ""repair_timing hold repair crashes with ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch"", open), where the setup repair's unbuffer move is reported to leave the stale pin; SKIP_BUFFER_REMOVAL = 1 would avoid that move, untried here. A stage that stops is not a pass.", "listed as open; run tree-3's global route passed"
-
+   "C13", "Port cells placed at their pins drift: on runs place-4 and tree-3 six weight_tdata input cells stood 10.3 to 15.3 um from their pins after the later stages' legalisation, so the ECO stage still moves them and reroutes their nets.", "low", "None yet. The cells could be fixed in place (or their sites blocked for other cells) once moved at placement.", "run tree-3's ECO stage: 6 port cells moved"
