@@ -175,7 +175,7 @@ the change that answers it.
    :widths: 5, 35, 8, 32, 20
 
    "C6", "Route-7's macros were clocked 135 to 150 ps after the mean register at SS (120 to 135 ps at FF): hung on the register tree up to 126 um from their taps, five on one net. Route-7 holds 5,967 hold cells, not about 2,900 as its record said (it counted top-level names only), and 3,733 of them stand on macro input pins, up to 18 in series.", "high", "Macros clocked ahead of the registers that launch into them, from a tap chosen by a delay model, buffer halfway (flow/post_cts.tcl). The lead has a window: the typical-only read delay does not scale with the corner, so write hold binds at FF and read hold at SS.", "run tree-1: no hold cell on a macro input at the tree stage (route-7: 3,008), but 1,352 on read paths at a 100 ps lead; lead now 80 ps, open: run tree-2"
-   "C7", "The ECO router's DRT-1231 at u_rls/_58256_/CON (routes 6 and 7). The route stage left that net's M2 wire split at a gcell edge 21 nm inside the pin's end, past its last access point; the ECO router's third pass starts a tile on that edge and keeps only access points inside the tile.", "medium", "The ECO stage reroutes every net whose wire is split on its own pin at a gcell edge (25 nets on route-7's database).", "a 20 x 17 um cut of route-7's ECO database stops without the change and routes with it; open: a full ECO stage"
+   "C7", "The ECO router's DRT-1231 at u_rls/_58256_/CON (routes 6 and 7). The route stage left that net's M2 wire split at a gcell edge 21 nm inside the pin's end, past its last access point; the ECO router's third pass starts a tile on that edge and keeps only access points inside the tile.", "medium", "The ECO stage reroutes every net whose wire is split on its own pin at a gcell edge (25 nets on route-7's database).", "a 20 x 17 um cut of route-7's ECO database stops without the change and routes with it; run tree-3's ECO stage rerouted 642 nets (27 of them split on their own pin) in its first attempt: 956, 267, 248 and 0 markers"
    "C8", "A second scan stitch before global routing, after the last change to leaf membership, reordered the chains and left 1,057 of the tree stage's repair buffers idle on run tree-1.", "medium", "The chains are stitched once, at the tree stage; the few hops whose leaves change later are left to global route's hold repair.", "run tree-2"
    "C9", "Two builds of the same inputs parted: a rerun of route-6's global route stage from its own tree database (same bytes, 12 threads) wrote a different database, and a rerun of its tree stage wrote a different database with the same log. The logs part at the port balance, which took port registers in the order of their database handles' text, a memory address.", "high", "Port registers sorted by name and leaf nets walked in name order (flow/port_balance.tcl).", "synthesis to detailed placement repeated byte for byte; with the change, two tree stages wrote the same database and two global route stages ran line for line alike to the same stop (row C12), so their databases were not compared"
    "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open"

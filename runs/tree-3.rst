@@ -172,5 +172,8 @@ buffer to deal with (route-7's ECO stage: 2 clock port buffers, 119 port cells,
 15.3 um from their pins after placement, as on run place-4, so the stage
 still had something to move; the one hold endpoint under its 8 ps margin
 (``u_weight_write/coef_snapshot[117]``, +6.8 ps) took one buffer. Its routing
-started at 07:25.
+ran from 07:25 and ended in its first attempt, with 956, 267, 248 and 0
+markers after its passes; the third pass, where routes 6 and 7 stopped with
+DRT-1231, went through::
 
+  7 cells changed, 0 removed, 642 nets rerouted; routed at attempt 1

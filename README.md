@@ -10,7 +10,7 @@ The picture shows the signed-off database of run route-7 (the power-only M8 and 
 
 Release 1.2 is **signed off** by run route-7 (`runs/route-7.rst`, tag `v1.2`): `make signoff RECORD=1 THREADS=12` of commit `d033957` gave **SIGNOFF PASS** (28 checks passed) on the ECO stage's output, and all 8 project checks passed. `signoff run --release` on the same database gave SIGNOFF PASS with 29 checks passed, `record` included (`runs/release-1.2.rst`). Route-7 ran in a copy of route-6's checkout and build folder moved to `d033957`, so make reused route-6's stages up to the routed database (route-6 was one `make signoff` of `2e94392` in an empty build folder, `runs/route-6.rst`). Every figure in the table below is route-7's unless a row names another run; `runs/signoff.csv` holds them.
 
-Main (from commit `0dcd13d` on) carries the flow of release 1.3, which is **not signed off**: a clock tree rebuilt by plan (clock port buffers, clock gates at their registers, clusters of 12 within 20 um and a buffer every 50 um, macros clocked ahead of the registers that launch into them, gated subtrees brought to the free registers' arrival, one clock-path slew limit of 100 ps in both modes), hold repaired at its causes, a scan restitch by clock arrival that leaves no idle buffer, port cells at their pins from placement, the cause of the ECO router's DRT-1231 answered, stages that repeat byte for byte, and the project checks that need nothing from the sign-off run beside it. Its trials ran the tree stage and global route on run place-4's placement (`runs/tree-1.rst`, `runs/tree-3.rst`); run tree-3 went on from there through detailed routing (clean in 69 min) to the ECO stage, which read setup +2.49 ps and hold +6.80 ps on the routed, extracted layout and found no clock port buffer to add and no idle buffer to remove. `make signoff` of main has not been run, so tag `v1.2` is the flow to build for a signed-off database. The stages now repeat: from the same inputs two tree stages wrote the same database, and two global route stages ran line for line alike (`runs/tree-1.rst`, review row C9).
+Main (from commit `0dcd13d` on) carries the flow of release 1.3, which is **not signed off**: a clock tree rebuilt by plan (clock port buffers, clock gates at their registers, clusters of 12 within 20 um and a buffer every 50 um, macros clocked ahead of the registers that launch into them, gated subtrees brought to the free registers' arrival, one clock-path slew limit of 100 ps in both modes), hold repaired at its causes, a scan restitch by clock arrival that leaves no idle buffer, port cells at their pins from placement, the cause of the ECO router's DRT-1231 answered, stages that repeat byte for byte, and the project checks that need nothing from the sign-off run beside it. Its trials ran the tree stage and global route on run place-4's placement (`runs/tree-1.rst`, `runs/tree-3.rst`); run tree-3 went on from there through detailed routing (clean in 69 min) to the ECO stage, which read setup +2.49 ps and hold +6.80 ps on the routed, extracted layout and found no clock port buffer to add and no idle buffer to remove; its routing of 642 nets ended clean in the first attempt, where routes 6 and 7 stopped with DRT-1231 (review row C7). `make signoff` of main has not been run, so tag `v1.2` is the flow to build for a signed-off database. The stages now repeat: from the same inputs two tree stages wrote the same database, and two global route stages ran line for line alike (`runs/tree-1.rst`, review row C9).
 
 ## Targets
 
@@ -55,7 +55,6 @@ Release 1.2 meets every target and project check. Release 1.3 is open:
 - The register tree still starts with seven BUFx24 delay buffers in series, about 175 ps at SS, which balance it against the clock gates' subtrees (review row C10).
 - The global route stage's hold repair can stop with ODB-1200 on a half adder's second output (review row C12): runs tree-2 and its twin stopped there, run tree-3 did not. It is a fault of the repair command, and the flow has no workaround for it yet.
 - Port cells placed at their pins drift: on run tree-3 six `weight_tdata` input cells stood 10.4 to 15.3 um from their pins after routing (the dont_touch holds the port net, not the cell's place), so the ECO stage still moved them and rerouted their nets.
-- The ECO stage's fix for DRT-1231 (review row C7) was shown on a cut of route-7's database, not in a full ECO stage.
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` have nothing to judge.
 
 ## Known weaknesses
