@@ -156,11 +156,11 @@ been made yet, so a row that names it is still open.
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "C1", "Lowering the flow's 15 ps hold repair margin. Routes 4 to 7 ended global route at +15 ps and signed off FF hold at +1.02, +0.58, +6.84 and +2.25 ps, so 8 to 14 ps is lost between the flow's estimate and extracted timing.", "high", "HOLD_SLACK_MARGIN stays at 15 ps. Hold cells are cut at their causes instead (macro clock lead, restitch, port cells at the pins).", "open: release 1.3's clean run, drift from global route to sign-off at FF"
-   "C2", "Scan hops between leaves. The restitch keeps runs within a leaf, but orders leaves by position only and stitches before the leaf pass and port balance change membership.", "medium", "Leaves of a strip are taken latest clock first within an 8 ps window (flow/scan_order.tcl). A second stitch before routing was tried and dropped (finding C8).", "run tree-1: SI hold cells 980 at the tree stage against 1,091 on route-7; open: release 1.3's run and its scan shift simulation"
-   "C3", "Gated subtrees without a latency target move the worst setup and FF hold paths, which cross between subtrees, by tens of ps.", "high", "Clock gates at their registers, levels balanced by the tree builder, and every gate whose registers' mean arrival is more than 15 ps off the free registers' hung on a tap that brings it back (flow/post_cts.tcl). The port balance stays.", "run tree-1: subtree means within -18 and +34 ps of the free registers at the tree stage (route-7 signed off: -69.5 to +11.2 ps at SS); the port balance moved no register at the tree stage"
-   "C4", "A clock slew bound of 60 ps at TT in the constraints would be judged at every corner, and repair does not buffer clock nets.", "medium", "One clock-path limit of 100 ps in both modes' SDC; the tree is built to it with a buffer every 50 um and repeaters on clock inputs estimated over 65 ps. The 60 ps at TT stays sign-off's register-pin check.", "open: signoff electrical and clocks on release 1.3's run (route-7: 78 clock pins over 100 ps at SS)"
-   "C5", "Run time: of route-6's 7 h 05 min the ECO stage took 1 h 39 min, sign-off 39 min and the project checks about 58 min.", "medium", "Clock-port buffers and port cells placed before routing, no idle buffer left by the restitch, the ECO router's DRT-1231 cured at its cause (finding C7), project checks that need nothing from sign-off run beside it.", "open: stage times of release 1.3's clean run"
+   "C1", "Lowering the flow's 15 ps hold repair margin. Routes 4 to 7 ended global route at +15 ps and signed off FF hold at +1.02, +0.58, +6.84 and +2.25 ps, so 8 to 14 ps is lost between the flow's estimate and extracted timing.", "high", "HOLD_SLACK_MARGIN stays at 15 ps. Hold cells are cut at their causes instead (macro clock lead, restitch, port cells at the pins).", "run tree-3: global route ended hold at the 15 ps margin and sign-off read +9.8 ps at FF (drift about 5 ps, route-7: 13 ps), above the +5 ps aim; open: release 1.3's clean run"
+   "C2", "Scan hops between leaves. The restitch keeps runs within a leaf, but orders leaves by position only and stitches before the leaf pass and port balance change membership.", "medium", "Leaves of a strip are taken latest clock first within an 8 ps window (flow/scan_order.tcl). A second stitch before routing was tried and dropped (finding C8).", "runs tree-1 and tree-3: SI hold cells 980 and 850 at the tree stage against 1,091 on route-7, 984 in tree-3's signed-off database against 1,347; tree-3's scan shift simulation passed"
+   "C3", "Gated subtrees without a latency target move the worst setup and FF hold paths, which cross between subtrees, by tens of ps.", "high", "Clock gates at their registers, levels balanced by the tree builder, and every gate whose registers' mean arrival is more than 15 ps off the free registers' hung on a tap that brings it back (flow/post_cts.tcl). The port balance stays.", "run tree-3 signed off: subtree means within -17.8 and +20.0 ps of the free registers at SS but u_rls/g_state[4] at +74.3 ps (route-7: -69.5 to +11.2 ps); port skew 22.5 ps at SS"
+   "C4", "A clock slew bound of 60 ps at TT in the constraints would be judged at every corner, and repair does not buffer clock nets.", "medium", "One clock-path limit of 100 ps in both modes' SDC; the tree is built to it with a buffer every 50 um and repeaters on clock inputs estimated over 65 ps. The 60 ps at TT stays sign-off's register-pin check.", "run tree-3: sign-off electrical and clocks passed with the limit; worst clock pin 84.3 ps at SS (route-7: 276.8 ps, 78 pins over 100 ps)"
+   "C5", "Run time: of route-6's 7 h 05 min the ECO stage took 1 h 39 min, sign-off 39 min and the project checks about 58 min.", "medium", "Clock-port buffers and port cells placed before routing, no idle buffer left by the restitch, the ECO router's DRT-1231 cured at its cause (finding C7), project checks that need nothing from sign-off run beside it.", "run tree-3: 4 h 07 min from the tree stage to the last project check against about 5 h 34 min on routes 6 and 7 (ECO stage 63 min against 1 h 37 min, checks after sign-off 7 min against 28); open: release 1.3's clean run"
 
 10 Findings of the tree trials
 ==============================
@@ -174,9 +174,9 @@ the change that answers it.
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "C6", "Route-7's macros were clocked 135 to 150 ps after the mean register at SS (120 to 135 ps at FF): hung on the register tree up to 126 um from their taps, five on one net. Route-7 holds 5,967 hold cells, not about 2,900 as its record said (it counted top-level names only), and 3,733 of them stand on macro input pins, up to 18 in series.", "high", "Macros clocked ahead of the registers that launch into them, from a tap chosen by a delay model, buffer halfway (flow/post_cts.tcl). The lead has a window: the typical-only read delay does not scale with the corner, so write hold binds at FF and read hold at SS.", "run tree-1: no hold cell on a macro input at the tree stage (route-7: 3,008), but 1,352 on read paths at a 100 ps lead; lead now 80 ps, open: run tree-2"
+   "C6", "Route-7's macros were clocked 135 to 150 ps after the mean register at SS (120 to 135 ps at FF): hung on the register tree up to 126 um from their taps, five on one net. Route-7 holds 5,967 hold cells, not about 2,900 as its record said (it counted top-level names only), and 3,733 of them stand on macro input pins, up to 18 in series.", "high", "Macros clocked ahead of the registers that launch into them, from a tap chosen by a delay model, buffer halfway (flow/post_cts.tcl). The lead has a window: the typical-only read delay does not scale with the corner, so write hold binds at FF and read hold at SS.", "run tree-1: no hold cell on a macro input at the tree stage (route-7: 3,008), but 1,352 on read paths at a 100 ps lead; run tree-3 signed off at an 80 ps lead with 1 hold cell on a macro input and 180 on read paths (route-7: 3,733 and 0)"
    "C7", "The ECO router's DRT-1231 at u_rls/_58256_/CON (routes 6 and 7). The route stage left that net's M2 wire split at a gcell edge 21 nm inside the pin's end, past its last access point; the ECO router's third pass starts a tile on that edge and keeps only access points inside the tile.", "medium", "The ECO stage reroutes every net whose wire is split on its own pin at a gcell edge (25 nets on route-7's database).", "a 20 x 17 um cut of route-7's ECO database stops without the change and routes with it; run tree-3's ECO stage rerouted 642 nets (27 of them split on their own pin) in its first attempt: 956, 267, 248 and 0 markers"
-   "C8", "A second scan stitch before global routing, after the last change to leaf membership, reordered the chains and left 1,057 of the tree stage's repair buffers idle on run tree-1.", "medium", "The chains are stitched once, at the tree stage; the few hops whose leaves change later are left to global route's hold repair.", "run tree-2"
+   "C8", "A second scan stitch before global routing, after the last change to leaf membership, reordered the chains and left 1,057 of the tree stage's repair buffers idle on run tree-1.", "medium", "The chains are stitched once, at the tree stage; the few hops whose leaves change later are left to global route's hold repair.", "run tree-3: no second stitch, 79 idle buffers removed at the one stitch"
    "C9", "Two builds of the same inputs parted: a rerun of route-6's global route stage from its own tree database (same bytes, 12 threads) wrote a different database, and a rerun of its tree stage wrote a different database with the same log. The logs part at the port balance, which took port registers in the order of their database handles' text, a memory address.", "high", "Port registers sorted by name and leaf nets walked in name order (flow/port_balance.tcl).", "synthesis to detailed placement repeated byte for byte; with the change, two tree stages wrote the same database and two global route stages ran line for line alike to the same stop (row C12), so their databases were not compared"
    "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open"
    "C11", "The global route stage's hooks estimated clock wires with the platform's 51 ohm/um, while the tree stage sets M5's 19.3. On run tree-3 the repeater pass before routing read clock inputs at up to 225 ps, put 127 repeaters on them (one ahead of the register tree's root), and the port balance then found the port registers' mean 87 ps later, with 66 of them beyond its margin after three rounds.", "high", "flow/pre_route.tcl sets the M5 clock wire estimate before its passes; the stage was run again.", "run tree-3, global route from its own tree database"

@@ -177,3 +177,161 @@ markers after its passes; the third pass, where routes 6 and 7 stopped with
 DRT-1231, went through::
 
   7 cells changed, 0 removed, 642 nets rerouted; routed at attempt 1
+
+The ECO stage ended with its final report and GDS at 08:23:28, 63 min after
+the final stage (route-7's: 1 h 37 min).
+
+Sign-off
+========
+
+The sign-off command ran in the run's checkout at 12 jobs, with the project
+checks that need nothing from it beside it at 4 threads::
+
+  signoff run signoff/precoder.toml -D variant=lvt_eco -j 12 --out build/signoff/precoder
+  SIGNOFF PASS precoder: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+It took 27.5 min (08:23:30 to 08:51:00); the layout check and its bad case,
+the scan shift simulation, the four-state reset simulation and the timing
+views with the virus activity passed beside it and ended 11 s after it. The
+checkout has no locked files beside it, so ``lock`` had nothing to compare.
+This is not a clean build (synthesis to placement are place-4's), so it does
+not stand for release 1.3, but it is the first sign-off of main's flow: every
+clock pin met the 100 ps clock-path limit at SS, TT and FF (``electrical``
+and ``clocks`` passed with the limit in both modes' SDC).
+
+.. list-table:: Run tree-3 against route-7 (release 1.2), sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Route-7
+     - Tree-3
+   * - setup, func SS (worst path)
+     - +20.1 ps (``select_stage3[2]`` to lane 2 ``sum_ab[12]``)
+     - +2.2 ps (``select_stage3[3]`` to lane 4 ``sum_ab[12]``)
+   * - hold, func SS / TT / FF
+     - +18.2 / +13.3 / +2.25 ps
+     - +16.4 / +19.4 / +9.8 ps
+   * - core_clk mean register arrival, SS / TT / FF
+     - 459.0 / 353.0 / 293.5 ps
+     - 427.8 / 330.9 / 276.2 ps
+   * - core_clk port register skew, SS / TT / FF (limit 58.8 ps)
+     - 26.1 / 16.8 / 12.9 ps
+     - 22.5 / 17.6 / 16.2 ps
+   * - cal_clk port register skew, SS (limit 101.7 ps)
+     - 4.8 ps
+     - 4.4 ps
+   * - clock slew at the registers, TT (limit 60 ps)
+     - 25.2 ps
+     - 26.8 ps
+   * - worst slew of the block, SS / FF (limit 320 ps)
+     - 276.8 / 291.3 ps, at a clock leaf buffer's input
+     - 275.1 ps at ``place13608/A`` (a data net) / 253.8 ps
+   * - placed cells, cell area, utilization
+     - 111,962, 13,562 um2, 57.2%
+     - 108,612, 13,378 um2, 56.7%
+   * - wire length, vias
+     - 519,788 um, 907,104
+     - 521,421 um, 893,431
+   * - virus power at SS, of which clock tree
+     - 83.38 mW, 8.90 mW
+     - 84.10 mW, 9.85 mW
+   * - static IR drop, VDD / VSS (limit 2.4%)
+     - 1.53% / 1.95%
+     - 1.53% / 1.96%
+   * - DRC judged, router markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - hold cells (scripts/hold_cells.tcl), after global route
+     - 5,953
+     - 2,610
+
+Hold at FF rose from +2.25 to +9.8 ps, above the aim of +5 ps on every path,
+and the mean insertion delay fell by 31 ps at SS. Setup lost its margin on
+the bank-select path (+2.2 ps), the known risk of every weight word fanning
+out to each lane, which this job has not yet given a fix. The clock tree
+draws 0.95 mW more under the virus, from its added buffers and repeaters.
+
+After the sign-off, the IR map, the views' read-back check and its bad case,
+and the power ratio passed (1.411, at least 1.15; route-7 1.457), so all 9
+steps of ``scripts/signoff_checks.sh`` passed (the views step is now split in
+two, ``views`` beside the sign-off and ``views-ir`` after it).
+
+Clock tree
+==========
+
+``make clock-report`` on the signed-off layout with the sign-off's SPEFs
+gives the tree against route-7's (the same script on route-7's sign-off).
+
+.. list-table:: Clock tree, route-7 against tree-3 (SS unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Route-7
+     - Tree-3
+   * - core_clk buffers (root and branch, leaf), area
+     - 200 + 839, 453.7 um2
+     - 282 + 975, 549.5 um2
+   * - dummy loads and buffers with no load
+     - 580, 86.7 um2
+     - 359, 47.8 um2
+   * - clock gates
+     - 30 ICGx1, 7.9 um2
+     - 30 ICGx4, 9.2 um2
+   * - mean register arrival (midway), SS / TT / FF
+     - 459.0 / 353.0 / 293.5 ps
+     - 427.8 / 330.9 / 276.2 ps
+   * - gated subtree means about the free registers'
+     - -69.5 to +11.2 ps
+     - -17.8 to +20.0 ps, and +74.3 ps on ``u_rls/g_state[4]``
+   * - worst difference between leaves within 30 um, SS / TT / FF
+     - 126.9 / 113.2 / 108.1 ps
+     - 126.8 / 97.1 / 79.8 ps
+   * - worst clock pin slew, clock pins over 100 ps
+     - 276.8 ps, 78
+     - 84.3 ps (``clkleaf_split_111110/A``), 0
+   * - clock power under the virus
+     - 8.90 mW
+     - 9.85 mW
+
+The tree is 19% larger in buffer area, much of it the repeaters, the macro
+and gate tap buffers, and leaf buffers of the smaller clusters; it carries
+fewer dummy loads. The gated subtrees lie within 20 ps of the free registers
+but one: ``u_rls/g_state[4]``'s gate was hung 26.4 ps later than its aim in the
+tree stage and was not moved again before routing. The worst pair of
+neighbouring leaves is as far apart as on route-7 at SS.
+
+The final database holds 2,611 hold cells (route-7: 5,967): 1 on a macro
+input, 180 on macro read paths, 81 on same-leaf and 903 on other-leaf scan
+hops, 438 behind port inputs and 1,008 on other functional paths, with none
+that drives nothing.
+
+Stage times
+===========
+
+The stages below ran at 12 threads, beside other runs until 06:00. Synthesis
+to detailed placement were not run. From the tree stage to the end of the
+project checks the run took 4 h 07 min of stage time, against about
+5 h 34 min for the same stages of routes 6 and 7 (tree stage 27 min, global
+route 62 min, detailed route 69 min, final stage 12 min, ECO stage 1 h 37 min,
+sign-off 39 min, checks 28 min after it).
+
+.. list-table:: Stage times of run tree-3
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - tree stage
+     - 26 min 28 s
+   * - global route (second run)
+     - 41 min 40 s
+   * - detailed route
+     - 69 min 12 s
+   * - final stage
+     - 11 min 37 s
+   * - ECO stage, with its routing, final report and GDS
+     - 62 min 55 s
+   * - sign-off, with the first project checks beside it
+     - 27 min 30 s
+   * - project checks after the sign-off
+     - 7 min 11 s
+

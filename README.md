@@ -10,7 +10,7 @@ The picture shows the signed-off database of run route-7 (the power-only M8 and 
 
 Release 1.2 is **signed off** by run route-7 (`runs/route-7.rst`, tag `v1.2`): `make signoff RECORD=1 THREADS=12` of commit `d033957` gave **SIGNOFF PASS** (28 checks passed) on the ECO stage's output, and all 8 project checks passed. `signoff run --release` on the same database gave SIGNOFF PASS with 29 checks passed, `record` included (`runs/release-1.2.rst`). Route-7 ran in a copy of route-6's checkout and build folder moved to `d033957`, so make reused route-6's stages up to the routed database (route-6 was one `make signoff` of `2e94392` in an empty build folder, `runs/route-6.rst`). Every figure in the table below is route-7's unless a row names another run; `runs/signoff.csv` holds them.
 
-Main (from commit `0dcd13d` on) carries the flow of release 1.3, which is **not signed off**: a clock tree rebuilt by plan (clock port buffers, clock gates at their registers, clusters of 12 within 20 um and a buffer every 50 um, macros clocked ahead of the registers that launch into them, gated subtrees brought to the free registers' arrival, one clock-path slew limit of 100 ps in both modes), hold repaired at its causes, a scan restitch by clock arrival that leaves no idle buffer, port cells at their pins from placement, the cause of the ECO router's DRT-1231 answered, stages that repeat byte for byte, and the project checks that need nothing from the sign-off run beside it. Its trials ran the tree stage and global route on run place-4's placement (`runs/tree-1.rst`, `runs/tree-3.rst`); run tree-3 went on from there through detailed routing (clean in 69 min) to the ECO stage, which read setup +2.49 ps and hold +6.80 ps on the routed, extracted layout and found no clock port buffer to add and no idle buffer to remove; its routing of 642 nets ended clean in the first attempt, where routes 6 and 7 stopped with DRT-1231 (review row C7). `make signoff` of main has not been run, so tag `v1.2` is the flow to build for a signed-off database. The stages now repeat: from the same inputs two tree stages wrote the same database, and two global route stages ran line for line alike (`runs/tree-1.rst`, review row C9).
+Main (from commit `0dcd13d` on) carries the flow of release 1.3, which is **not signed off**: a clock tree rebuilt by plan (clock port buffers, clock gates at their registers, clusters of 12 within 20 um and a buffer every 50 um, macros clocked ahead of the registers that launch into them, gated subtrees brought to the free registers' arrival, one clock-path slew limit of 100 ps in both modes), hold repaired at its causes, a scan restitch by clock arrival that leaves no idle buffer, port cells at their pins from placement, the cause of the ECO router's DRT-1231 answered, stages that repeat byte for byte, and the project checks that need nothing from the sign-off run beside it. Its trials ran on run place-4's placement (`runs/tree-1.rst`, `runs/tree-3.rst`). Run tree-3 took main's flow (commit `2342db2` from global route on) from that placement through detailed routing, the ECO stage (whose routing ended clean in its first attempt) and the sign-off: **SIGNOFF PASS** with 29 checks passed (lock not applicable in its checkout) and all 9 steps of `scripts/signoff_checks.sh` passing. Against route-7 it has hold at FF +9.8 ps (+2.25), 2,611 hold cells (5,967), a mean insertion delay of 427.8 ps at SS (459.0), no clock pin over the new 100 ps limit (worst 84.3 ps; route-7 had 78 over it), and setup +2.2 ps (+20.1) on the bank-select path. It is not a clean build, since synthesis to placement are place-4's, so release 1.3 is not made and tag `v1.2` stays the signed-off release; the table below keeps route-7's figures. The stages now repeat: from the same inputs two tree stages wrote the same database, and two global route stages ran line for line alike (`runs/tree-1.rst`, review row C9).
 
 ## Targets
 
@@ -48,13 +48,14 @@ The table compares each target with its measured figure and names the run that g
 
 Release 1.2 meets every target and project check. Release 1.3 is open:
 
-- No `make signoff` of main's flow has been run, from a clean checkout or otherwise, and no release 1.3 is tagged. Its clean run, the stage times against the 6-hour aim, and `signoff run --release` beside the locked files (so that `lock` passes in the record) remain to be done.
-- The clock-path limit of 100 ps is in both modes' constraints from commit `0dcd13d` on, so sign-off will judge every clock pin against it at SS, TT and FF. Route-7's tree had 78 clock pins over it at SS (worst 276.8 ps at `clkbuf_leaf_87_core_clk_regs/A`, `make clock-report`). The rebuilt tree meets it on the flow's placement estimates, which read a long clock wire at about 0.6 times its extracted slew; no routed, extracted run has judged it yet.
-- Hold cells: route-7 holds 5,967 (3,733 on macro input pins, 1,347 on scan hops, 563 behind port inputs, 324 on functional paths). Run tree-3 (commit `aa26780` with the global route fix `2342db2`, place-4's placement) ended global route with 2,610: 1 on a macro input, 180 on macro read paths, 984 on scan hops, 438 behind port inputs. Its hold at FF after routing is not measured yet. The flow's 15 ps hold margin stays (review row C1).
-- The bank-select path (`u_weight_mem/select_stage3[2]` to a lane's `g_three.sum_ab`) is the worst setup path of route-7 (+20.1 ps) and of a clean rebuild of release 1.2 (+5.6 ps); it has not been given more margin.
-- The register tree still starts with seven BUFx24 delay buffers in series, about 175 ps at SS, which balance it against the clock gates' subtrees (review row C10).
+- No clean `make signoff` of main's flow has been run (run tree-3 started from place-4's placement and ran the stages one by one), and no release 1.3 is tagged. The clean run, its stage times against the 6-hour aim, and `signoff run --release` beside the locked files (so that `lock` passes in the record) remain to be done.
+- The clock-path limit of 100 ps is in both modes' constraints from commit `0dcd13d` on. Run tree-3 met it at SS, TT and FF (worst clock pin 84.3 ps at SS); route-7's tree had 78 clock pins over it (worst 276.8 ps). A clean build has not been judged against it.
+- Hold cells: route-7 holds 5,967 (3,733 on macro input pins, 1,347 on scan hops, 563 behind port inputs, 324 on functional paths). Run tree-3 signed off with 2,611: 1 on a macro input, 180 on macro read paths, 984 on scan hops, 438 behind port inputs, 1,008 on other functional paths. The scan hops between leaves and the port inputs are the classes left to cut. The flow's 15 ps hold margin stays (review row C1).
+- The bank-select path (`u_weight_mem/select_stage3` to a lane's `g_three.sum_ab`) is the worst setup path of route-7 (+20.1 ps), of a clean rebuild of release 1.2 (+5.6 ps) and of run tree-3 (+2.2 ps, `select_stage3[3]` to lane 4); it has not been given more margin, and with the new tree it has almost none.
+- Route-7's register tree starts with seven BUFx24 delay buffers in series, about 175 ps at SS, which the tree builder adds to balance it against the clock gates' subtrees; the rebuilt tree still has such delay buffers (review row C10).
 - The global route stage's hold repair can stop with ODB-1200 on a half adder's second output (review row C12): runs tree-2 and its twin stopped there, run tree-3 did not. It is a fault of the repair command, and the flow has no workaround for it yet.
 - Port cells placed at their pins drift: on run tree-3 six `weight_tdata` input cells stood 10.4 to 15.3 um from their pins after routing (the dont_touch holds the port net, not the cell's place), so the ECO stage still moved them and rerouted their nets.
+- Run tree-3's gated subtrees lie within 20 ps of the free registers at SS but one, `u_rls/g_state[4]`, 74.3 ps late; neighbouring leaves still differ by up to 126.8 ps at SS; the tree has 19% more buffer area and draws 0.95 mW more under the virus than route-7's.
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` have nothing to judge.
 
 ## Known weaknesses
