@@ -256,6 +256,36 @@ and the power ratio passed (1.411, at least 1.15; route-7 1.457), so all 9
 steps of ``scripts/signoff_checks.sh`` passed (the views step is now split in
 two, ``views`` beside the sign-off and ``views-ir`` after it).
 
+
+The worst five paths of each check, from ``scripts/path_summary.py`` on the
+sign-off's timing reports::
+
+  func SS setup
+         2.2 ps  u_weight_mem/select_stage3[3]$_SDFF_PP0_ -> g_lane[4].u_lane/g_three.sum_ab[12]$_DFF_P_
+        15.8 ps  antenna_tready -> u_output/entry_count[2]$_SDFF_PP0_
+        21.0 ps  u_rls/divide_remainder[66]$_DFF_P_ -> u_rls/divide_remainder[55]$_DFF_P_
+        23.7 ps  u_rls/divide_remainder[66]$_DFF_P_ -> u_rls/divide_remainder[64]$_DFF_P_
+        24.7 ps  u_weight_mem/select_stage3[1]$_SDFF_PP0_ -> g_lane[2].u_lane/g_three.sum_ab[12]$_DFF_P_
+  func SS hold
+        16.4 ps  u_weight_mem/g_bank[4].u_low/u_macro -> u_weight_mem/g_bank[4].read_low_data[40]$_DFF_P_
+        21.5 ps  u_weight_mem/g_bank[4].u_low/u_macro -> u_weight_mem/g_bank[4].read_low_data[39]$_DFF_P_
+        26.5 ps  u_weight_mem/g_bank[2].u_low/u_macro -> u_weight_mem/g_bank[2].read_low_data[30]$_DFF_P_
+        27.5 ps  u_weight_mem/g_bank[2].u_low/u_macro -> u_weight_mem/g_bank[2].read_low_data[63]$_DFF_P_
+        28.2 ps  u_weight_mem/g_bank[2].u_low/u_macro -> u_weight_mem/g_bank[2].read_low_data[59]$_DFF_P_
+  func FF setup
+       273.9 ps  antenna_tready -> u_sequencer/reserved[2]$_SDFF_PP0_
+       275.9 ps  antenna_tready -> u_output/u_output_gate/u_icg
+       280.6 ps  antenna_tready -> u_output/entry_count[2]$_SDFF_PP0_
+       281.3 ps  antenna_tready -> u_output/g_entry[2].u_entry_gate/u_icg
+       289.5 ps  antenna_tready -> u_output/g_entry[0].u_entry_gate/u_icg
+  func FF hold
+         9.8 ps  u_rls/g_state[3].coef_register[18]$_DFF_P_ -> u_weight_write/coef_snapshot[114]$_DFF_P_
+         9.8 ps  u_weight_mem/g_bank[1].read_low_data[52]$_DFF_P_ -> g_lane[3].u_lane/g_three.sum_cd[3]$_DFF_P_
+        10.0 ps  u_rls/g_state[3].coef_register[20]$_DFF_P_ -> u_weight_write/coef_snapshot[116]$_DFF_P_
+        10.1 ps  u_output/antenna_tdata[56]$_DFF_P_ -> u_output/g_entry[2].entry_data[145]$_DFF_P_
+        10.2 ps  u_rls/s14_ghi_low[10]$_DFF_P_ -> u_rls/g_state[2].coef_register[22]$_DFF_P_
+  shift SS setup
+
 Clock tree
 ==========
 
@@ -334,4 +364,14 @@ sign-off 39 min, checks 28 min after it).
      - 27 min 30 s
    * - project checks after the sign-off
      - 7 min 11 s
+
+Layout
+======
+
+The picture below is the signed-off database of run tree-3, drawn by
+``scripts/picture.py --def build/flow/results/asap7/precoder/lvt_eco/6_final.def``
+in the run's checkout (generated, ``doc/img/precoder_tree3_routed.png``).
+
+.. image:: ../doc/img/precoder_tree3_routed.png
+   :width: 600
 
