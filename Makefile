@@ -251,12 +251,13 @@ check-views-case:
 # routed database, the sign-off command on the ECO's output, and the project's
 # own checks, those that need nothing from the sign-off run beside it. RECORD=1
 # writes the run's figures into runs/signoff.csv, to be committed after a
-# change that moves them.
+# change that moves them. RELEASE=1 applies the release bars (nothing may
+# be open; the lock is compared, so the checkout must stand beside it).
 signoff: final bumps
 	$(MAKE) --no-print-directory eco
 	set -o pipefail; status=0; mkdir -p $(OUT); \
 	scripts/signoff_checks.sh $(ECO_VARIANT) 4 beside > $(OUT)/checks_beside.txt 2>&1 & checks=$$!; \
-	signoff run signoff/precoder.toml -D variant=$(ECO_VARIANT) -j $(THREADS) $(if $(RECORD),--record) \
+	signoff run signoff/precoder.toml -D variant=$(ECO_VARIANT) -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) \
 	    --out $(BUILD)/signoff/precoder | tee $(OUT)/signoff.txt || status=1; \
 	wait $$checks || status=1; cat $(OUT)/checks_beside.txt; \
 	scripts/signoff_checks.sh $(ECO_VARIANT) $(THREADS) after || status=1; \
