@@ -10,6 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] clock_ports.tcl]
 source [file join [file dirname [file normalize [info script]]] dead_cells.tcl]
 source [file join [file dirname [file normalize [info script]]] port_cells.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_guard.tcl]
 load_design 6_1_fill.odb 6_1_fill.sdc
 set ::clock_tree_built 1
 
@@ -66,7 +67,7 @@ foreach inst [port_cells_to_pins $port_reach] {
 lassign [remove_dead_buffers] removed_count removed_inputs
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+guarded_hold_repair repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 set changed {}
 array set is_changed {}

@@ -403,6 +403,7 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- timing repair
 
 report_clock_skew
+source [file join [file dirname [file normalize [info script]]] hold_guard.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

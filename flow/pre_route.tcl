@@ -9,6 +9,10 @@
 # register tree, which moved the port registers' mean arrival by 87 ps.
 set_wire_rc -clock -layer M5
 
+# The stage's timing repair (the flow's repair_timing_helper) runs its hold
+# part with the adders' carry nets guarded (flow/hold_guard.tcl).
+source [file join [file dirname [file normalize [info script]]] hold_guard.tcl]
+
 # ---------------------------------------------------------------- scan enable
 
 # scan_en reaches every scan flop and clock gate, but the functional case
