@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan gp place cts route final check-floorplan picture picture-routed \
-        bumps early test-checks scan-shift signoff eco eco-run clean model bench ci fourstate power-ratio
+        bumps early test-checks scan-shift signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -248,19 +248,29 @@ check-views-case:
 # ---------------------------------------------------------------- sign-off
 
 # Every result from a clean checkout: the layout to GDS, the ECO stage on the
-# routed database, the sign-off command on the ECO's output, and the project's
-# own checks, those that need nothing from the sign-off run beside it. RECORD=1
-# writes the run's figures into runs/signoff.csv, to be committed after a
-# change that moves them. RELEASE=1 applies the release bars (nothing may
-# be open; the lock is compared, so the checkout must stand beside it).
+# routed database, then the sign-off steps (signoff-run).
 signoff: final bumps
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-run
+
+# The sign-off command on the ECO stage's output, with the project's own
+# checks that need nothing from it beside it, and the rest after it. RECORD=1
+# writes the run's figures into runs/signoff.csv, to be committed after a
+# change that moves them. RELEASE=1 then runs the sign-off command again with
+# the release bars (nothing may be open; lock compares the locked files beside
+# the checkout, record compares the figures just written), beside the checks
+# that follow the first run; the command refuses --record and --release in one
+# run.
+signoff-run:
 	set -o pipefail; status=0; mkdir -p $(OUT); \
 	scripts/signoff_checks.sh $(ECO_VARIANT) 4 beside > $(OUT)/checks_beside.txt 2>&1 & checks=$$!; \
-	signoff run signoff/precoder.toml -D variant=$(ECO_VARIANT) -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) \
+	signoff run signoff/precoder.toml -D variant=$(ECO_VARIANT) -j $(THREADS) $(if $(RECORD),--record) \
 	    --out $(BUILD)/signoff/precoder | tee $(OUT)/signoff.txt || status=1; \
 	wait $$checks || status=1; cat $(OUT)/checks_beside.txt; \
-	scripts/signoff_checks.sh $(ECO_VARIANT) $(THREADS) after || status=1; \
+	$(if $(RELEASE),signoff run signoff/precoder.toml -D variant=$(ECO_VARIANT) -j $(THREADS) --release \
+	    --out $(BUILD)/signoff/release > $(OUT)/release.txt 2>&1 & release=$$!;) \
+	scripts/signoff_checks.sh $(ECO_VARIANT) $(if $(RELEASE),3,$(THREADS)) after || status=1; \
+	$(if $(RELEASE),wait $$release || status=1; cat $(OUT)/release.txt;) \
 	exit $$status
 
 clean:
