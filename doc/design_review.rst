@@ -149,18 +149,18 @@ answers it.
 The plan for release 1.3, a clock tree and hold fix rebuilt at every target
 of release 1.2, was read against the statement of work and the records of
 runs route-4 to route-7 before work began. Its findings are listed below with
-the change made and the run that covers it. Release 1.3's clean run has not
-been made yet, so a row that names it is still open.
+the change made and the run that covers it; run route-8 is release 1.3's
+clean run.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "C1", "Lowering the flow's 15 ps hold repair margin. Routes 4 to 7 ended global route at +15 ps and signed off FF hold at +1.02, +0.58, +6.84 and +2.25 ps, so 8 to 14 ps is lost between the flow's estimate and extracted timing.", "high", "HOLD_SLACK_MARGIN stays at 15 ps. Hold cells are cut at their causes instead (macro clock lead, restitch, port cells at the pins).", "run tree-3: global route ended hold at the 15 ps margin and sign-off read +9.8 ps at FF (drift about 5 ps, route-7: 13 ps), above the +5 ps aim; open: release 1.3's clean run"
-   "C2", "Scan hops between leaves. The restitch keeps runs within a leaf, but orders leaves by position only and stitches before the leaf pass and port balance change membership.", "medium", "Leaves of a strip are taken latest clock first within an 8 ps window (flow/scan_order.tcl). A second stitch before routing was tried and dropped (finding C8).", "runs tree-1 and tree-3: SI hold cells 980 and 850 at the tree stage against 1,091 on route-7, 984 in tree-3's signed-off database against 1,347; tree-3's scan shift simulation passed"
-   "C3", "Gated subtrees without a latency target move the worst setup and FF hold paths, which cross between subtrees, by tens of ps.", "high", "Clock gates at their registers, levels balanced by the tree builder, and every gate whose registers' mean arrival is more than 15 ps off the free registers' hung on a tap that brings it back (flow/post_cts.tcl). The port balance stays.", "run tree-3 signed off: subtree means within -17.8 and +20.0 ps of the free registers at SS but u_rls/g_state[4] at +74.3 ps (route-7: -69.5 to +11.2 ps); port skew 22.5 ps at SS"
-   "C4", "A clock slew bound of 60 ps at TT in the constraints would be judged at every corner, and repair does not buffer clock nets.", "medium", "One clock-path limit of 100 ps in both modes' SDC; the tree is built to it with a buffer every 50 um and repeaters on clock inputs estimated over 65 ps. The 60 ps at TT stays sign-off's register-pin check.", "run tree-3: sign-off electrical and clocks passed with the limit; worst clock pin 84.3 ps at SS (route-7: 276.8 ps, 78 pins over 100 ps)"
-   "C5", "Run time: of route-6's 7 h 05 min the ECO stage took 1 h 39 min, sign-off 39 min and the project checks about 58 min.", "medium", "Clock-port buffers and port cells placed before routing, no idle buffer left by the restitch, the ECO router's DRT-1231 cured at its cause (finding C7), project checks that need nothing from sign-off run beside it.", "run tree-3: 4 h 07 min from the tree stage to the last project check against about 5 h 34 min on routes 6 and 7 (ECO stage 63 min against 1 h 37 min, checks after sign-off 7 min against 28); open: release 1.3's clean run"
+   "C1", "Lowering the flow's 15 ps hold repair margin. Routes 4 to 7 ended global route at +15 ps and signed off FF hold at +1.02, +0.58, +6.84 and +2.25 ps, so 8 to 14 ps is lost between the flow's estimate and extracted timing.", "high", "HOLD_SLACK_MARGIN stays at 15 ps. Hold cells are cut at their causes instead (macro clock lead, restitch, port cells at the pins).", "run route-8 (release 1.3): global route ended hold at the 15 ps margin and sign-off read +9.8 ps at FF (drift about 5 ps, route-7: 13 ps), above the +5 ps aim; the margin stays"
+   "C2", "Scan hops between leaves. The restitch keeps runs within a leaf, but orders leaves by position only and stitches before the leaf pass and port balance change membership.", "medium", "Leaves of a strip are taken latest clock first within an 8 ps window (flow/scan_order.tcl). A second stitch before routing was tried and dropped (finding C8).", "run route-8: 81 same-leaf and 903 other-leaf SI hold cells in the signed-off database against 128 and 1,218 on route-7; the scan shift simulation passed on its final netlist"
+   "C3", "Gated subtrees without a latency target move the worst setup and FF hold paths, which cross between subtrees, by tens of ps.", "high", "Clock gates at their registers, levels balanced by the tree builder, and every gate whose registers' mean arrival is more than 15 ps off the free registers' hung on a tap that brings it back (flow/post_cts.tcl). The port balance stays.", "run route-8 signed off: gated subtree means within -17.8 and +20.0 ps of the free registers at SS but u_rls/g_state[4] at +74.3 ps (route-7: -69.5 to +11.2 ps); port skew 22.5 ps at SS"
+   "C4", "A clock slew bound of 60 ps at TT in the constraints would be judged at every corner, and repair does not buffer clock nets.", "medium", "One clock-path limit of 100 ps in both modes' SDC; the tree is built to it with a buffer every 50 um and repeaters on clock inputs estimated over 65 ps. The 60 ps at TT stays sign-off's register-pin check.", "run route-8: sign-off electrical and clocks passed with the limit in both modes' SDC; worst clock pin 84.3 ps at SS (route-7: 276.8 ps, 78 pins over 100 ps)"
+   "C5", "Run time: of route-6's 7 h 05 min the ECO stage took 1 h 39 min, sign-off 39 min and the project checks about 58 min.", "medium", "Clock-port buffers and port cells placed before routing, no idle buffer left by the restitch, the ECO router's DRT-1231 cured at its cause (finding C7), project checks that need nothing from sign-off run beside it.", "run route-8: one clean build from an empty folder in 5 h 42 min, make signoff to the ECO stage and make signoff-run for the sign-off steps (ECO stage 62 min 9 s, sign-off 30 min 36 s with the first project checks beside it, 11 min 43 s after it), within the 6-hour aim"
 
 10 Findings of the tree trials
 ==============================
@@ -174,11 +174,12 @@ the change that answers it.
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "C6", "Route-7's macros were clocked 135 to 150 ps after the mean register at SS (120 to 135 ps at FF): hung on the register tree up to 126 um from their taps, five on one net. Route-7 holds 5,967 hold cells, not about 2,900 as its record said (it counted top-level names only), and 3,733 of them stand on macro input pins, up to 18 in series.", "high", "Macros clocked ahead of the registers that launch into them, from a tap chosen by a delay model, buffer halfway (flow/post_cts.tcl). The lead has a window: the typical-only read delay does not scale with the corner, so write hold binds at FF and read hold at SS.", "run tree-1: no hold cell on a macro input at the tree stage (route-7: 3,008), but 1,352 on read paths at a 100 ps lead; run tree-3 signed off at an 80 ps lead with 1 hold cell on a macro input and 180 on read paths (route-7: 3,733 and 0)"
-   "C7", "The ECO router's DRT-1231 at u_rls/_58256_/CON (routes 6 and 7). The route stage left that net's M2 wire split at a gcell edge 21 nm inside the pin's end, past its last access point; the ECO router's third pass starts a tile on that edge and keeps only access points inside the tile.", "medium", "The ECO stage reroutes every net whose wire is split on its own pin at a gcell edge (25 nets on route-7's database).", "a 20 x 17 um cut of route-7's ECO database stops without the change and routes with it; run tree-3's ECO stage rerouted 642 nets (27 of them split on their own pin) in its first attempt: 956, 267, 248 and 0 markers"
-   "C8", "A second scan stitch before global routing, after the last change to leaf membership, reordered the chains and left 1,057 of the tree stage's repair buffers idle on run tree-1.", "medium", "The chains are stitched once, at the tree stage; the few hops whose leaves change later are left to global route's hold repair.", "run tree-3: no second stitch, 79 idle buffers removed at the one stitch"
-   "C9", "Two builds of the same inputs parted: a rerun of route-6's global route stage from its own tree database (same bytes, 12 threads) wrote a different database, and a rerun of its tree stage wrote a different database with the same log. The logs part at the port balance, which took port registers in the order of their database handles' text, a memory address.", "high", "Port registers sorted by name and leaf nets walked in name order (flow/port_balance.tcl).", "synthesis to detailed placement repeated byte for byte; with the change, two tree stages wrote the same database and two global route stages ran line for line alike to the same stop (row C12), so their databases were not compared"
-   "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open"
-   "C11", "The global route stage's hooks estimated clock wires with the platform's 51 ohm/um, while the tree stage sets M5's 19.3. On run tree-3 the repeater pass before routing read clock inputs at up to 225 ps, put 127 repeaters on them (one ahead of the register tree's root), and the port balance then found the port registers' mean 87 ps later, with 66 of them beyond its margin after three rounds.", "high", "flow/pre_route.tcl sets the M5 clock wire estimate before its passes; the stage was run again.", "run tree-3, global route from its own tree database"
-   "C12", "The global route stage's hold repair can stop with ODB-1200 (InsertBufferBeforeLoads: a half adder's SN pin taken for a load of its CON net). Run tree-2 and its twin stopped there after 48 min; run tree-3, whose tree differs, did not.", "high", "None yet. The fault is known upstream (OpenROAD issue ""repair_timing hold repair crashes with ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch"", open), where the setup repair's unbuffer move is reported to leave the stale pin; SKIP_BUFFER_REMOVAL = 1 would avoid that move, untried here. A stage that stops is not a pass.", "listed as open; run tree-3's global route passed"
-   "C13", "Port cells placed at their pins drift: on runs place-4 and tree-3 six weight_tdata input cells stood 10.3 to 15.3 um from their pins after the later stages' legalisation, so the ECO stage still moves them and reroutes their nets.", "low", "None yet. The cells could be fixed in place (or their sites blocked for other cells) once moved at placement.", "run tree-3's ECO stage: 6 port cells moved"
+   "C6", "Route-7's macros were clocked 135 to 150 ps after the mean register at SS (120 to 135 ps at FF): hung on the register tree up to 126 um from their taps, five on one net. Route-7 holds 5,967 hold cells, not about 2,900 as its record said (it counted top-level names only), and 3,733 of them stand on macro input pins, up to 18 in series.", "high", "Macros clocked ahead of the registers that launch into them, from a tap chosen by a delay model, buffer halfway (flow/post_cts.tcl). The lead has a window: the typical-only read delay does not scale with the corner, so write hold binds at FF and read hold at SS.", "run tree-1: no hold cell on a macro input at the tree stage (route-7: 3,008), but 1,352 on read paths at a 100 ps lead; run tree-3 signed off at an 80 ps lead with 1 hold cell on a macro input and 180 on read paths (route-7: 3,733 and 0); run route-8: 1 on macro inputs and 180 on read paths"
+   "C7", "The ECO router's DRT-1231 at u_rls/_58256_/CON (routes 6 and 7). The route stage left that net's M2 wire split at a gcell edge 21 nm inside the pin's end, past its last access point; the ECO router's third pass starts a tile on that edge and keeps only access points inside the tile.", "medium", "The ECO stage reroutes every net whose wire is split on its own pin at a gcell edge (25 nets on route-7's database).", "a 20 x 17 um cut of route-7's ECO database stops without the change and routes with it; run tree-3's ECO stage rerouted 642 nets (27 of them split on their own pin) in its first attempt: 956, 267, 248 and 0 markers; run route-8's ECO stage the same (27 split nets, routed at attempt 1)"
+   "C8", "A second scan stitch before global routing, after the last change to leaf membership, reordered the chains and left 1,057 of the tree stage's repair buffers idle on run tree-1.", "medium", "The chains are stitched once, at the tree stage; the few hops whose leaves change later are left to global route's hold repair.", "run tree-3: no second stitch, 79 idle buffers removed at the one stitch; run route-8 the same"
+   "C9", "Two builds of the same inputs parted: a rerun of route-6's global route stage from its own tree database (same bytes, 12 threads) wrote a different database, and a rerun of its tree stage wrote a different database with the same log. The logs part at the port balance, which took port registers in the order of their database handles' text, a memory address.", "high", "Port registers sorted by name and leaf nets walked in name order (flow/port_balance.tcl).", "synthesis to detailed placement repeated byte for byte; with the change, two tree stages wrote the same database and two global route stages ran line for line alike to the same stop (row C12), so their databases were not compared; run route-8 (clean, empty folder) wrote the same placement and tree databases as run tree-3 (sha1 1926d768 and e581efe8), and its global and detailed routing ran alike (same repair counts; detailed route markers 21,237, 2,793, 1,882, 8, 2, 2, 0 in both)"
+   "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open; run route-8's register tree has the same six BUFx24 delay buffers ahead of the register root"
+   "C11", "The global route stage's hooks estimated clock wires with the platform's 51 ohm/um, while the tree stage sets M5's 19.3. On run tree-3 the repeater pass before routing read clock inputs at up to 225 ps, put 127 repeaters on them (one ahead of the register tree's root), and the port balance then found the port registers' mean 87 ps later, with 66 of them beyond its margin after three rounds.", "high", "flow/pre_route.tcl sets the M5 clock wire estimate before its passes; the stage was run again.", "run tree-3, global route from its own tree database; run route-8"
+   "C12", "The global route stage's hold repair can stop with ODB-1200 (InsertBufferBeforeLoads: a half adder's SN pin taken for a load of its CON net). Run tree-2 and its twin stopped there after 48 min; run tree-3, whose tree differs, did not. The kit's HAxp5 and FAx1 have a timing arc from CON to SN, and hold repair takes every timing fanout of a path's driver for a load of the driver's net.", "high", "Hold repair runs with the 16,662 adders' CON nets marked do-not-touch, taken off again when it ends, at the tree, global route and ECO stages (flow/hold_guard.tcl, commit e1c6abf); setup repair is unchanged. The fault is known upstream (OpenROAD issue ""repair_timing hold repair crashes with ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch"", open).", "trial on tree-2's tree database with commit 2959df9's global route stage and the guard: the setup repair repeated the stopped run's (551 buffers, 1,328 resized), the hold repair went past the stop and ended at the 15 ps margin (772 endpoints, 305 hold buffers), stage 59 min 53 s; run route-8 used it at every stage"
+   "C13", "Port cells placed at their pins drift: on runs place-4 and tree-3 six weight_tdata input cells stood 10.3 to 15.3 um from their pins after the later stages' legalisation, so the ECO stage still moves them and reroutes their nets.", "low", "None yet. The cells could be fixed in place (or their sites blocked for other cells) once moved at placement.", "runs tree-3 and route-8: the ECO stage moved 6 port cells (up to 15.3 um) and rerouted 642 nets; listed as open"
+   "C14", "The bank-select path (u_weight_mem/select_stage3 to a lane's g_three.sum_ab) is the worst setup path of every build: its launch flop is an SDFHx1 (111 ps from clock to QN at 115 ps of slew) driving a buffer tree of 193 loads (229 ps), clocked 49 ps after the lane registers it feeds. Setup +2.2 ps on tree-3.", "high", "Not changed in release 1.3. Five SDFHx4 flops in STA on tree-3's routed layout gave the path +57.5 ps; trial launch-1 sized 111 such flops at the tree stage and raised select_stage3[3]'s output slack at global route from +22.1 to +80.1 ps at no area cost. The step is not committed and has not been routed.", "run route-8: setup +2.2 ps on the path; trial launch-1 to global route; listed as open"

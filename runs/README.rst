@@ -3,8 +3,9 @@ Implementation runs
 ===================
 
 Release 1.0 is run route-4 (``release-1.0.rst``), release 1.1 is run
-route-5 (``release-1.1.rst``) and release 1.2 is run route-7
-(``release-1.2.rst``); run route-6 (``route-6.rst``) is the first
+route-5 (``release-1.1.rst``), release 1.2 is run route-7
+(``release-1.2.rst``) and release 1.3 is run route-8 (``release-1.3.rst``,
+one ``make signoff`` in an empty build folder); run route-6 (``route-6.rst``) is the first
 signed off from one ``make signoff`` in an empty build folder, and run
 route-7 (``route-7.rst``) redid route-6's ECO stage with each port's cell at
 its pin, with every project check passing. Each run below was made at
@@ -196,8 +197,41 @@ run's own record.
      - 
      - ``tree-3.rst``
 
+   * - guard-1
+     - e1c6abf's ``flow/hold_guard.tcl`` on 2959df9, tree-2's tree database, 12 threads
+     - global route (trial of the hold repair guard, review row C12)
+     - +0.020 (global route, setup repair)
+     - 0
+     - +15.007 at the flow's 15 ps margin (772 endpoints, 305 hold buffers); unguarded, the same stage stopped with ODB-1200
+     - 0 (global route)
+     - 
+     - 
+     - 
+     - ``route-8.rst`` (Hold repair guard)
+   * - route-8
+     - 350740d, moved to e1c6abf during synthesis; clean clone beside the locked files, empty build folder, 12 threads
+     - GDS, ECO stage (routed at its first attempt), whole sign-off and a second with the release bars: SIGNOFF PASS (release 1.3)
+     - +2.2 (sign-off, func SS)
+     - 0
+     - +9.8 (FF), both modes
+     - 0 (global route)
+     - 0 router markers; deck 0
+     - 108,612
+     - 13,378
+     - ``route-8.rst``, ``release-1.3.rst``
+   * - launch-1
+     - e1c6abf with launch flops sized up at the tree stage (not committed), place-4's placement, 4 threads
+     - tree stage and global route (trial for the bank-select margin)
+     - +0.022 (global route, setup repair) (global route)
+     - 0
+     - +15.004 at the flow's 15 ps margin (333 endpoints, 377 hold buffers)
+     - 0 (global route)
+     - 
+     - 
+     - 
+     - ``route-8.rst`` (Bank select)
 
 CI times
 ========
 
-The times below were measured on the commits named. ``.ci/run`` on a clean checkout of commit ``de3d942`` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), ``--early`` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that ``c4b30ae`` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of ``d3f65a5``, before these changes, passed in 1,502 s (25.0 min) on the machine alone; ``.ci/run`` on a clean checkout of ``3f32d5e`` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of ``a5883e6``, which runs the same steps as ``de3d942``, passed in 1,220 s (20.3 min), and ``.ci/run`` on a clean checkout of ``5f3cf46`` with an empty HOME in 1,173 s (19.6 min) beside the release 1.2 run, which meets the 20-minute aim (review row H4).
+The times below were measured on the commits named. ``.ci/run`` on a clean checkout of commit ``de3d942`` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), ``--early`` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that ``c4b30ae`` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of ``d3f65a5``, before these changes, passed in 1,502 s (25.0 min) on the machine alone; ``.ci/run`` on a clean checkout of ``3f32d5e`` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of ``a5883e6``, which runs the same steps as ``de3d942``, passed in 1,220 s (20.3 min), and ``.ci/run`` on a clean checkout of ``5f3cf46`` with an empty HOME in 1,173 s (19.6 min) beside the release 1.2 run, which meets the 20-minute aim (review row H4). CI's own run of ``bddb19d`` passed in 1,101 s (18.4 min). ``.ci/run`` on a clean clone of ``aa26780`` with an empty HOME passed in 1,576 s beside four place-and-route runs (load 18 to 36), a time not comparable with the aim.

@@ -252,9 +252,16 @@ out to each lane, which this job has not yet given a fix. The clock tree
 draws 0.95 mW more under the virus, from its added buffers and repeaters.
 
 After the sign-off, the IR map, the views' read-back check and its bad case,
-and the power ratio passed (1.411, at least 1.15; route-7 1.457), so all 9
+and the power ratio passed (1.411, at least 1.15; route-7 1.457; see the
+note below), so all 9
 steps of ``scripts/signoff_checks.sh`` passed (the views step is now split in
 two, ``views`` beside the sign-off and ``views-ir`` after it).
+
+Note, from run route-8: the power ratio step ran here with ``--reuse`` in a
+copy of place-4's build folder and took the sustained activity that an
+earlier netlist had left there (the log has no ``gate_sustained`` step). Run
+route-8, the same layout from an empty folder, simulated it and read 1.442;
+tree-3's 1.411 does not stand.
 
 
 The worst five paths of each check, from ``scripts/path_summary.py`` on the
