@@ -44,7 +44,7 @@ The table compares each target with its measured figure and names the run that g
 | Utilization | 54% at the start | 56.7% routed | route-8 sign-off, `placement` | met |
 | Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-8, `scripts/scan_shift.py` | met |
 | Four-state reset | no unknown control output | none unknown | route-8, `make fourstate` | met |
-| Hand-off views read back | ports match, model within 5 ps of flat | ports match; every input and output setup and hold check within ? ps of flat timing; 280 checks are the model limits | route-8, `make check-views` | met |
+| Hand-off views read back | ports match, model within 5 ps of flat | ports match; every input and output setup and hold check within 2.0 ps of flat timing (route-7: 1.1 ps); 280 checks are the model limits | route-8, `make check-views` | met |
 | Flow time | one clean build to the last check within 6 h | 5 h 42 min at 12 threads, including about 6 min lost to the stopped first sign-off step, with two trials beside global and detailed routing | route-8 | met |
 | CI time | about 20 min | 18.4 min (1,101 s), CI's own run of `bddb19d` | CI | met |
 
