@@ -8,8 +8,10 @@ in a fresh clone of main beside the locked files, with ``build/`` a link to a
 new, empty folder. Its build inputs are those of commit ``e1c6abf`` (the run
 started at ``350740d``, whose stages up to detailed placement ``e1c6abf``
 does not change). The tag ``v1.3`` names the commit that records the release;
-against ``e1c6abf`` it changes only the records, the documents, the generated
-IR maps and layout picture, and ``runs/signoff.csv``.
+against ``e1c6abf`` it changes the Makefile's sign-off recipe (commit
+``9b23c69``, the target ``signoff-run`` that ran the sign-off steps), the
+records, the documents, the generated IR maps and layout picture, and
+``runs/signoff.csv``, and no input of a flow stage.
 
 Against release 1.2 (route-7), the flow rebuilds the clock tree by plan and
 repairs hold at its causes (review rows C1 to C13): one clock-path slew limit
