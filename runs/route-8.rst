@@ -179,6 +179,15 @@ written (its log has no ``gate_sustained`` step; route-8's simulated it in
 162 s). The virus power (36.199 mW of standard cells) is the same in both;
 the sustained power is 25.105 mW here against tree-3's 25.661 mW.
 
+After the release, ``scripts/gate_activity.sh`` stamps its folder with the
+database's sha1 when it writes the netlist, and with ``--reuse`` reuses only
+a folder of the same stamp; otherwise it drops ``--reuse`` and removes the
+SAIF files there. On a copy of route-8's activity folder (files without a
+stamp), ``scripts/power_ratio.sh --reuse`` dropped the reuse, rebuilt and
+simulated both runs (16:07, 28 min at 3 threads beside a routing trial) and
+read 1.442; run again on the stamped folder, it reused them and read 1.442 in
+4 min.
+
 .. list-table:: Run route-8 against route-7 (release 1.2), sign-off figures
    :header-rows: 1
 

@@ -27,7 +27,7 @@ while [ $# -gt 0 ]; do
         -*)
             echo "usage: $0 [--odb FILE] [--out DIR] [--variant NAME] [--threads N] [--reuse] [--annotate] TEST..."
             echo "writes DIR/TEST.saif for each bench run +test=TEST, over the window that the run gives"
-            echo "--reuse keeps the netlist, builds and SAIF files already in --out"
+            echo "--reuse keeps the netlist, builds and SAIF files already in --out, if the same database wrote them"
             echo "--annotate reads each SAIF back into OpenSTA and reports the annotated pins"
             exit 2 ;;
         *)          tests+=("$1"); shift ;;
@@ -65,6 +65,20 @@ odb=$(realpath "$odb")
 mkdir -p "$out"
 out=$(realpath "$out")
 
+# Files in --out are reused only if the same database wrote them: its sha1
+# stands in source.sha1 once the netlist is written. With another database's
+# files there (a copied build folder, or a layout changed since), --reuse is
+# dropped and their SAIF files are removed, so that none is read again.
+odb_sum=$(sha1sum "$odb" | cut -d' ' -f1)
+[ -n "$odb_sum" ] || fail "no checksum of $odb"
+if [ $reuse -eq 1 ] && [ "$(cat "$out/source.sha1" 2> /dev/null)" != "$odb_sum" ]; then
+    echo "ACTIVITY --reuse dropped: $out holds no files of $odb (sha1 $odb_sum)"
+    reuse=0
+fi
+if [ $reuse -eq 0 ]; then
+    rm -f "$out/source.sha1" "$out"/*.saif
+fi
+
 # ---------------------------------------------------------------- libraries
 
 # The slow corner's files as the flow sets them for this variant
@@ -82,6 +96,7 @@ echo "$libs" > "$out/liberty.txt"
 export POWER_OUT=$out POWER_ODB=$odb
 if [ $reuse -eq 0 ] || [ ! -f "$out/netlist.v" ]; then
     POWER_STEP=netlist run netlist 900 openroad -no_splash -exit scripts/power_ratio.tcl
+    echo "$odb_sum" > "$out/source.sha1"
 fi
 grep '^power:' "$out/netlist.log"
 

@@ -32,7 +32,7 @@ while [ $# -gt 0 ]; do
         *)
             echo "usage: $0 [--odb FILE] [--spef FILE] [--out DIR] [--variant NAME] [--threads N]"
             echo "       [--min-ratio X] [--virus TEST] [--sustained TEST] [--reuse]"
-            echo "--reuse keeps the netlist, builds and SAIF files already in --out"
+            echo "--reuse keeps the netlist, builds and SAIF files already in --out, if the same database wrote them"
             exit 2 ;;
     esac
 done

@@ -8,7 +8,7 @@ The picture shows the signed-off database of run route-8, release 1.3 (the power
 
 ## Status
 
-Release 1.3 is **signed off** by run route-8 (`runs/route-8.rst`, `runs/release-1.3.rst`, tag `v1.3`), built from an empty build folder in a fresh clone beside the locked files on the inputs of commit `e1c6abf`: `make signoff RECORD=1 RELEASE=1 THREADS=12` ran synthesis to the ECO stage, its sign-off step stopped at once because that commit's Makefile passed `--record` and `--release` together, and `make signoff-run RECORD=1 RELEASE=1 THREADS=12` (commit `9b23c69`, which runs them one after the other) then ran the sign-off steps on the same ECO stage output. The recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), the release run **SIGNOFF PASS** with 30 passed (`lock` and `record` included), and all 9 steps of the project checks passed. From the empty folder to the last check took 5 h 42 min. Every figure in the table below is route-8's unless a row names another run; `runs/signoff.csv` holds them. Release 1.2 (run route-7, tag `v1.2`) stays buildable at its tag.
+Release 1.3 is **signed off** by run route-8 (`runs/route-8.rst`, `runs/release-1.3.rst`, tag `v1.3`), built from an empty build folder in a fresh clone beside the locked files on the inputs of commit `e1c6abf`: `make signoff RECORD=1 RELEASE=1 THREADS=12` ran synthesis to the ECO stage, its sign-off step stopped at once because that commit's Makefile passed `--record` and `--release` together, and `make signoff-run RECORD=1 RELEASE=1 THREADS=12` (commit `9b23c69`, which runs them one after the other) then ran the sign-off steps on the same ECO stage output. The recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), the release run **SIGNOFF PASS** with 30 passed (`lock` and `record` included), and all 9 steps of the project checks passed. From the empty folder to the last check took 5 h 42 min. Every figure in the table below is route-8's unless a row names another run; `runs/signoff.csv` holds them. Main differs from `v1.3` only in that reuse check of `scripts/gate_activity.sh`, which no figure of the release depends on. Release 1.2 (run route-7, tag `v1.2`) stays buildable at its tag.
 
 Against release 1.2 the clock tree is rebuilt by plan and hold is repaired at its causes (`runs/release-1.3.rst`): FF hold +9.8 ps (route-7: +2.25), 2,611 hold cells (5,967), mean insertion delay 427.8 ps at SS (459.0), no clock pin over the 100 ps clock-path limit (route-7 had 78 over it), 108,612 placed cells (111,962). Setup is +2.2 ps (+20.1) on the bank-select path, which is the release's thinnest margin (see What is open).
 
@@ -70,7 +70,7 @@ These were found by reading the design and its reports, or by runs, and no targe
 - One RC set of the kit serves SS, TT and FF extraction, so the three corners' parasitics are equal.
 - The rebuilt clock tree has 19% more buffer area than route-7's and draws about 1 mW more under the virus (`runs/route-8.rst`, Clock tree), mostly in repeaters, macro and gate tap buffers and the smaller clusters' leaf buffers.
 - The ECO stage reroutes the nets of six drifted port cells on every build (review row C13), about an hour of the flow time.
-- `scripts/gate_activity.sh --reuse` (used by the power ratio) takes a SAIF that it finds in the build folder when its window matches, without checking which netlist wrote it. Run tree-3, in a copied build folder, took an earlier netlist's sustained activity and read a ratio of 1.411; route-8, from an empty folder, simulated it and read 1.442 (`runs/route-8.rst`). A build from an empty folder is not affected; a rebuild in a used folder is.
+- Up to tag `v1.3`, `scripts/gate_activity.sh --reuse` (used by the power ratio) took any SAIF that it found in its folder when the window matched, without checking which database had written it: run tree-3, in a copied build folder, read a ratio of 1.411 from an earlier netlist's sustained activity, where route-8 from an empty folder read 1.442 (`runs/route-8.rst`). Main (after `v1.3`) reuses only files stamped with the database's sha1 and drops `--reuse` otherwise; release 1.3's figures do not depend on it, as route-8 started empty.
 
 ## Tools
 
