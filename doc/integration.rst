@@ -193,7 +193,7 @@ core_clk's, 1.4 um from cal_clk's), placed before the tree is built
 Liberty models give core_clk 2.36, 2.54, 2.82 fF and cal_clk 2.42, 2.60, 2.88 fF at SS, TT
 and FF. Inside the block the clock paths are held to a transition of 100 ps
 at every corner (both modes' SDC); the worst clock pin of route-8 reached
-84.3 ps at SS.
+84.3 ps at SS and 88.6 ps at FF.
 
 The skew limit is 5% of each clock's period. The two clocks are
 asynchronous, every crossing between them passes a synchronizer inside the
