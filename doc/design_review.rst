@@ -182,4 +182,4 @@ the change that answers it.
    "C11", "The global route stage's hooks estimated clock wires with the platform's 51 ohm/um, while the tree stage sets M5's 19.3. On run tree-3 the repeater pass before routing read clock inputs at up to 225 ps, put 127 repeaters on them (one ahead of the register tree's root), and the port balance then found the port registers' mean 87 ps later, with 66 of them beyond its margin after three rounds.", "high", "flow/pre_route.tcl sets the M5 clock wire estimate before its passes; the stage was run again.", "run tree-3, global route from its own tree database; run route-8"
    "C12", "The global route stage's hold repair can stop with ODB-1200 (InsertBufferBeforeLoads: a half adder's SN pin taken for a load of its CON net). Run tree-2 and its twin stopped there after 48 min; run tree-3, whose tree differs, did not. The kit's HAxp5 and FAx1 have a timing arc from CON to SN, and hold repair takes every timing fanout of a path's driver for a load of the driver's net.", "high", "Hold repair runs with the 16,662 adders' CON nets marked do-not-touch, taken off again when it ends, at the tree, global route and ECO stages (flow/hold_guard.tcl, commit e1c6abf); setup repair is unchanged. The fault is known upstream (OpenROAD issue ""repair_timing hold repair crashes with ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch"", open).", "trial on tree-2's tree database with commit 2959df9's global route stage and the guard: the setup repair repeated the stopped run's (551 buffers, 1,328 resized), the hold repair went past the stop and ended at the 15 ps margin (772 endpoints, 305 hold buffers), stage 59 min 53 s; run route-8 used it at every stage"
    "C13", "Port cells placed at their pins drift: on runs place-4 and tree-3 six weight_tdata input cells stood 10.3 to 15.3 um from their pins after the later stages' legalisation, so the ECO stage still moves them and reroutes their nets.", "low", "None yet. The cells could be fixed in place (or their sites blocked for other cells) once moved at placement.", "runs tree-3 and route-8: the ECO stage moved 6 port cells (up to 15.3 um) and rerouted 642 nets; listed as open"
-   "C14", "The bank-select path (u_weight_mem/select_stage3 to a lane's g_three.sum_ab) is the worst setup path of every build: its launch flop is an SDFHx1 (111 ps from clock to QN at 115 ps of slew) driving a buffer tree of 193 loads (229 ps), clocked 49 ps after the lane registers it feeds. Setup +2.2 ps on tree-3.", "high", "Not changed in release 1.3. Five SDFHx4 flops in STA on tree-3's routed layout gave the path +57.5 ps; trial launch-1 sized 111 such flops at the tree stage and raised select_stage3[3]'s output slack at global route from +22.1 to +80.1 ps at no area cost. The step is not committed and has not been routed.", "run route-8: setup +2.2 ps on the path; trial launch-1 to global route; listed as open"
+   "C14", "The bank-select path (u_weight_mem/select_stage3 to a lane's g_three.sum_ab) is the worst setup path of every build: its launch flop is an SDFHx1 (111 ps from clock to QN at 115 ps of slew) driving a buffer tree of 193 loads (229 ps), clocked 49 ps after the lane registers it feeds. Setup +2.2 ps on tree-3.", "high", "Not changed in release 1.3. Five SDFHx4 flops in STA on tree-3's routed layout gave the path +57.5 ps; trial launch-1 sized 111 such flops at the tree stage and raised select_stage3[3]'s output slack at global route from +22.1 to +80.1 ps at no area cost. Routed, the trial read setup +17.1 ps and the select path +66.8 ps in the flow's extracted view (route-8: +2.5 ps). The step is not committed and has had no sign-off.", "run route-8: setup +2.2 ps on the path; trial launch-1 routed; listed as open"

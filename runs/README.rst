@@ -220,15 +220,15 @@ run's own record.
      - 13,378
      - ``route-8.rst``, ``release-1.3.rst``
    * - launch-1
-     - e1c6abf with launch flops sized up at the tree stage (not committed), place-4's placement, 4 threads
-     - tree stage and global route (trial for the bank-select margin)
-     - +0.022 (global route, setup repair) (global route)
+     - e1c6abf with launch flops sized up at the tree stage (not committed), place-4's placement, 4 threads to global route, 12 after
+     - tree stage, global route, detailed route and final stage (trial for the bank-select margin; no ECO stage, no sign-off)
+     - +17.06 (routed, the flow's extracted view; global route +0.022)
      - 0
-     - +15.004 at the flow's 15 ps margin (333 endpoints, 377 hold buffers)
+     - +5.50 routed (global route ended at +15.004 with 377 hold buffers)
      - 0 (global route)
-     - 
-     - 
-     - 
+     - 0 router markers
+     - 108,434 (OpenDB count)
+     - 13,374
      - ``route-8.rst`` (Bank select)
 
 CI times

@@ -151,8 +151,19 @@ Two measurements, neither in release 1.3:
   replacement and added 13 minutes to the tree stage; it should collect its
   flops first.
 
-The trial was not routed. Taking it into the flow is open, with a routed
-run to judge it.
+The trial's global route database was then routed and finished at 12
+threads (``make do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc`` and
+``make do-finish``, 15:50 to 17:16, with the router's markers at 21,119,
+3,008, 1,878, 25, 1, 1 and 0). Timed on its final database with the flow's
+extracted parasitics at both corners (the view in which the ECO stage reads
+a routed layout; route-8's own final database reads +2.49 ps and +6.80 ps
+there), it reads setup +17.06 ps (the next path, ``antenna_tready`` to
+``u_output/entry_count[2]``), ``select_stage3[3]`` +66.8 ps at its output
+(route-8: +2.5 ps), hold +5.50 ps (so the ECO stage would add hold buffers
+under its 8 ps margin), 108,434 cells and 13,373.7 um2 (route-8:
+108,547 and 13,374.7 um2, OpenDB counts). It had no ECO stage and no
+sign-off. Taking the step into the flow (collecting the flops before
+replacing them) is open, with a signed-off run to judge it.
 
 Sign-off
 ========

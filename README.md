@@ -50,7 +50,7 @@ The table compares each target with its measured figure and names the run that g
 
 ## What is open
 
-- Bank-select setup margin. The worst setup path is the weight memory's bank select, `u_weight_mem/select_stage3[3]` to lane 4's `g_three.sum_ab[12]`, at +2.2 ps at SS (route-7: +20.1 ps; the clean rebuild of release 1.2: +5.6 ps). Its causes, read on the path: the select flop is an SDFHx1, 111 ps from clock to QN at 115 ps of slew into a three-level buffer tree of 193 loads (229 ps), and it is clocked 49 ps after lane 4's gated registers. The flow gives it no margin yet. Five SDFHx4 flops in its place, timed on the same routed layout and parasitics without legalizing or rerouting, gave the path +57.5 ps and the block +15.0 ps (`runs/route-8.rst`, section "Bank select"); the flow change that does this at the tree stage has been tried to global route only.
+- Bank-select setup margin. The worst setup path is the weight memory's bank select, `u_weight_mem/select_stage3[3]` to lane 4's `g_three.sum_ab[12]`, at +2.2 ps at SS (route-7: +20.1 ps; the clean rebuild of release 1.2: +5.6 ps). Its causes, read on the path: the select flop is an SDFHx1, 111 ps from clock to QN at 115 ps of slew into a three-level buffer tree of 193 loads (229 ps), and it is clocked 49 ps after lane 4's gated registers. The flow gives it no margin yet. Five SDFHx4 flops in its place, timed on the same routed layout and parasitics without legalizing or rerouting, gave the path +57.5 ps and the block +15.0 ps (`runs/route-8.rst`, section "Bank select"); trial launch-1, which sizes such flops at the tree stage (not committed), routed with setup +17.1 ps and the select path at +66.8 ps in the flow's own extracted view (route-8 there: +2.5 ps), but has had no ECO stage or sign-off.
 - Hold cells: 2,611 remain (route-7: 5,967), most of them on scan hops between leaves (903) and behind port inputs (438). The flow's 15 ps hold repair margin stays (review row C1).
 - The register tree still starts with BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance it against the clock gates' subtrees (review row C10).
 - One gated subtree, `u_rls/g_state[4]`, lies +74.3 ps after the free registers at SS, and neighbouring leaves differ by up to 126.8 ps at SS.
