@@ -119,7 +119,7 @@ ci:
 fourstate:
 	scripts/sim_fourstate.sh --out $(BUILD)/fourstate
 	scripts/sim_fourstate.sh --out $(BUILD)/fourstate_fault \
-	    --fault tests/cases/fourstate_entry_count_reset.patch | grep -m 3 '^FOURSTATE X at'
+	    --fault tests/cases/fourstate_entry_fill_reset.patch | grep -m 3 '^FOURSTATE X at'
 
 # ---------------------------------------------------------------- checks
 

@@ -141,32 +141,48 @@ module prc_output #(
     logic [257:0]           entry [ENTRIES];
     logic [ENTRY_WIDTH-1:0] entry_write;
     logic [ENTRY_WIDTH-1:0] entry_read;
-    logic [ENTRY_WIDTH:0]   entry_count;
+    logic [ENTRIES-1:0]     entry_fill;
+    logic                   entry_held;
+    logic [ENTRIES-1:0]     fill_loaded;
+    logic [ENTRIES-1:0]     fill_waiting;
     logic                   take;
     logic                   load;
     logic                   from_entry;
     logic                   into_entry;
     logic                   output_clk;
 
+    // The FIFO's occupancy is a thermometer code: bit i is set while more
+    // than i entries are held. Its next value for each outcome of the
+    // antenna port's ready is formed from registers alone, and the ready
+    // input selects between the two at the last level: run route-8 read
+    // the port's path through a three-bit up/down count at +15.8 ps of its
+    // 590 ps input budget at SS.
+    assign entry_held = entry_fill[0];
     assign take       = antenna_tvalid & antenna_tready;
     assign load       = ~antenna_tvalid | take;
-    assign from_entry = load & (entry_count != '0);
-    assign into_entry = write_valid & ~(load & (entry_count == '0));
+    assign from_entry = load & entry_held;
+    assign into_entry = write_valid & ~(load & ~entry_held);
+
+    // Loaded: the output register takes the oldest entry, and the new beat
+    // goes in behind the others. Waiting: the new beat goes in. (Two
+    // entries at least: FIFO_DEPTH is 4.)
+    assign fill_loaded  = (entry_held & ~write_valid) ? {1'b0, entry_fill[ENTRIES-1:1]} : entry_fill;
+    assign fill_waiting = write_valid ? {entry_fill[ENTRIES-2:0], 1'b1} : entry_fill;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             antenna_tvalid <= 1'b0;
             entry_write    <= '0;
             entry_read     <= '0;
-            entry_count    <= '0;
+            entry_fill     <= '0;
         end else begin
             if (load)
-                antenna_tvalid <= (entry_count != '0) | write_valid;
+                antenna_tvalid <= entry_held | write_valid;
             if (into_entry)
                 entry_write <= (entry_write == ENTRY_WIDTH'(ENTRIES - 1)) ? '0 : entry_write + 1'b1;
             if (from_entry)
                 entry_read <= (entry_read == ENTRY_WIDTH'(ENTRIES - 1)) ? '0 : entry_read + 1'b1;
-            entry_count <= entry_count + (ENTRY_WIDTH+1)'(into_entry) - (ENTRY_WIDTH+1)'(from_entry);
+            entry_fill <= load ? fill_loaded : fill_waiting;
         end
     end
 
@@ -191,14 +207,14 @@ module prc_output #(
 
     prc_clock_gate u_output_gate (
         .clk       (clk),
-        .enable    (load & ((entry_count != '0) | write_valid)),
+        .enable    (load & (entry_held | write_valid)),
         .scan_en   (scan_en),
         .gated_clk (output_clk)
     );
 
     logic [257:0] next_beat;
 
-    assign next_beat = (entry_count != '0) ? entry[entry_read] : write_beat;
+    assign next_beat = entry_held ? entry[entry_read] : write_beat;
 
     always_ff @(posedge output_clk) begin
         antenna_tdata <= next_beat[255:0];
@@ -208,7 +224,7 @@ module prc_output #(
         if (rst) begin
             antenna_tuser <= 1'b0;
             antenna_tlast <= 1'b0;
-        end else if (load & ((entry_count != '0) | write_valid)) begin
+        end else if (load & (entry_held | write_valid)) begin
             antenna_tuser <= next_beat[257];
             antenna_tlast <= next_beat[256];
         end

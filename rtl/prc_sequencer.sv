@@ -91,6 +91,16 @@ module prc_sequencer #(
     assign beat_buffer  = symbol_start ? (swap ? pending_buffer : live_buffer) : symbol_buffer;
     assign beat_blank   = symbol_start ? ~buffer_valid[beat_buffer] : symbol_blank;
 
+    // The credit return comes from the antenna port's ready (an output beat
+    // taken): the places claimed this cycle are summed from registers alone,
+    // and the return selects the count at the last level (run route-8 read
+    // the port's path into this count among its five worst at FF).
+    logic [CREDIT_WIDTH-1:0] reserved_claimed;
+
+    assign reserved_claimed = reserved
+                            + CREDIT_WIDTH'(beat_valid & (layer == 3'd0))
+                            + (status_issue ? CREDIT_WIDTH'(2) : CREDIT_WIDTH'(0));
+
     assign status_issue = status_request & (layer == 3'd0) & (reserved <= CREDIT_WIDTH'(FIFO_DEPTH - 2));
     assign status_ready = ~status_request & ~status_gap & ~status_outstanding;
     assign status_take  = status_issue;
@@ -232,10 +242,7 @@ module prc_sequencer #(
                 status_outstanding <= 1'b1;
             else if (status_formed)
                 status_outstanding <= 1'b0;
-            reserved   <= reserved
-                        + CREDIT_WIDTH'(beat_valid & (layer == 3'd0))
-                        + (status_issue ? CREDIT_WIDTH'(2) : CREDIT_WIDTH'(0))
-                        - CREDIT_WIDTH'(credit_return);
+            reserved   <= credit_return ? reserved_claimed - CREDIT_WIDTH'(1) : reserved_claimed;
         end
     end
 
