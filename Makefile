@@ -78,10 +78,12 @@ eco:
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_synth.sdc clock_period.txt 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.spef) $(ECO_RESULTS)
 	cp $(WORK_HOME)/$(VARIANT)_outline.mk $(WORK_HOME)/$(ECO_VARIANT)_outline.mk
-	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) eco-run
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(VARIANT) eco-run
 
 # The edits end in 7_eco_edit.odb, or in 7_eco.done when nothing is left to
-# repair. Detailed routing then takes up to three sessions, each from
+# repair; the database then stands as routed, and the routed variant's
+# (ECO_SOURCE) final outputs, written from that same database, are taken
+# instead of running the final stage again. Detailed routing then takes up to three sessions, each from
 # 7_eco_edit.odb (flow/eco_route.tcl); one that stops at a pin without access
 # adds the pin's cell to $(ECO_CLEAR), whose surroundings the next reroutes.
 ECO_CLEAR = $(RESULTS)/7_eco_clear.txt
@@ -101,7 +103,18 @@ eco-run:
 	done
 	test -f $(RESULTS)/7_eco.done || { echo "eco: not routed in three attempts"; exit 1; }
 	cat $(RESULTS)/7_eco.done
-	$(ORFS) do-6_final.sdc do-6_report do-gds
+	if [ "$$(cat $(RESULTS)/7_eco.done)" = "nothing to repair" ] && [ -n "$(ECO_SOURCE)" ]; then \
+	    source_dir=$(WORK_HOME)/results/asap7/precoder/$(ECO_SOURCE); \
+	    cmp $$source_dir/6_1_fill.odb $(RESULTS)/6_1_fill.odb && \
+	    cp -p $$source_dir/6_final.odb $$source_dir/6_final.gds $$source_dir/6_final.spef \
+	        $$source_dir/6_final.sdc $$source_dir/6_final.v $$source_dir/6_final.def $$source_dir/6_1_merged.gds $(RESULTS)/ && \
+	    cp -p $(WORK_HOME)/reports/asap7/precoder/$(ECO_SOURCE)/6_finish.rpt $(REPORTS)/ && \
+	    cp -p $(WORK_HOME)/logs/asap7/precoder/$(ECO_SOURCE)/6_report.log \
+	        $(WORK_HOME)/logs/asap7/precoder/$(ECO_SOURCE)/6_report.json $(LOGS)/ && \
+	    echo "eco: nothing edited, final outputs taken from $(ECO_SOURCE)"; \
+	else \
+	    $(ORFS) do-6_final.sdc do-6_report do-gds; \
+	fi
 
 # ---------------------------------------------------------------- function
 

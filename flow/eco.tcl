@@ -31,12 +31,15 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # The routed layout is held to sign-off's bars with a margin for hold
-# (ECO_HOLD_MARGIN, ps as the SDC). This session reads both corners at once,
-# and on route-6's routed layout it read FF hold 0.77 ps more optimistic than
-# sign-off's one-corner timing; the cells moved to the ports are timed on
-# their old wires until rerouted. 8 ps keeps the repaired paths at or above
-# route-6's signed-off FF hold (+6.84 ps).
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+# (ECO_HOLD_MARGIN, ps as the SDC). This session reads both corners at once.
+# On route-8's signed-off database (the ECO stage's output) it reads FF hold
+# +9.82 ps where sign-off read +9.8 ps: no gap, now that the port cells stay
+# at their pins and no moved cell is timed on old wires. (Route-8's ECO view
+# of +6.80 ps was read on the routed database before its port cells moved
+# back.) The margin is therefore the +5 ps aim itself, so that a clean build
+# whose hold already meets the aim gets no edit (review rows C1 and M1).
+# Route-6 to route-8 used 8 ps.
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set setup_margin 0
 
 # The cell behind a data port stands within this distance of its pin
@@ -89,21 +92,32 @@ foreach name $port_moved {
     }
 }
 
+# Any other cell that stands elsewhere than as routed (the clock port's
+# receivers, for one) is placed and routed again with them.
+set moved_other 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists is_changed($name)] && [info exists before($name)]
+        && [lindex $before($name) 0] ne [$inst getLocation]} {
+        lappend changed $inst
+        set is_changed($name) 1
+        incr moved_other
+    }
+}
+
 # ---------------------------------------------------------------- nothing to do
 
-# The stage still writes its database, so that the final views come from it.
+# The routed database stands as copied from the routed variant, and the
+# Makefile takes the routed variant's final outputs (extraction, reports and
+# GDS, written from that same database) instead of writing them again.
 if {[llength $changed] == 0 && $removed_count == 0} {
-    global_route -end_incremental
-    puts "eco: nothing to repair, the routed database is written unchanged"
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    puts "eco: nothing to repair, the routed database stands unchanged"
     set marker [open $::env(RESULTS_DIR)/7_eco.done w]
     puts $marker "nothing to repair"
     close $marker
     exit
 }
-puts "eco: [expr {[llength $changed] - $moved_ports}] cells added or resized, $moved_ports port cells moved, $removed_count removed"
+puts "eco: [expr {[llength $changed] - $moved_ports - $moved_other}] cells added or resized, $moved_ports port cells moved, $moved_other other cells moved, $removed_count removed"
 
 # ---------------------------------------------------------------- placement
 

@@ -30,6 +30,35 @@ if {![info exists ::env(PORT_CELLS_AT_PLACEMENT)] || $::env(PORT_CELLS_AT_PLACEM
     puts "port_cells: $held port nets with one cell set dont_touch"
     detailed_placement
     report_port_cells $port_moved 10.0
+
+    # The port buffers stay where they stand now, to the end of the flow: on
+    # route-8 the tree and route stages' legalisation pushed six weight_tdata
+    # buffers 10.4 to 15.3 um from their pins, and the ECO stage moved them
+    # back and rerouted 642 nets (review row C13). LOCKED keeps every later
+    # detailed_placement off them; dont_touch keeps them at their size, so
+    # that no resize can make two locked cells overlap (route-8 ended with
+    # all 432 of them at the size that they have here).
+    set locked 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set signals 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signals
+            }
+        }
+        if {$signals != 2 || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        set_dont_touch [get_cells [$inst getName]]
+        incr locked
+    }
+    puts "port_cells: $locked port buffers locked in place and set dont_touch"
 }
 
 # The stock placement stage repairs only slew, capacitance and fanout. Setup is

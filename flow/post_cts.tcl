@@ -402,6 +402,15 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- timing repair
 
+# Launch flops of buffered fan-out trees on near-critical paths sized up
+# (flow/launch_flops.tcl): on run route-8 the bank select
+# u_weight_mem/select_stage3[3] (SDFHx1 into 193 loads) set the block's worst
+# setup path at +2.2 ps; trial launch-1 read it at +66.8 ps on its routed
+# layout. Same scan flop, so the stitched chains stand.
+source [file join [file dirname [file normalize [info script]]] launch_flops.tcl]
+size_launch_flops 30.0 32 SDFHx4_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew
 source [file join [file dirname [file normalize [info script]]] hold_guard.tcl]
 repair_timing_helper
