@@ -19,6 +19,12 @@ detailed_placement
 # ---------------------------------------------------------------- clock gates
 
 source [file join [file dirname [file normalize [info script]]] clock_gates.tcl]
+# Trial switch GATE_CLONES=1: a gate of more than 600 registers is cloned,
+# one clone to each group of at most 300 (flow/gate_clones.tcl).
+if {[info exists ::env(GATE_CLONES)] && $::env(GATE_CLONES) eq "1"} {
+    source [file join [file dirname [file normalize [info script]]] gate_clones.tcl]
+    clone_clock_gates 600 300
+}
 if {![info exists ::env(CLOCK_GATES_AT_REGISTERS)] || $::env(CLOCK_GATES_AT_REGISTERS) ne "0"} {
     place_clock_gates
 }
