@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan gp place cts route final check-floorplan picture picture-routed \
-        bumps early test-checks scan-shift signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
+        bumps early test-checks scan-shift vt-mix signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -137,6 +137,11 @@ fourstate:
 # ---------------------------------------------------------------- checks
 
 ODB       ?= $(OUT)/placed.odb
+
+# Standard cells of the final netlist by threshold voltage, SLVT share against
+# the specification's 32% (section 9.3).
+vt-mix:
+	python3 scripts/vt_mix.py $(RESULTS)/6_final.v
 
 check-floorplan:
 	openroad -python -exit -no_splash -threads $(THREADS) scripts/check_floorplan.py \

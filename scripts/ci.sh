@@ -86,6 +86,9 @@ begin gp make --no-print-directory gp VARIANT=$variant THREADS=$flow_threads EXT
 step model-test python3 -m pytest -q model/test_model.py
 step model-vectors bash -c "python3 model/gen_cases.py && git diff --exit-code -- 'tests/cases/*.hex' tests/cases/README"
 
+# The threshold-voltage count must fail on its bad case (two of three cells SLVT).
+step vt-mix-case bash -c "! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v"
+
 # ---------------------------------------------------------------- function
 # The bench reads the vectors, so it starts after they are rewritten.
 begin ci-function signoff run signoff/precoder.toml -j "$function_jobs" --out build/signoff/ci-function \
