@@ -193,6 +193,15 @@ instead of overflowing the FIFO. With ``antenna_tready`` low, ``layer_tready``
 falls once all four places are reserved and the input register and its skid
 register are full.
 
+``antenna_tready`` enters the FIFO's state only at its last logic level. The
+occupancy is held as a thermometer code, and its next value for a loaded and
+for a waiting antenna register is formed from registers alone; the reserve
+count's next value with and without a returned place likewise. The ready
+input then selects between the two, so that its path after the 590 ps of
+input delay that the integration notes give the antenna stream is a few
+gates long. The form adds no cycle of latency and changes no beat at the
+pins.
+
 3.4 Throughput
 --------------
 

@@ -37,14 +37,21 @@ if {![info exists ::env(PORT_CELLS_AT_PLACEMENT)] || $::env(PORT_CELLS_AT_PLACEM
     # back and rerouted 642 nets (review row C13). LOCKED keeps every later
     # detailed_placement off them; dont_touch keeps them at their size, so
     # that no resize can make two locked cells overlap (route-8 ended with
-    # all 432 of them at the size that they have here).
+    # all 432 of them at the size that they have here). The scan ports'
+    # buffers are left out: the tree stage's scan stitch connects their pins
+    # (flow/scan_order.tcl), which a dont_touch cell refuses (ODB-0369).
     set locked 0
+    set scan_left 0
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
             continue
         }
         set inst [[lindex [$net getITerms] 0] getInst]
+        if {[string match scan_*_buffer_* [$inst getName]]} {
+            incr scan_left
+            continue
+        }
         set signals 0
         foreach mterm [[$inst getMaster] getMTerms] {
             if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -58,7 +65,7 @@ if {![info exists ::env(PORT_CELLS_AT_PLACEMENT)] || $::env(PORT_CELLS_AT_PLACEM
         set_dont_touch [get_cells [$inst getName]]
         incr locked
     }
-    puts "port_cells: $locked port buffers locked in place and set dont_touch"
+    puts "port_cells: $locked port buffers locked in place and set dont_touch, $scan_left scan port buffers left free"
 }
 
 # The stock placement stage repairs only slew, capacitance and fanout. Setup is
