@@ -183,3 +183,33 @@ the change that answers it.
    "C12", "The global route stage's hold repair can stop with ODB-1200 (InsertBufferBeforeLoads: a half adder's SN pin taken for a load of its CON net). Run tree-2 and its twin stopped there after 48 min; run tree-3, whose tree differs, did not. The kit's HAxp5 and FAx1 have a timing arc from CON to SN, and hold repair takes every timing fanout of a path's driver for a load of the driver's net.", "high", "Hold repair runs with the 16,662 adders' CON nets marked do-not-touch, taken off again when it ends, at the tree, global route and ECO stages (flow/hold_guard.tcl, commit e1c6abf); setup repair is unchanged. The fault is known upstream (OpenROAD issue ""repair_timing hold repair crashes with ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch"", open).", "trial on tree-2's tree database with commit 2959df9's global route stage and the guard: the setup repair repeated the stopped run's (551 buffers, 1,328 resized), the hold repair went past the stop and ended at the 15 ps margin (772 endpoints, 305 hold buffers), stage 59 min 53 s; run route-8 used it at every stage"
    "C13", "Port cells placed at their pins drift: on runs place-4 and tree-3 six weight_tdata input cells stood 10.3 to 15.3 um from their pins after the later stages' legalisation, so the ECO stage still moves them and reroutes their nets.", "low", "None yet. The cells could be fixed in place (or their sites blocked for other cells) once moved at placement.", "runs tree-3 and route-8: the ECO stage moved 6 port cells (up to 15.3 um) and rerouted 642 nets; listed as open"
    "C14", "The bank-select path (u_weight_mem/select_stage3 to a lane's g_three.sum_ab) is the worst setup path of every build: its launch flop is an SDFHx1 (111 ps from clock to QN at 115 ps of slew) driving a buffer tree of 193 loads (229 ps), clocked 49 ps after the lane registers it feeds. Setup +2.2 ps on tree-3.", "high", "Not changed in release 1.3. Five SDFHx4 flops in STA on tree-3's routed layout gave the path +57.5 ps; trial launch-1 sized 111 such flops at the tree stage and raised select_stage3[3]'s output slack at global route from +22.1 to +80.1 ps at no area cost. Routed, the trial read setup +17.1 ps and the select path +66.8 ps in the flow's extracted view (route-8: +2.5 ps). The step is not committed and has had no sign-off.", "run route-8: setup +2.2 ps on the path; trial launch-1 routed; listed as open"
+
+11 Review of the setup margin and clock tree plan
+=================================================
+
+The plan for release 1.4, setup margin at the causes of the worst paths, a
+shallower core_clk tree and an ECO stage with no routine edits, was read
+against the statement of work and the records of run route-8 before work
+began. Its findings are listed below with the change made and the run that
+covers it; run route-9 is release 1.4's clean run.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "M1", "The ECO stage cannot get under 15 minutes as built: it repeats the final stage's extraction, report and GDS (12.6 min) with nothing changed, reads for about 4.5 min, and any changed cell starts a router pass over the whole die. With its 8 ps hold margin a cell changes on every build (route-8's ECO view read FF hold +6.80 ps and added a buffer; trial launch-1's read +5.50 ps).", "high", "Commit 42dbb34: the ECO hold margin is the +5 ps aim, since on route-8's signed-off database the ECO view reads FF hold +9.82 ps against sign-off's +9.8 ps (route-8's +6.80 ps was read before its drifted port cells moved back); with nothing to edit the database is not written again and the final stage's outputs are taken (tried on a copy of route-8's ECO output: 4 min 11 s). The port cells no longer drift (row C13).", "run route-9: the port cells stayed at their pins (0 moved), but the stage repaired 42 hold endpoints at one macro's write data pins with 40 buffers and rerouted 1,965 nets (about 62 min); the aim of no edit on a clean build was not met (row R2)"
+   "M2", "Gates nearer the root or cloned break the enable timing of u_output's gates, whose enables come from antenna_tready; clones at 12-register clusters add about 87 enable pins to the port's cone, and the port balance moves a port register only under its own gate.", "high", "antenna_tready settled first: it now enters u_output's state at the last logic level (commit 683da7a). Gate clones are a trial switch (GATE_CLONES, commit 3aeca0d), off in the release: only gates of more than 600 registers are cut, which on this design is the RLS pipeline gate alone, whose enable comes from registers; u_output's gates are left at their registers. The port balance is unchanged, since no clone is in the release.", "run route-9: sign-off setup +22.5 ps at SS, antenna_tready no longer among the worst five at SS, port skew 21.6 ps at SS; enable slack of the u_output gates at FF +274.7 to +299.0 ps (the worst FF setup paths); trial clone-1 (row R3)"
+   "M3", "Per-lane select copies in the RTL are merged back by synthesis (opt_merge) when written in the weight memory's module, and a copy beside its lane loses the 229.5 ps buffer tree that gives the select paths 19 to 45 ps of hold.", "medium", "No copies: the launch flops are sized instead (flow/launch_flops.tcl, commit 42dbb34), which keeps the select's buffer tree and its hold, and changes neither the RTL nor the scan order. The synthesized netlist holds no select copy.", "run route-9: 87 launch flops sized at the tree stage; the five select flops stayed SDFHx1 (QN slack over 30 ps at the tree stage) with +88.9 to +115.4 ps of setup and +16.5 to +51.9 ps of FF hold at their outputs (flow timing at one corner); equiv 6 of 6 and rtl 7 of 7 in sign-off"
+   "M4", "Scan stitching after the last change to leaf membership repeats row C8 (1,057 idle repair buffers on run tree-1), and clones made after the stitch add hops between leaves.", "medium", "The chains are still stitched once, at the tree stage. Gate clones (trial) are made before the gates are placed, before the tree and the stitch; launch flop sizing comes after the stitch and changes no leaf.", "run route-9: one stitch, 16 chains and 9,615 flops in sign-off's structure check; idle buffers and scan-hop hold cells in runs/route-9.rst"
+
+12 Findings of release 1.4's runs
+=================================
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "R1", "Release 1.4's first clean start (commit 42dbb34) stopped in the tree stage with ODB-0369, 'Attempt to connect iterm of dont_touch instance scan_out_buffer_0': the placement stage had set every port buffer dont_touch, and the scan stitch reconnects the scan_out buffers' inputs.", "high", "Commit 55eff70: the 32 scan port buffers are neither locked nor dont_touch; the other 432 port buffers are.", "the tree stages of trials clone-1 and margin-1 and of run route-9 stitched all 16 chains"
+   "R2", "The ECO stage of run route-9 read hold -5.43 ps at 42 write data pins of u_weight_mem/g_bank[1].u_high and repaired them to its 5 ps margin with 40 buffers; after the reroute of its own repair, sign-off read FF hold +1.80 ps on the same pins, under the +5 ps aim. The 5 ps margin was measured on route-8's database, where the ECO view and sign-off agreed because nothing was rerouted.", "medium", "None in this release; hold is met at every corner. The cause is the macro's clock arrival against its write data registers at FF, which the tree stage's macro aim sets; the margin for a stage that reroutes needs the reroute's own cost (about 3.3 ps here).", "run route-9's ECO stage log and sign-off slack (runs/route-9.rst); listed as open"
+   "R3", "Trial clone-1 cut the pipe gate into 8 clones: the tree builder inserted 17 delay buffers on core_clk instead of 30, and the free registers arrived at 386.0 ps instead of 461.3 ps at the first gate check (SS, placement parasitics), but the tree stage's gate tap step then spread the gated subtrees to -152.6 to +50.7 ps about the free registers and the stage ended at setup -3.22 ps and hold -60.95 ps.", "medium", "Not in the release. The tap step picks each gate's tap on a tree padded to one deep subtree; it needs rewriting for a tree without that padding before clones can go in.", "trial clone-1 (runs/route-9.rst, Clock tree); listed as open"
+   "R4", "The flow repairs setup to 0 ps (SETUP_SLACK_MARGIN = 0), so paths whose cause is a weak driver (the RLS divider's select, a BUFx2 into 18 loads) stay at +20 ps and the +25 ps aim is left to chance.", "medium", "Not in the release. Trial margin-1 repaired to a 30 ps margin at the tree stage and global route: global route ended at +28.5 ps (release: +0.007 ps) with 1,694 cells resized against 769, 261 buffers inserted against 340, +0.1% area, and 259 hold buffers against 302.", "trial margin-1 through global route (runs/route-9.rst); listed as open"

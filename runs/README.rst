@@ -4,8 +4,9 @@ Implementation runs
 
 Release 1.0 is run route-4 (``release-1.0.rst``), release 1.1 is run
 route-5 (``release-1.1.rst``), release 1.2 is run route-7
-(``release-1.2.rst``) and release 1.3 is run route-8 (``release-1.3.rst``,
-one ``make signoff`` in an empty build folder); run route-6 (``route-6.rst``) is the first
+(``release-1.2.rst``), release 1.3 is run route-8 (``release-1.3.rst``,
+one ``make signoff`` in an empty build folder) and release 1.4 is run
+route-9 (``release-1.4.rst``, the same); run route-6 (``route-6.rst``) is the first
 signed off from one ``make signoff`` in an empty build folder, and run
 route-7 (``route-7.rst``) redid route-6's ECO stage with each port's cell at
 its pin, with every project check passing. Each run below was made at
@@ -230,6 +231,51 @@ run's own record.
      - 108,434 (OpenDB count)
      - 13,374
      - ``route-8.rst`` (Bank select)
+
+   * - route-9 (first start)
+     - 42dbb34; clean clone beside the locked files, empty build folder, 12 threads
+     - stopped in the tree stage at the scan stitch (ODB-0369: the scan_out buffers were set dont_touch with the other port buffers); fixed in 55eff70
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route-9.rst`` (First start)
+   * - clone-1
+     - 55eff70 with ``GATE_CLONES=1``, route-9's first placement (scan port buffers freed in the copy), 3 threads
+     - tree stage (trial of clock gate clones, review rows C10 and M2); stopped at the start of global route
+     - -3.22 (tree stage)
+     - 
+     - -60.95 (tree stage)
+     - 
+     - 
+     - 
+     - 
+     - ``route-9.rst`` (Clock tree)
+   * - margin-1
+     - 55eff70 with ``SETUP_SLACK_MARGIN=30``, the same placement, 3 threads to the tree stage, 2 at global route
+     - tree stage and global route (trial of a setup repair margin)
+     - +28.513 (global route, setup repair; tree stage +24.03)
+     - 0
+     - +15.016 at the flow's margin (259 hold buffers)
+     - 0 (global route)
+     - 
+     - 
+     - 
+     - ``route-9.rst`` (Setup margin trial)
+   * - route-9
+     - 55eff70; clean clone beside the locked files, empty build folder, 12 threads
+     - GDS, ECO stage (42 cells, routed at its first attempt), whole sign-off: SIGNOFF PASS (release 1.4 candidate; release run in ``release-1.4.rst``)
+     - +22.5 (sign-off, func SS)
+     - 0
+     - +1.80 (FF), both modes
+     - 0 (global route)
+     - 0 router markers; deck 0
+     - 108,843
+     - 13,405
+     - ``route-9.rst``
 
 CI times
 ========

@@ -8,6 +8,8 @@ The picture shows the signed-off database of run route-8, release 1.3 (the power
 
 ## Status
 
+Release 1.4 is being recorded: run route-9 (`runs/route-9.rst`), one `make signoff RECORD=1 RELEASE=1 THREADS=12` from an empty build folder in a fresh clone of commit `55eff70`, gave **SIGNOFF PASS** in its recorded run (29 passed, `lock` included) with setup +22.5 ps at SS (route-8: +2.2) and FF hold +1.80 ps (route-8: +9.8). Its release run was still running when this was written; until its verdict is recorded in `runs/release-1.4.rst`, release 1.3 below is the signed-off release, and the table's figures are route-8's.
+
 Release 1.3 is **signed off** by run route-8 (`runs/route-8.rst`, `runs/release-1.3.rst`, tag `v1.3`), built from an empty build folder in a fresh clone beside the locked files on the inputs of commit `e1c6abf`: `make signoff RECORD=1 RELEASE=1 THREADS=12` ran synthesis to the ECO stage, its sign-off step stopped at once because that commit's Makefile passed `--record` and `--release` together, and `make signoff-run RECORD=1 RELEASE=1 THREADS=12` (commit `9b23c69`, which runs them one after the other) then ran the sign-off steps on the same ECO stage output. The recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), the release run **SIGNOFF PASS** with 30 passed (`lock` and `record` included), and all 9 steps of the project checks passed. From the empty folder to the last check took 5 h 42 min. Every figure in the table below is route-8's unless a row names another run; `runs/signoff.csv` holds them. Main differs from `v1.3` only in that reuse check of `scripts/gate_activity.sh`, which no figure of the release depends on. Release 1.2 (run route-7, tag `v1.2`) stays buildable at its tag.
 
 Against release 1.2 the clock tree is rebuilt by plan and hold is repaired at its causes (`runs/release-1.3.rst`): FF hold +9.8 ps (route-7: +2.25), 2,611 hold cells (5,967), mean insertion delay 427.8 ps at SS (459.0), no clock pin over the 100 ps clock-path limit (route-7 had 78 over it), 108,612 placed cells (111,962). Setup is +2.2 ps (+20.1) on the bank-select path, which is the release's thinnest margin (see What is open).
