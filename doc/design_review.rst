@@ -178,11 +178,11 @@ the change that answers it.
    "C7", "The ECO router's DRT-1231 at u_rls/_58256_/CON (routes 6 and 7). The route stage left that net's M2 wire split at a gcell edge 21 nm inside the pin's end, past its last access point; the ECO router's third pass starts a tile on that edge and keeps only access points inside the tile.", "medium", "The ECO stage reroutes every net whose wire is split on its own pin at a gcell edge (25 nets on route-7's database).", "a 20 x 17 um cut of route-7's ECO database stops without the change and routes with it; run tree-3's ECO stage rerouted 642 nets (27 of them split on their own pin) in its first attempt: 956, 267, 248 and 0 markers; run route-8's ECO stage the same (27 split nets, routed at attempt 1)"
    "C8", "A second scan stitch before global routing, after the last change to leaf membership, reordered the chains and left 1,057 of the tree stage's repair buffers idle on run tree-1.", "medium", "The chains are stitched once, at the tree stage; the few hops whose leaves change later are left to global route's hold repair.", "run tree-3: no second stitch, 79 idle buffers removed at the one stitch; run route-8 the same"
    "C9", "Two builds of the same inputs parted: a rerun of route-6's global route stage from its own tree database (same bytes, 12 threads) wrote a different database, and a rerun of its tree stage wrote a different database with the same log. The logs part at the port balance, which took port registers in the order of their database handles' text, a memory address.", "high", "Port registers sorted by name and leaf nets walked in name order (flow/port_balance.tcl).", "synthesis to detailed placement repeated byte for byte; with the change, two tree stages wrote the same database and two global route stages ran line for line alike to the same stop (row C12), so their databases were not compared; run route-8 (clean, empty folder) wrote the same placement and tree databases as run tree-3 (sha1 1926d768 and e581efe8), and its global and detailed routing ran alike (same repair counts; detailed route markers 21,237, 2,793, 1,882, 8, 2, 2, 0 in both)"
-   "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open; run route-8's register tree has the same six BUFx24 delay buffers ahead of the register root"
+   "C10", "The register tree starts with seven BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance the registers against the clock gates' subtrees.", "medium", "Not changed. Lowering it needs shallower gated subtrees or gates nearer the root.", "listed as open; run route-8's register tree has the same six BUFx24 delay buffers ahead of the register root; read again for release 1.4: the RLS pipeline gate's subtree (2,357 registers, depth 4 to 5 below the gate) is the deepest, and trial clone-1 cut the tree builder's delay buffers from 30 to 17 (row R3); run route-9 still has the chain (mean arrival 413.5 ps at SS)"
    "C11", "The global route stage's hooks estimated clock wires with the platform's 51 ohm/um, while the tree stage sets M5's 19.3. On run tree-3 the repeater pass before routing read clock inputs at up to 225 ps, put 127 repeaters on them (one ahead of the register tree's root), and the port balance then found the port registers' mean 87 ps later, with 66 of them beyond its margin after three rounds.", "high", "flow/pre_route.tcl sets the M5 clock wire estimate before its passes; the stage was run again.", "run tree-3, global route from its own tree database; run route-8"
    "C12", "The global route stage's hold repair can stop with ODB-1200 (InsertBufferBeforeLoads: a half adder's SN pin taken for a load of its CON net). Run tree-2 and its twin stopped there after 48 min; run tree-3, whose tree differs, did not. The kit's HAxp5 and FAx1 have a timing arc from CON to SN, and hold repair takes every timing fanout of a path's driver for a load of the driver's net.", "high", "Hold repair runs with the 16,662 adders' CON nets marked do-not-touch, taken off again when it ends, at the tree, global route and ECO stages (flow/hold_guard.tcl, commit e1c6abf); setup repair is unchanged. The fault is known upstream (OpenROAD issue ""repair_timing hold repair crashes with ODB-1200 InsertBufferBeforeLoads due to stale load pin / net mismatch"", open).", "trial on tree-2's tree database with commit 2959df9's global route stage and the guard: the setup repair repeated the stopped run's (551 buffers, 1,328 resized), the hold repair went past the stop and ended at the 15 ps margin (772 endpoints, 305 hold buffers), stage 59 min 53 s; run route-8 used it at every stage"
-   "C13", "Port cells placed at their pins drift: on runs place-4 and tree-3 six weight_tdata input cells stood 10.3 to 15.3 um from their pins after the later stages' legalisation, so the ECO stage still moves them and reroutes their nets.", "low", "None yet. The cells could be fixed in place (or their sites blocked for other cells) once moved at placement.", "runs tree-3 and route-8: the ECO stage moved 6 port cells (up to 15.3 um) and rerouted 642 nets; listed as open"
-   "C14", "The bank-select path (u_weight_mem/select_stage3 to a lane's g_three.sum_ab) is the worst setup path of every build: its launch flop is an SDFHx1 (111 ps from clock to QN at 115 ps of slew) driving a buffer tree of 193 loads (229 ps), clocked 49 ps after the lane registers it feeds. Setup +2.2 ps on tree-3.", "high", "Not changed in release 1.3. Five SDFHx4 flops in STA on tree-3's routed layout gave the path +57.5 ps; trial launch-1 sized 111 such flops at the tree stage and raised select_stage3[3]'s output slack at global route from +22.1 to +80.1 ps at no area cost. Routed, the trial read setup +17.1 ps and the select path +66.8 ps in the flow's extracted view (route-8: +2.5 ps). The step is not committed and has had no sign-off.", "run route-8: setup +2.2 ps on the path; trial launch-1 routed; listed as open"
+   "C13", "Port cells placed at their pins drift: on runs place-4 and tree-3 six weight_tdata input cells stood 10.3 to 15.3 um from their pins after the later stages' legalisation, so the ECO stage still moves them and reroutes their nets.", "low", "None yet. The cells could be fixed in place (or their sites blocked for other cells) once moved at placement.", "runs tree-3 and route-8: the ECO stage moved 6 port cells (up to 15.3 um) and rerouted 642 nets; commit 42dbb34 locks the 432 data port buffers once at their pins (55eff70 leaves the scan port buffers free, row R1): run route-9's ECO stage found all 464 within 10 um and moved none"
+   "C14", "The bank-select path (u_weight_mem/select_stage3 to a lane's g_three.sum_ab) is the worst setup path of every build: its launch flop is an SDFHx1 (111 ps from clock to QN at 115 ps of slew) driving a buffer tree of 193 loads (229 ps), clocked 49 ps after the lane registers it feeds. Setup +2.2 ps on tree-3.", "high", "Not changed in release 1.3. Five SDFHx4 flops in STA on tree-3's routed layout gave the path +57.5 ps; trial launch-1 sized 111 such flops at the tree stage and raised select_stage3[3]'s output slack at global route from +22.1 to +80.1 ps at no area cost. Routed, the trial read setup +17.1 ps and the select path +66.8 ps in the flow's extracted view (route-8: +2.5 ps). The step is not committed and has had no sign-off.", "run route-8: setup +2.2 ps on the path; trial launch-1 routed; commit 42dbb34 sizes such launch flops at the tree stage (87 in run route-9): route-9 signed off at setup +22.5 ps at SS with no select path among the worst 50 (select flop outputs +88.9 to +115.4 ps)"
 
 11 Review of the setup margin and clock tree plan
 =================================================

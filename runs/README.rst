@@ -267,7 +267,7 @@ run's own record.
      - ``route-9.rst`` (Setup margin trial)
    * - route-9
      - 55eff70; clean clone beside the locked files, empty build folder, 12 threads
-     - GDS, ECO stage (42 cells, routed at its first attempt), whole sign-off: SIGNOFF PASS (release 1.4 candidate; release run in ``release-1.4.rst``)
+     - GDS, ECO stage (42 cells, routed at its first attempt), whole sign-off and a second with the release bars: SIGNOFF PASS (release 1.4)
      - +22.5 (sign-off, func SS)
      - 0
      - +1.80 (FF), both modes
@@ -275,7 +275,7 @@ run's own record.
      - 0 router markers; deck 0
      - 108,843
      - 13,405
-     - ``route-9.rst``
+     - ``route-9.rst``, ``release-1.4.rst``
 
 CI times
 ========

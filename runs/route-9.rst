@@ -84,13 +84,13 @@ Stages
      - 35 min (22:54 to 23:29)
      - 30 min 36 s
    * - project checks after the sign-off, beside the release run
-     - see release-1.4.rst
+     - about 18 min (23:29 to about 23:47)
      - 11 min 43 s
    * - release run, beside the checks after the sign-off
-     - see release-1.4.rst
+     - about 37 min (23:29 to 00:06:04)
      - 30 min 26 s
    * - from the empty folder to the last check
-     - see release-1.4.rst
+     - 5 h 4 min (19:02:02 to 00:06:04)
      - 5 h 42 min
 
 The tree stage's one scan stitch took 9,615 flops in 946 leaf runs and
@@ -175,6 +175,39 @@ asks it to upsize that buffer at +21 ps. Trial margin-1 (below) measures a
 Clock tree
 ==========
 
+``make clock-report`` on the recorded sign-off's layout and SPEFs:
+
+.. list-table:: Clock tree, route-8 against route-9 (SS unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Route-8
+     - Route-9
+   * - core_clk buffers (root and branch, leaf), area
+     - 282 + 975, 549.5 um2
+     - 291 + 955, 544.7 um2
+   * - dummy loads and buffers with no load
+     - 359, 47.8 um2
+     - 289, 39.4 um2
+   * - mean register arrival (midway), SS / TT / FF
+     - 427.8 / 330.9 / 276.2 ps
+     - 413.5 / 320.8 / 268.3 ps
+   * - macro clock pins, mean (late, SS)
+     - 345.7 ps
+     - 376.4 ps
+   * - gated subtree means about the free registers', SS
+     - -17.8 to +74.3 ps
+     - -67.0 (``g_lane[7]``) to +35.1 ps (``g_lane[2]``)
+   * - worst difference between leaves within 30 um, SS
+     - 126.8 ps
+     - 103.5 ps
+   * - worst clock pin slew, SS / TT / FF; clock pins over 100 ps
+     - 84.3 / 84.4 / 88.6 ps; 0
+     - 96.7 / 94.6 / 96.1 ps (``clkbuf_4_2__f_u_weight_mem/wdata_clk/A``); 0
+   * - clock power under the virus (power check)
+     - 9.85 mW
+     - 9.92 mW
+
 The tree of route-9 is route-8's design; what changed in the tree stage is
 the launch flop sizing after the stitch. Section 2 of the plan (a shallower
 core_clk tree) was read on route-8's layout and tried, and is not in this
@@ -222,8 +255,8 @@ variant=lvt_eco -j 12 --record``) started at about 22:54 and ended at
   SIGNOFF PASS precoder: 29 passed; not applicable: frozen, antenna, levels, faults, record
   0 checks open as pending, 5 passed, 0 failed
 
-The release run and the checks after the sign-off are in
-``release-1.4.rst``.
+The checks after it and the release run (``--release``, SIGNOFF PASS, 30
+passed, ``lock`` and ``record`` included) are in ``release-1.4.rst``.
 
 .. list-table:: Run route-9 against route-8 (release 1.3), sign-off figures
    :header-rows: 1
@@ -348,3 +381,41 @@ sign-off's timing reports::
          4.6 ps  u_weight_mem/wdata_high[86]$_DFF_P_ -> u_weight_mem/g_bank[1].u_high/u_macro
          5.3 ps  u_weight_mem/wdata_high[102]$_DFF_P_ -> u_weight_mem/g_bank[1].u_high/u_macro
          5.4 ps  u_weight_mem/wdata_high[5]$_DFF_P_ -> u_weight_mem/g_bank[1].u_high/u_macro
+
+Setup margin trial
+==================
+
+Trial margin-1 ran route-9's tree stage and global route on route-9's
+placement (the same sha1) with ``SETUP_SLACK_MARGIN=30``. The tree stage
+ended at setup +24.03 ps and hold +14.32 ps (route-9: -4.71 and +14.48 ps),
+and global route's setup repair at +28.513 ps (route-9: +0.007 ps) with
+1,694 cells resized (route-9: 769), 261 buffers inserted (340), 383 pin
+swaps (500) and +0.1% area; hold repair then ended at +15.016 ps with 259
+hold buffers (302), without overflow. It was not routed. Its first global
+route was ended by hand together with clone-1's (both ran in one process
+group), and it was started again beside route-9's detailed routing at 2
+threads (62.9 min).
+
+Hold cells
+==========
+
+``make hold-report`` on the ECO stage's output counts 4,059 hold cells
+(route-8: 2,611): 709 on macro inputs (route-8: 1), 650 of them on write
+data (508 on the 256x128 macros) and 27 on the capture buffer's read
+address; 95 on same-leaf and 855 on other-leaf scan hops (81 and 903); 513
+behind port inputs (438), 360 of them on ``weight_tdata``; and 1,887 on
+other functional paths. The macros' clocks arrive at 376.4 ps at SS
+against route-8's 345.7 ps, while the registers' mean fell from 459.1 to
+443.9 ps (late): the tree stage's macro taps were clocked -57.8 to +45.0 ps
+about their aims (the stage's last check), and hold repair filled the write
+data paths of the macros clocked late.
+
+Layout
+======
+
+The picture below is the signed-off database of run route-9, drawn by
+``make picture-routed VARIANT=lvt_eco`` (``scripts/picture.py`` on the ECO
+stage's DEF; generated, ``doc/img/precoder_routed.png``).
+
+.. image:: ../doc/img/precoder_routed.png
+   :width: 600

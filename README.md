@@ -4,75 +4,67 @@
 
 ![Routed layout of the precoder](doc/img/precoder_routed.png)
 
-The picture shows the signed-off database of run route-8, release 1.3 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them (`scripts/picture.py`).
+The picture shows the signed-off database of run route-9, release 1.4 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them (`scripts/picture.py`).
 
 ## Status
 
-Release 1.4 is being recorded: run route-9 (`runs/route-9.rst`), one `make signoff RECORD=1 RELEASE=1 THREADS=12` from an empty build folder in a fresh clone of commit `55eff70`, gave **SIGNOFF PASS** in its recorded run (29 passed, `lock` included) with setup +22.5 ps at SS (route-8: +2.2) and FF hold +1.80 ps (route-8: +9.8). Its release run was still running when this was written; until its verdict is recorded in `runs/release-1.4.rst`, release 1.3 below is the signed-off release, and the table's figures are route-8's.
+Release 1.4 is **signed off** by run route-9 (`runs/route-9.rst`, `runs/release-1.4.rst`, tag `v1.4`): one `make signoff RECORD=1 RELEASE=1 THREADS=12` from an empty build folder in a fresh clone of commit `55eff70` beside the locked files. Its recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), its release run (`--release`) **SIGNOFF PASS** with 30 passed (`lock` and `record` 18 of 18 included), and all 9 steps of the project checks passed. Every figure below is route-9's unless a row names another run; `runs/signoff.csv` holds them. Earlier releases stay buildable at their commits: release 1.3 (run route-8) is commit `3268510`, built from `e1c6abf`; release 1.2 (run route-7) is commit `1ddb57f`.
 
-Release 1.3 is **signed off** by run route-8 (`runs/route-8.rst`, `runs/release-1.3.rst`, tag `v1.3`), built from an empty build folder in a fresh clone beside the locked files on the inputs of commit `e1c6abf`: `make signoff RECORD=1 RELEASE=1 THREADS=12` ran synthesis to the ECO stage, its sign-off step stopped at once because that commit's Makefile passed `--record` and `--release` together, and `make signoff-run RECORD=1 RELEASE=1 THREADS=12` (commit `9b23c69`, which runs them one after the other) then ran the sign-off steps on the same ECO stage output. The recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), the release run **SIGNOFF PASS** with 30 passed (`lock` and `record` included), and all 9 steps of the project checks passed. From the empty folder to the last check took 5 h 42 min. Every figure in the table below is route-8's unless a row names another run; `runs/signoff.csv` holds them. Main differs from `v1.3` only in that reuse check of `scripts/gate_activity.sh`, which no figure of the release depends on. Release 1.2 (run route-7, tag `v1.2`) stays buildable at its tag.
-
-Against release 1.2 the clock tree is rebuilt by plan and hold is repaired at its causes (`runs/release-1.3.rst`): FF hold +9.8 ps (route-7: +2.25), 2,611 hold cells (5,967), mean insertion delay 427.8 ps at SS (459.0), no clock pin over the 100 ps clock-path limit (route-7 had 78 over it), 108,612 placed cells (111,962). Setup is +2.2 ps (+20.1) on the bank-select path, which is the release's thinnest margin (see What is open).
-
-The flow repeats at a pinned thread count: route-8's placement and tree databases are byte-identical to those that run tree-3 started from and built, its global and detailed routing ran as tree-3's did, and its signed-off layout draws the same picture byte for byte (`runs/tree-1.rst`, `runs/route-8.rst`).
+Against release 1.3, setup was fixed at its causes: +22.5 ps at SS (route-8: +2.2). The antenna stream's ready input now selects the output FIFO's state at its last logic level (RTL, commit `683da7a`), launch flops of large buffered fan-outs are sized at the tree stage, and the port buffers stay at their pins. FF hold fell to +1.80 ps (+9.8), and the hold cells rose to 4,059 (2,611), most of them on macro write data; the aims of the release that were not reached are listed under What is open.
 
 ## Targets
 
-The table compares each target with its measured figure and names the run that gave it. Runs are described in `runs/README.rst`.
-
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.33 | route-8 sign-off, bench on RTL | met |
-| Bench on RTL, synthesized and final netlists | all runs pass | 14 of 14, 20 of 20 | route-8 sign-off, `bench`, `gatesim` | met |
-| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-8 sign-off, `coverage` | met |
-| Mutants, overall and control | 85% and 70% | 86.7% and 90.0% | route-8 sign-off, `mutants` | met |
-| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 | route-8 sign-off, `equiv`, `rtl` | met |
-| Synthesized cells | at most 150,000 | 99,508 | route-8 sign-off, `size` | met |
-| Placed cells against the plan | 115,000 within 20% | 108,612 | route-8 sign-off, `placement` | met |
-| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-8 sign-off, `goals` | met |
-| Setup, every mode and corner | 0 ps | +2.2 ps (func, SS) | route-8 sign-off, `slack` | met |
-| Hold, every mode and corner | 0 ps | +9.8 ps (FF), +19.4 ps (TT), +16.4 ps (SS) | route-8 sign-off, `slack` | met |
-| Port register skew, core_clk | 58.8 ps | 22.5 ps (SS), 17.6 (TT), 16.2 (FF) | route-8 sign-off, `clocks` | met |
-| Port register skew, cal_clk | 101.7 ps | 4.4 ps (SS) | route-8 sign-off, `clocks` | met |
-| Clock slew at typical | 60 ps | 26.8 ps | route-8 sign-off, `clocks` | met |
-| Clock-path slew, every corner (constraints) | 100 ps | 84.3 ps at SS, 84.4 at TT, 88.6 at FF (all at `clkleaf_split_111110/A`), 0 pins over | route-8, `make clock-report`; sign-off `electrical` | met |
-| Slew, capacitance, port buffers | clean | clean (worst slew 275.1 ps at SS at place13608/A, 253.8 ps at FF, against 320 ps), 0 ports without a buffer | route-8 sign-off, `electrical` | met |
-| Routing, router's checker | 0 markers | 0 | route-8 sign-off, `routing` | met |
-| LVS | clean | 7 of 7 items | route-8 sign-off, `lvs` | met |
-| DRC | clean | 0 markers of the judged rules on the windows that the tool drew; 58,255 markers of rules that stock blocks break are not judged | route-8 sign-off, `drc` | met |
-| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.66 mV), VSS 1.96% (12.40 mV); times 1.25: 1.92% and 2.45% against 3% (estimate, macro power) | route-8 sign-off, `ir` | met |
-| Virus power at SS | | 84.1 mW: macros 47.9 mW (estimate), internal 48.0, switching 14.1, clock tree 9.9, leakage 2.2 mW | route-8 sign-off, `power` | recorded |
-| Virus against sustained cell power | at least 1.15 times | 1.442 | route-8, `scripts/power_ratio.sh` | met |
-| Utilization | 54% at the start | 56.7% routed | route-8 sign-off, `placement` | met |
-| Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-8, `scripts/scan_shift.py` | met |
-| Four-state reset | no unknown control output | none unknown | route-8, `make fourstate` | met |
-| Hand-off views read back | ports match, model within 5 ps of flat | ports match; every input and output setup and hold check within 2.0 ps of flat timing (route-7: 1.1 ps); 280 checks are the model limits | route-8, `make check-views` | met |
-| Flow time | one clean build to the last check within 6 h | 5 h 42 min at 12 threads, including about 6 min lost to the stopped first sign-off step, with two trials beside global and detailed routing | route-8 | met |
-| CI time | about 20 min | 18.4 min (1,101 s), CI's own run of `bddb19d` | CI | met |
+| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.33 | route-9 sign-off, bench on RTL | met |
+| Bench on RTL, synthesized and final netlists | all runs pass | 14 of 14, 20 of 20 | route-9 sign-off, `bench`, `gatesim` | met |
+| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-9 sign-off, `coverage` | met |
+| Mutants, overall and control | 85% and 70% | 86.7% and 90.0% | route-9 sign-off, `mutants` | met |
+| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6 and 7 of 7 | route-9 sign-off, `equiv`, `rtl` | met |
+| Synthesized cells | at most 150,000 | 99,014 | route-9 sign-off, `size` | met |
+| Placed cells against the plan | 115,000 within 20% | 108,843 | route-9 sign-off, `placement` | met |
+| Threshold-voltage mix | SLVT at most 32% of cells | 1.69% (1,843 of 108,843; LVT 41,783, RVT 65,217) | route-9 final netlist, `make vt-mix` | met |
+| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-9 sign-off, `goals` | met |
+| Setup, every mode and corner | 0 ps | +22.5 ps (func, SS) | route-9 sign-off, `slack` | met |
+| Hold, every mode and corner | 0 ps | +1.80 ps (FF), +14.92 ps (TT), +20.9 ps (SS) | route-9 sign-off, `slack` | met |
+| Port register skew, core_clk | 58.8 ps | 21.6 ps (SS), 17.9 (TT), 16.5 (FF) | route-9 sign-off, `clocks` | met |
+| Port register skew, cal_clk | 101.7 ps | 4.5 ps (SS) | route-9 sign-off, `clocks` | met |
+| Clock slew at typical | 60 ps | 23.4 ps | route-9 sign-off, `clocks` | met |
+| Clock-path slew, every corner (constraints) | 100 ps | 96.7 ps at SS, 94.6 at TT, 96.1 at FF (all at `clkbuf_4_2__f_u_weight_mem/wdata_clk/A`), 0 pins over | route-9, `make clock-report`; sign-off `electrical` | met |
+| Slew, capacitance, port buffers | clean | clean (worst slew 284.4 ps at SS against 320 ps), 0 ports without a buffer | route-9 sign-off, `electrical` | met |
+| Routing, router's checker | 0 markers | 0 | route-9 sign-off, `routing` | met |
+| LVS | clean | 7 of 7 items | route-9 sign-off, `lvs` | met |
+| DRC | clean | 0 markers of the judged rules; 58,451 markers of rules that stock blocks break are not judged | route-9 sign-off, `drc` | met |
+| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.53% (9.64 mV), VSS 1.94% (12.2 mV) (estimate, macro power) | route-9 sign-off, `ir` | met |
+| Virus power at SS | | 84.2 mW: macros 47.9 mW (estimate), internal 48.0, switching 14.2, clock tree 9.9, leakage 2.2 mW | route-9 sign-off, `power` | recorded |
+| Virus against sustained cell power | at least 1.15 times | 1.446 | route-9, `scripts/power_ratio.sh` | met |
+| Utilization | 54% at the start | 56.8% routed | route-9 sign-off, `placement` | met |
+| Scan chains | 16 chains, every flop | 16 chains, 9,615 flops, shift simulation passes | route-9, `scripts/scan_shift.py` | met |
+| Four-state reset | no unknown control output | none unknown | route-9, `make fourstate` | met |
+| Hand-off views read back | ports match, model within 5 ps of flat | passed | route-9, `make check-views` | met |
+| Flow time | one clean build to the last check within 6 h | 5 h 4 min at 12 threads (the 6-hour limit met; the release's 5-hour aim missed by 4 min), with two trials beside it | route-9 | met |
+| CI time | about 20 min | 17.9 min (1,075 s), CI's own run after release 1.3 | CI | met |
 
 ## What is open
 
-- Bank-select setup margin. The worst setup path is the weight memory's bank select, `u_weight_mem/select_stage3[3]` to lane 4's `g_three.sum_ab[12]`, at +2.2 ps at SS (route-7: +20.1 ps; the clean rebuild of release 1.2: +5.6 ps). Its causes, read on the path: the select flop is an SDFHx1, 111 ps from clock to QN at 115 ps of slew into a three-level buffer tree of 193 loads (229 ps), and it is clocked 49 ps after lane 4's gated registers. The flow gives it no margin yet. Five SDFHx4 flops in its place, timed on the same routed layout and parasitics without legalizing or rerouting, gave the path +57.5 ps and the block +15.0 ps (`runs/route-8.rst`, section "Bank select"); trial launch-1, which sizes such flops at the tree stage (not committed), routed with setup +17.1 ps and the select path at +66.8 ps in the flow's own extracted view (route-8 there: +2.5 ps), but has had no ECO stage or sign-off.
-- Hold cells: 2,611 remain (route-7: 5,967), most of them on scan hops between leaves (903) and behind port inputs (438). The flow's 15 ps hold repair margin stays (review row C1).
-- The register tree still starts with BUFx24 delay buffers in series (about 175 ps at SS), which the tree builder adds to balance it against the clock gates' subtrees (review row C10).
-- One gated subtree, `u_rls/g_state[4]`, lies +74.3 ps after the free registers at SS, and neighbouring leaves differ by up to 126.8 ps at SS.
-- Port cells placed at their pins drift: six `weight_tdata` input cells stood 10 to 15 um from their pins after routing, so the ECO stage still moves them and reroutes their nets (review row C13).
-- The global route stage's hold repair stops with ODB-1200 on some inputs (a fault of the repair command); the flow now runs hold repair with the adders' carry nets guarded, which took a database that stopped there through (review row C12). The fault itself is open upstream.
+Aims of release 1.4 that were not reached (`runs/release-1.4.rst` gives each against route-8):
+
+- Setup margin of +25 ps at SS: +22.5 ps, on lane accumulators (3 endpoints under +25 ps, 161 under +50; route-8: 5 and 204). The flow repairs setup to 0 ps; trial margin-1 repaired to a 30 ps margin and ended global route at +28.5 ps for 0.1% of area, but is not in this release (review row R4).
+- A shallower core_clk tree: mean register arrival 413.5 ps at SS (aim at most 320; route-8 427.8), the delay buffer chain ahead of the register root remains (review row C10), gated subtrees -67.0 to +35.1 ps about the free registers (aim within 25), neighbouring leaves up to 103.5 ps (aim 60; route-8 126.8), clock power 9.92 mW (route-8 9.85). Cause read: the RLS pipeline gate (2,357 registers) is the deepest subtree and the tree builder pads the rest to it. Trial clone-1 split it into 8 clones and cut the free registers' arrival at the tree stage from 461.3 to 386.0 ps, but the gate tap step then spread the subtrees to -152.6 to +50.7 ps (review row R3).
+- ECO stage with nothing to edit: the port cells no longer drift (review row C13 closed), but the stage repaired 42 hold endpoints on one macro's write data and rerouted 1,965 nets, about 62 min (aim under 15 min, review row M1); the clean build took 5 h 4 min (aim 5 h).
+- FF hold of at least +5 ps: +1.80 ps at `u_weight_mem/g_bank[1].u_high`'s write data (review row R2), and 4,059 hold cells against route-8's 2,611: 709 on macro inputs (route-8: 1), since the macros are clocked closer to their write data registers than route-8's were (macro mean arrival 376.4 ps against 345.7 at SS).
+- The tree stages of two builds were not compared byte for byte in this release (both trials change the tree stage); synthesis to placement repeated byte for byte.
+- The global route stage's hold repair stops with ODB-1200 on some inputs (a fault of the repair command, worked round by `flow/hold_guard.tcl`, review row C12); open upstream.
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` have nothing to judge.
 
 ## Known weaknesses
 
-These were found by reading the design and its reports, or by runs, and no target fails because of them.
-
-- The bank-select path has +2.2 ps of setup at SS (What is open). A chip that times the block flat with more pessimism than its sign-off should recheck it.
-- Hold at FF is met by +9.8 ps (`runs/route-8.rst`); route-7 had 2.25 ps and route-6 6.84 ps. A top that times the block flat should keep some margin, at the layer stream's inputs in particular.
-- The RLS update pipeline accepts one update every 2 cycles (specification, section 6.4), so each stage's multipliers are idle every second cycle. Sharing them between pairs of stages would save area, at the cost of the pipeline's simple schedule.
-- The Liberty models carry no on-chip variation: OpenSTA sets the 5% derates aside while it writes them, and their output hold arcs are the late clock-to-output arcs. Against flat timing with derates, input setup reads up to 38.5 ps better on the model (run route-2's views). The chip should time hold at this block's outputs on its netlist.
-- The macros have typical-only, abstract timing views and no power model. Their timing carries the SDC's 10% derate, their power is the specification's estimate, and every IR and power figure that includes them is an estimate. The power check counts the macros at 47.9 mW (the specification's 19.8 mW on top of their Liberty files' power), while the specification's section 9.4 scales the estimate by access rate to 5.5 mW, so the IR drop is pessimistic on the macros' share.
+- Hold at FF is met by +1.80 ps on one macro's write data (`runs/route-9.rst`). A top that times the block flat should keep margin there, and at the layer stream's inputs (10.8 ps at FF).
+- The RLS update pipeline accepts one update every 2 cycles (specification, section 6.4), so each stage's multipliers are idle every second cycle.
+- The Liberty models carry no on-chip variation, and their output hold arcs are the late clock-to-output arcs. The chip should time hold at this block's outputs on its netlist.
+- The macros have typical-only, abstract timing views and no power model; every IR and power figure that includes them is an estimate, and the IR drop is pessimistic on the macros' share (specification, section 9.4).
 - One RC set of the kit serves SS, TT and FF extraction, so the three corners' parasitics are equal.
-- The rebuilt clock tree has 19% more buffer area than route-7's and draws about 1 mW more under the virus (`runs/route-8.rst`, Clock tree), mostly in repeaters, macro and gate tap buffers and the smaller clusters' leaf buffers.
-- The ECO stage reroutes the nets of six drifted port cells on every build (review row C13), about an hour of the flow time.
-- Up to tag `v1.3`, `scripts/gate_activity.sh --reuse` (used by the power ratio) took any SAIF that it found in its folder when the window matched, without checking which database had written it: run tree-3, in a copied build folder, read a ratio of 1.411 from an earlier netlist's sustained activity, where route-8 from an empty folder read 1.442 (`runs/route-8.rst`). Main (after `v1.3`) reuses only files stamped with the database's sha1 and drops `--reuse` otherwise; release 1.3's figures do not depend on it, as route-8 started empty.
+- The tree stage's macro clock taps were clocked -57.8 to +45.0 ps about their aims in route-9's tree stage, which moved hold cells onto macro write data; the tap choice depends on the tree as built.
 
 ## Tools
 
@@ -90,7 +82,7 @@ The whole sign-off, which takes hours and runs outside CI, is:
 
     make signoff RECORD=1 RELEASE=1 THREADS=12
 
-It rebuilds the layout from synthesis to GDS, runs the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: repair of what the routed, extracted layout still violates, rerouting of the nets around each changed cell and of nets split on their own pin, fill and the final views; with nothing to change it writes the routed database unchanged), regenerates the supply sources under the bumps, and runs `signoff run signoff/precoder.toml` in both modes on the ECO stage's output. `RECORD=1` writes the run's figures into `runs/signoff.csv`; `RELEASE=1` applies the release bars, under which `lock` compares the project with the locked files beside the checkout. Beside the sign-off command it runs the project checks that need nothing from it (`scripts/signoff_checks.sh VARIANT THREADS beside`: the routed-layout check and its bad case, the scan shift simulation through every chain of the final netlist, the four-state reset simulation, the timing views and the virus activity), and after it the rest (`after`: the IR map of the sign-off's drop, the views' read-back check and its bad case, and the virus against sustained power ratio). A check listed in `signoff/pending` prints OPEN with its reason. `make clock-report` and `make hold-report` report the clock tree (cells, insertion delay, gated subtree and neighbouring-leaf skew, worst slew by level, at SS, TT and FF) and the hold cells by cause of a finished run.
+It rebuilds the layout from synthesis to GDS, runs the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: repair of what the routed, extracted layout still violates, rerouting of the nets around each changed cell and of nets split on their own pin, fill and the final views; with nothing to change it keeps the routed database and takes the routed variant's final outputs), regenerates the supply sources under the bumps, and runs `signoff run signoff/precoder.toml` in both modes on the ECO stage's output. `RECORD=1` writes the run's figures into `runs/signoff.csv`; `RELEASE=1` applies the release bars, under which `lock` compares the project with the locked files beside the checkout. Beside the sign-off command it runs the project checks that need nothing from it (`scripts/signoff_checks.sh VARIANT THREADS beside`: the routed-layout check and its bad case, the scan shift simulation through every chain of the final netlist, the four-state reset simulation, the timing views and the virus activity), and after it the rest (`after`: the IR map of the sign-off's drop, the views' read-back check and its bad case, and the virus against sustained power ratio). A check listed in `signoff/pending` prints OPEN with its reason. `make vt-mix` counts the final netlist's cells by threshold voltage. `make clock-report` and `make hold-report` report the clock tree (cells, insertion delay, gated subtree and neighbouring-leaf skew, worst slew by level, at SS, TT and FF) and the hold cells by cause of a finished run.
 
 The hand-off views are built by
 
