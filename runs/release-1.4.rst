@@ -8,8 +8,10 @@ in a fresh clone of main at commit ``55eff70`` beside the locked files, with
 ``build/`` a link to a new, empty folder, and no change to the clone while
 it ran. The tag ``v1.4`` names the commit that records the release; against
 ``55eff70`` it changes the records, the documents, the generated IR maps and
-layout picture, ``runs/signoff.csv``, and the make target ``vt-mix``
-(commit ``b78c649``, which no stage reads), and no input of a flow stage.
+layout picture and ``runs/signoff.csv``, and no input of a flow stage.
+``55eff70`` also holds the trial switch ``GATE_CLONES`` (commit ``3aeca0d``,
+off by default and off in this run) and the make target ``vt-mix`` (commit
+``b78c649``, which no stage reads).
 
 Against release 1.3 (route-8): ``antenna_tready`` selects the output FIFO's
 occupancy and the sequencer's reserve count at their last logic level (RTL,
