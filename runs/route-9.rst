@@ -382,6 +382,119 @@ sign-off's timing reports::
          5.3 ps  u_weight_mem/wdata_high[102]$_DFF_P_ -> u_weight_mem/g_bank[1].u_high/u_macro
          5.4 ps  u_weight_mem/wdata_high[5]$_DFF_P_ -> u_weight_mem/g_bank[1].u_high/u_macro
 
+Clock gate enables
+==================
+
+Setup slack at each clock gate's enable (ENA) on the ECO stage's output, in
+the flow's own timing with one corner loaded (``CORNERS=slow``, then
+``fast``, the routed SPEF); the FF column's worst (+274.7 ps) equals
+sign-off's worst FF setup path. Route-9 has no gate clone. ``u_output``'s
+gates, whose enables come from ``antenna_tready``, are the tightest at SS
+(+41.1 to +84.2 ps; route-8's output gate read +34.5 ps at SS in the flow's
+timing with both corners loaded),
+then the snapshot gate (+93.2 ps) and the RLS pipeline gate (+132.0 ps), whose
+enable comes from registers (review row M2).
+
+.. list-table:: Enable setup slack of every clock gate, route-9 (ps)
+   :header-rows: 1
+
+   * - Gate
+     - SS
+     - FF
+   * - ``g_lane[0].u_lane/u_lane_gate/u_icg``
+     - +494.0
+     - +777.0
+   * - ``g_lane[1].u_lane/u_lane_gate/u_icg``
+     - +544.5
+     - +813.1
+   * - ``g_lane[2].u_lane/u_lane_gate/u_icg``
+     - +356.5
+     - +637.5
+   * - ``g_lane[3].u_lane/u_lane_gate/u_icg``
+     - +480.0
+     - +750.3
+   * - ``g_lane[4].u_lane/u_lane_gate/u_icg``
+     - +351.0
+     - +684.5
+   * - ``g_lane[5].u_lane/u_lane_gate/u_icg``
+     - +367.3
+     - +670.2
+   * - ``g_lane[6].u_lane/u_lane_gate/u_icg``
+     - +312.6
+     - +656.2
+   * - ``g_lane[7].u_lane/u_lane_gate/u_icg``
+     - +310.1
+     - +636.1
+   * - ``u_bist/u_bist_gate/u_icg``
+     - +360.3
+     - +689.7
+   * - ``u_capture/u_read_gate/u_icg``
+     - +716.2
+     - +934.2
+   * - ``u_capture/u_wdata_gate/u_icg``
+     - +697.6
+     - +921.7
+   * - ``u_output/g_entry[0].u_entry_gate/u_icg``
+     - +70.5
+     - +283.8
+   * - ``u_output/g_entry[1].u_entry_gate/u_icg``
+     - +84.2
+     - +299.0
+   * - ``u_output/g_entry[2].u_entry_gate/u_icg``
+     - +45.2
+     - +279.4
+   * - ``u_output/u_output_gate/u_icg``
+     - +41.1
+     - +274.7
+   * - ``u_rls/g_state[0].u_state_gate/u_icg``
+     - +356.4
+     - +648.6
+   * - ``u_rls/g_state[1].u_state_gate/u_icg``
+     - +318.3
+     - +631.8
+   * - ``u_rls/g_state[2].u_state_gate/u_icg``
+     - +324.4
+     - +637.1
+   * - ``u_rls/g_state[3].u_state_gate/u_icg``
+     - +287.6
+     - +616.0
+   * - ``u_rls/g_state[4].u_state_gate/u_icg``
+     - +332.9
+     - +648.1
+   * - ``u_rls/g_state[5].u_state_gate/u_icg``
+     - +277.4
+     - +617.7
+   * - ``u_rls/g_state[6].u_state_gate/u_icg``
+     - +293.3
+     - +620.0
+   * - ``u_rls/g_state[7].u_state_gate/u_icg``
+     - +327.5
+     - +634.8
+   * - ``u_rls/u_pipe_gate/u_icg``
+     - +132.0
+     - +569.9
+   * - ``u_weight_mem/g_bank[0].u_read_gate/u_icg``
+     - +752.9
+     - +925.9
+   * - ``u_weight_mem/g_bank[1].u_read_gate/u_icg``
+     - +743.1
+     - +920.6
+   * - ``u_weight_mem/g_bank[2].u_read_gate/u_icg``
+     - +723.5
+     - +922.2
+   * - ``u_weight_mem/g_bank[3].u_read_gate/u_icg``
+     - +701.8
+     - +914.5
+   * - ``u_weight_mem/g_bank[4].u_read_gate/u_icg``
+     - +676.7
+     - +884.4
+   * - ``u_weight_mem/u_wdata_gate/u_icg``
+     - +425.8
+     - +758.0
+   * - ``u_weight_write/u_snapshot_gate/u_icg``
+     - +93.2
+     - +372.9
+
 Setup margin trial
 ==================
 
