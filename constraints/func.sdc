@@ -56,6 +56,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cal_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks cal_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cal_clk] -to [get_clocks core_clk]
 
+# The BIST's capture write address and data are set one core cycle before its
+# request toggles, and the cal_clk agent takes them from the synchronizer in the
+# first cal_clk cycle that shows the new request (specification, section 2.1).
+# They are bounded to half a core period, so they have settled before a
+# request launched one cycle after them can arrive, whatever the request's own
+# delay and with the clock skew of the two launches inside the other half.
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency \
+    -from [get_cells {u_bist/write_addr* u_bist/write_data*}] -to [get_clocks cal_clk]
+
 # ---------------------------------------------------------------- resets
 
 # The resets are asynchronous inputs into two-flop synchronizers. Each is timed

@@ -103,9 +103,12 @@ the new one. A SELECT that names a buffer
 other than the live one makes a select pending. A SELECT that names the live
 buffer cancels a pending select, and of two SELECT beats the later one
 counts. A STATUS request is issued at the next subcarrier boundary, once at
-most two places of the output FIFO are reserved. A further STATUS beat waits
-in the input register, holding back the beats behind it, until the pair of the earlier
-request has been formed.
+most two places of the output FIFO are reserved. A further STATUS beat is
+accepted like any other, and up to 15 requests can wait for one boundary.
+There they are issued in the order of their beats, each once the pair of the
+one before has been formed. A 16th waiting request holds its beat in the
+input register until the boundary, so at most 15 STATUS beats may fall inside
+one subcarrier.
 
 3.3 Framing faults
 ------------------
@@ -155,8 +158,8 @@ request is issued at that subcarrier boundary, so they include the events of
 every beat accepted before the request and of none accepted after it. The
 sticky bits are cleared in that cycle, and an event in the same cycle stays
 set for the next request. The coefficients of status beat 1 are taken as the
-pair is formed. A second STATUS beat is not accepted until the first pair has
-been formed. Status beat 0 has ``antenna_tlast`` = 0 and
+pair is formed. Requests that wait for one boundary give their pairs in the
+order of their STATUS beats (section 3.2). Status beat 0 has ``antenna_tlast`` = 0 and
 the fields listed below, with every other bit 0.
 
 =======  ========================================================  ======
@@ -221,7 +224,7 @@ A set is written into the buffer that is not live when its first beat is
 accepted. That target is latched then and kept for every word of the set.
 Its valid flag clears at the first beat and sets when word 551 of a good set
 has been written into the macros. The set is in flight from its first beat
-until that write, or until it ends bad.
+until its valid flag sets, or until it ends bad.
 
 5.2 Framing
 -----------
@@ -361,7 +364,7 @@ weight read and write on one bank        read first, write waits at most 2 cycle
 SELECT against a set in flight           section 6
 second SELECT before the first applies   the later one counts, section 3.2
 STATUS against data beats                in stream order, section 4.2
-second STATUS before the first issues    held off, section 3.2
+second STATUS before the first issues    accepted, pairs in order, section 3.2
 sticky event as status beat 0 forms      kept for the next request
 LAMBDA against RLS updates in flight     either value, section 3.2
 coefficient copy against RLS write-back  copy takes the value before the write-back

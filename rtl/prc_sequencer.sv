@@ -53,6 +53,8 @@ module prc_sequencer #(
     localparam int LAST_SUBCARRIER = 47;
     localparam int LAST_GROUP      = 68;
     localparam int CREDIT_WIDTH    = $clog2(FIFO_DEPTH + 1);
+    // STATUS requests accepted and not yet issued
+    localparam int STATUS_WAIT_MAX = 15;
 
     // Framing state
     logic [2:0] layer;
@@ -74,6 +76,7 @@ module prc_sequencer #(
     // Output credits
     logic [CREDIT_WIDTH-1:0] reserved;
     logic                    status_request;
+    logic [3:0]              status_waiting;
     logic                    status_gap;
     logic                    status_issue;
     logic                    status_outstanding;
@@ -101,8 +104,14 @@ module prc_sequencer #(
                             + CREDIT_WIDTH'(beat_valid & (layer == 3'd0))
                             + (status_issue ? CREDIT_WIDTH'(2) : CREDIT_WIDTH'(0));
 
-    assign status_issue = status_request & (layer == 3'd0) & (reserved <= CREDIT_WIDTH'(FIFO_DEPTH - 2));
-    assign status_ready = ~status_request & ~status_gap & ~status_outstanding;
+    // A STATUS beat leaves the input register at once and its request waits
+    // in status_waiting for the next subcarrier boundary, so data beats behind
+    // it go on. The requests waiting at a boundary issue in order, each once
+    // the pair before it has been formed; layer 0 waits until the last has
+    // issued.
+    assign status_issue = status_request & (layer == 3'd0) & ~status_outstanding
+                        & (reserved <= CREDIT_WIDTH'(FIFO_DEPTH - 2));
+    assign status_ready = status_waiting != 4'(STATUS_WAIT_MAX);
     assign status_take  = status_issue;
     assign data_ready   = ((layer != 3'd0) | (reserved < CREDIT_WIDTH'(FIFO_DEPTH)))
                         & ~(status_request & (layer == 3'd0))
@@ -229,14 +238,18 @@ module prc_sequencer #(
     always_ff @(posedge clk) begin
         if (rst) begin
             status_request <= 1'b0;
+            status_waiting <= '0;
             status_gap     <= 1'b0;
             status_outstanding <= 1'b0;
             reserved       <= '0;
         end else begin
-            if (status_event)
+            if (status_event & ~status_issue) begin
+                status_waiting <= status_waiting + 4'd1;
                 status_request <= 1'b1;
-            else if (status_issue)
-                status_request <= 1'b0;
+            end else if (status_issue & ~status_event) begin
+                status_waiting <= status_waiting - 4'd1;
+                status_request <= status_waiting != 4'd1;
+            end
             status_gap <= status_issue;
             if (status_issue)
                 status_outstanding <= 1'b1;
@@ -245,6 +258,9 @@ module prc_sequencer #(
             reserved   <= credit_return ? reserved_claimed - CREDIT_WIDTH'(1) : reserved_claimed;
         end
     end
+
+    assert property (@(posedge clk) disable iff (rst) status_request == (status_waiting != 4'd0))
+        else $error("prc_sequencer: status_request disagrees with the count of waiting requests");
 
     // Beat pipeline beside the macro read, stage 1 to 3
     logic        stage1_valid;

@@ -374,7 +374,10 @@ module prc_weight_write (
     // Set end
     // ------------------------------------------------------------------------
     // A bad end waits until every word of the set has been written, so that no
-    // write of the set follows set_error.
+    // write of the set follows set_error. A good set stays in flight through
+    // the cycle of set_done and leaves it as the sequencer sets its buffer's
+    // valid flag, so that no cycle sees the set out of flight and its buffer
+    // still invalid.
     always_ff @(posedge clk) begin
         if (rst || abort) begin
             set_in_flight <= 1'b0;
@@ -391,8 +394,10 @@ module prc_weight_write (
                 set_ending <= 1'b1;
             end
             if (word_written && wr_final) begin
+                set_done <= 1'b1;
+            end
+            if (set_done) begin
                 set_in_flight <= 1'b0;
-                set_done      <= 1'b1;
             end
             if (set_ending && !wr_valid && !assembly_full) begin
                 set_in_flight <= 1'b0;
