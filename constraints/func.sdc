@@ -61,11 +61,9 @@ set_false_path -hold -from [get_clocks cal_clk] -to [get_clocks core_clk]
 # first cal_clk cycle that shows the new request (specification, section 2.1).
 # They are bounded to half a core period, so they have settled before a
 # request launched one cycle after them can arrive, whatever the request's own
-# delay and with the clock skew of the two launches inside the other half. The
-# bound names the registers' output nets, which the scan swap keeps, while it
-# replaces the registers themselves.
-set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -from [get_clocks core_clk] \
-    -through [get_nets {u_bist/write_addr[*] u_bist/write_data}] -to [get_clocks cal_clk]
+# delay and with the clock skew of the two launches inside the other half.
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency \
+    -from [get_cells {u_bist/write_addr* u_bist/write_data*}] -to [get_clocks cal_clk]
 
 # ---------------------------------------------------------------- resets
 

@@ -10,6 +10,12 @@ set block    [ord::get_db_block]
 set db       [ord::get_db]
 set scan_net [[$block findBTerm scan_en] getNet]
 
+# The SDC's bound on the BIST write registers would keep the destroyed cells
+# as an empty start list, which write_sdc cannot express. It is removed here,
+# by the command behind reset_path (not exported in this build), and set on
+# the scan twins when the SDC is read again below.
+sta::unset_path_exceptions -from [get_cells {u_bist/write_addr* u_bist/write_data*}] -to [get_clocks cal_clk]
+
 # The scan twin has more pins, so each flop is rebuilt under its own name.
 set flops {}
 foreach inst [$block getInsts] {
