@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan gp place cts route final check-floorplan picture picture-routed \
-        bumps early test-checks scan-shift vt-mix signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
+        bumps early test-checks scan-shift vt-mix figures signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -127,6 +127,11 @@ bench:
 
 ci:
 	scripts/ci.sh
+
+# Latencies and the BIST duration that the interface specification gives,
+# measured in RTL simulation
+figures:
+	scripts/interface_figures.sh $(BUILD)/figures | tee $(BUILD)/figures.txt
 
 # The fault case must show unknown outputs, or the check has lost its teeth.
 fourstate:

@@ -18,7 +18,7 @@ specification (interface).
 
    "R1", "A select waits for the next symbol, a set started meanwhile goes into the buffer about to go live, and a slow set still running at the swap keeps writing the live buffer.", "high", "Select held pending to the next symbol's first data beat, set target latched at beat 0 as the non-live buffer, a new set held off while a select is pending, a swap onto a set in flight postponed (spec 4.3, interface 6).", "+test=swap, select before, during and after a set"
    "R2", "A set without weight_tlast writes word 552 into the live buffer. A core reset at beat 1,002 shifts every later word by four antennas. A cal_clk reset inside a capture set pairs y of one antenna with x of the next.", "high", "Buffer k starts at row 128k, writes stop at word 551, framing restarts after every tlast, reset and BIST, and the count is checked at tlast (interface 5.2, 7).", "+test=reset with the partner mid-set on each stream, +test=framing"
-   "R3", "With cal_clk stopped the first capture buffer write is never acknowledged and BIST hangs with every ready low. BIST also leaves zeroed weights in a buffer still marked valid.", "medium", "Time-out of 64 core cycles per capture buffer write, reported as untested. BIST clears every valid flag and drops interrupted sets (interface 8).", "+test=bist, with cal_clk stopped and in mid-traffic"
+   "R3", "With cal_clk stopped the first capture buffer write is never acknowledged and BIST hangs with every ready low. BIST also leaves zeroed weights in a buffer still marked valid.", "medium", "Time-out of 64 core cycles per capture buffer write, reported as untested. BIST clears every valid flag and drops interrupted sets. The capture write side does not see a BIST while cal_clk is stopped, so cal_clk must run during a BIST (interface 8).", "+test=bist, with cal_clk stopped before a BIST and during its capture buffer writes while no capture set is in progress, and with a BIST in mid-traffic on both clocks that cuts a weight set"
    "R4", "The cell ceiling of 100,000 accepts a design far above the 50,000 cells planned.", "medium", "Plan corrected once trial synthesis gave about 100,000 cells at LANE_MULTIPLIERS = 3. The planned size is now 100,000 synthesized cells, which the sign-off allows 1.5 times, and 115,000 placed cells, to which the routed database is held within 20%. LANE_MULTIPLIERS stays at 3 (spec 8.1).", "signoff size, scripts/check_layout.py on run route-2"
    "R5", "IR drop judged at TT. At 0.63 V the fixed macro power draws more current, and a grid at 2.4% at TT reads about 2.8% at SS.", "medium", "IR judged at SS. The limit is 15.1 mV, split 5.5, 5.5 and 4.1 mV (spec 9.2).", "signoff ir at SS on the virus"
    "R6", "Stepping one bank per read takes group 1's word at subcarrier 1 of group 0, wrong for 47 of 48 subcarriers.", "medium", "Group base reloaded at layer 0 of every subcarrier, advanced by 8 words per group and reset per symbol (spec 4.2).", "+test=virus reads every group of both buffers against the model"

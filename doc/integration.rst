@@ -319,9 +319,9 @@ The BIST runs March C- over all eleven macros (specification, section 7.3).
 It is started and read through the in-band packets of the interface
 specification, sections 3.2, 4.2 and 8, as follows.
 
-1. Keep both clocks running. The capture buffer is written on cal_clk, and a
-   write not acknowledged within 64 core cycles ends the BIST with the
-   capture buffer reported untested.
+1. Keep both clocks running (interface specification, section 8). The
+   capture buffer is written on cal_clk, and a write not acknowledged within
+   64 core cycles ends the BIST with the capture buffer reported untested.
 2. Send a configuration beat (``layer_tuser`` = 1) with opcode 0x3
    (BIST_START) in ``layer_tdata[31:28]``.
 3. The BIST starts once every data beat accepted before it has read its
@@ -329,14 +329,16 @@ specification, sections 3.2, 4.2 and 8, as follows.
    ``layer_tready``, ``weight_tready`` and ``capture_tready`` stay low until
    it ends, while the antenna stream keeps draining the beats accepted before
    it. Weight and capture sets in progress are dropped.
-4. Send a configuration beat with opcode 0x4 (STATUS). It waits at the port
-   until the BIST has ended and is then issued at the next subcarrier
-   boundary. The BIST takes about 11,000 core cycles (13 us), an estimate.
+4. Send a configuration beat with opcode 0x4 (STATUS). It is handled once
+   the BIST has ended, from the port or, if it follows BIST_START directly,
+   from the input register, and is then issued at the next subcarrier
+   boundary. The BIST takes about 11,500 core cycles (13.5 us).
 5. Read status beat 0, the first of the two antenna beats with
    ``antenna_tuser`` = 1. The BIST passed when its bits are as listed below.
 6. Load a full weight set and select its buffer before precoding again,
    because the BIST leaves both weight buffers and both capture halves
-   invalid.
+   invalid. If bit 7 is set, follow the interface specification, section 8,
+   before the next capture set.
 
 The BIST bits of status beat 0 are listed below. The fail bits stay latched
 until the next BIST or reset.
@@ -352,8 +354,7 @@ Bits      Meaning                                                     Pass value
 ========  ==========================================================  ============
 
 The testbench's BIST run passed on route-9's final netlist in the sign-off,
-from three random starts and from all ones. It does not measure the BIST's
-duration.
+from three random starts and from all ones.
 
 10 Caveats
 ==========
@@ -384,4 +385,5 @@ duration.
   therefore carry the same wire parasitics.
 * The Liberty models cover functional mode only. Shift mode is held to the
   4 ns budgets of section 7. Scan capture is not a timed mode of the block.
-* The BIST duration of section 9 is an estimate from the specification.
+* The BIST duration of section 9 was measured in RTL simulation
+  (``make figures``), not by the testbench's BIST run and not on the netlist.

@@ -75,8 +75,9 @@ in [31:16], each signed Q1.15. The eight layers of a subcarrier arrive in
 order 0 to 7, subcarriers arrive in order, and ``layer_tlast`` marks the last
 beat of an OFDM symbol. Subcarrier *s* of a symbol belongs to group s div 48,
 and a symbol has at most 69 groups. The block accepts one beat every cycle,
-with no bubble at ``layer_tlast``, unless every place of the output FIFO is
-reserved (the specification, section 3.3).
+with no bubble at ``layer_tlast``, except while every place of the output
+FIFO is reserved (the specification, section 3.3) and while a STATUS
+request is being issued (section 3.2).
 
 3.2 Configuration beats
 -----------------------
@@ -108,7 +109,9 @@ accepted like any other, and up to 15 requests can wait for one boundary.
 There they are issued in the order of their beats, each once the pair of the
 one before has been formed. A 16th waiting request holds its beat in the
 input register until the boundary, so at most 15 STATUS beats may fall inside
-one subcarrier.
+one subcarrier. The layer 0 at the boundary waits while a request waits
+there, and in the cycle in which the request is issued and the cycle after
+it, so each request costs the layer stream at least two cycles.
 
 3.3 Framing faults
 ------------------
@@ -120,7 +123,8 @@ the next data beat, and the sticky layer framing error is set.
 
 A symbol longer than 69 groups keeps going. The group counter stays at 68, so
 subcarrier 3,312 and every later one is precoded with the weights of group
-68, and the sticky layer framing error is set.
+68. The sticky layer framing error is set when subcarrier 3,311 closes without
+``layer_tlast``, and again every 48 subcarriers while the symbol goes on.
 
 4 Antenna stream
 ================
@@ -154,9 +158,12 @@ A STATUS request produces two beats with ``antenna_tuser`` = 1. The pair
 follows the antenna beat of every subcarrier begun before the request was
 accepted, the one in progress included, and precedes the beats of all later
 subcarriers. The fields of status beat 0 are taken in the cycle in which the
-request is issued at that subcarrier boundary, so they include the events of
-every beat accepted before the request and of none accepted after it. The
-sticky bits are cleared in that cycle, and an event in the same cycle stays
+request is issued at that subcarrier boundary. They include the events of
+every layer beat accepted before the request. Configuration beats accepted
+after the STATUS beat and before the request is issued can show in them, and
+so can the framing error of the beat that closes the subcarrier, which
+otherwise goes to the next request. The sticky bits are cleared in that
+cycle, and an event in the same cycle stays
 set for the next request. The coefficients of status beat 1 are taken as the
 pair is formed. Requests that wait for one boundary give their pairs in the
 order of their STATUS beats (section 3.2). Status beat 0 has ``antenna_tlast`` = 0 and
@@ -222,9 +229,12 @@ section 4.
 
 A set is written into the buffer that is not live when its first beat is
 accepted. That target is latched then and kept for every word of the set.
-Its valid flag clears at the first beat and sets when word 551 of a good set
-has been written into the macros. The set is in flight from its first beat
-until its valid flag sets, or until it ends bad.
+Its valid flag clears at the first beat and sets as word 551 of a good set is
+passed to the weight memory for writing. The set is in flight from its first
+beat until then, or until it ends bad. The flag sets within 5 core cycles of
+the ``weight_tlast`` transfer, and word 551 is written within 7, later only
+behind short symbols (section 6). A set's first beat also waits until the
+previous set is no longer in flight.
 
 5.2 Framing
 -----------
@@ -252,7 +262,11 @@ a symbol from an invalid buffer carries zeros.
 ===============================
 
 A pending select takes effect at the first data beat of the next symbol,
-that is the first data beat after a ``layer_tlast`` or after a reset. The
+that is the first data beat after a ``layer_tlast`` or after a reset.
+Configuration beats act, and a symbol's first data beat makes its swap
+decision, as they leave the input register, which can be some cycles after
+their acceptance. A set whose first beat is accepted before the SELECT has
+left the input register starts as usual, and the swap then waits for it. The
 meetings of a select with weight sets have the outcomes listed below.
 
 =====================================  ============================================
@@ -266,14 +280,16 @@ symbol starts while a set is in        symbol read from the old buffer, select
 flight into the selected buffer        stays pending, swap postponed set, retried
                                        at the next symbol
 SELECT just after ``weight_tlast``,    set still in flight and its buffer invalid
-word 551 not yet written               until the write, then as above
+valid flag not yet set                 until the flag sets, then as above
 symbol starts on an invalid buffer     zero data beats, invalid-buffer read set
 =====================================  ============================================
 
 A weight read and a weight write can meet on one bank, but never on one
 word, because reads use the live buffer and writes the other. The read goes
-first and the write waits, at most 2 cycles. The wait is not visible at the
-ports.
+first and the write waits. With whole subcarriers the write waits at most 2
+cycles and the wait is not visible at the ports. Behind short symbols
+(section 3.3) it can wait longer, and ``weight_tready`` then falls for a few
+cycles inside a set. No word is lost.
 
 7 Capture stream
 ================
@@ -283,10 +299,16 @@ Q1.15. Bits [63:32] are ignored. A set is 64 words and ends with
 ``capture_tlast`` on word 63. Word 2a + 16r is sample x of antenna *a* in
 round *r* (0 to 3), and word 2a + 1 + 16r is its sample y.
 
-The buffer has two halves of 64 words. A set fills a free half, which the
-core then replays into the RLS engine and frees. ``capture_tready`` is low
-while no half is free. The writing and the replay never share a half, so
-their order is free.
+The buffer has two halves of 64 words. Sets fill the halves in turn, half 0
+first after a reset or a BIST, and the half of a bad set is filled again by
+the next set. A full half reaches the core side within 4 core cycles of the
+``capture_tlast`` transfer, is replayed into the RLS engine one word a cycle,
+and is then freed. ``capture_tready`` is low while the next half is not
+free. The writing and the replay never share a half, so their order is free.
+
+cal_clk may stop outside a reset or a BIST once at least one rising edge has
+followed the last capture transfer. The core side runs on, and a set cut by
+the stop goes on when the clock returns.
 
 The framing rule is the one of the weight stream. The first word after a
 reset of either domain, after a BIST or after any ``capture_tlast`` is word
@@ -306,21 +328,30 @@ A BIST_START beat starts the BIST once every data beat accepted before it has
 read its weights and the capture replay has stopped. The BIST then owns all
 eleven macros, with the effects listed below.
 
-* ``layer_tready``, ``weight_tready`` and ``capture_tready`` are low until the
-  BIST ends. Configuration beats, STATUS requests among them, wait at the
-  port.
+* The weight stream stops when BIST_START leaves the input register, and the
+  capture stream a few cal_clk cycles later. ``layer_tready``,
+  ``weight_tready`` and ``capture_tready`` then stay low until the BIST ends.
+* The beat right behind BIST_START can be accepted before ``layer_tready``
+  falls. It waits in the input register and is handled after the BIST. Later
+  beats wait at the port.
 * Beats accepted before BIST_START are precoded and sent, and the antenna
   stream keeps draining. Layer counting carries on across the BIST.
-* A weight set or capture set in progress is dropped. Its framing restarts at
-  beat 0 or word 0.
+* The weight set or capture set in progress as its stream stops is dropped
+  without a set error, and its framing restarts at beat 0 or word 0. A set
+  that ended bad just before may or may not show its error.
 * A capture replay in progress stops after the measurement it has begun, and
   the rest of its half is discarded.
 
 At the end both weight buffers and both capture halves are invalid, status
-bit 6 is set and the fail bits are latched until the next BIST or reset. A
-capture buffer write not acknowledged within 64 core cycles ends the BIST
-with status bit 7 set and fail bit 10 clear. A BIST therefore always ends.
-Its duration is estimated in the specification, section 7.3.
+bit 6 is set and the fail bits are latched until the next BIST or reset. The
+live buffer and a pending select are kept. The duration is given in the
+specification, section 7.3.
+
+cal_clk must run during a BIST. A capture buffer write not acknowledged
+within 64 core cycles ends the BIST with status bit 7 set and fail bit 10
+clear. Such a BIST can leave the capture buffer's write side as it was before
+the BIST, so a reset with both clocks running must follow before the next
+capture set. The status should be read first, since the reset clears it.
 
 9 Resets
 ========
@@ -360,7 +391,7 @@ or resource, with its outcome.
 =======================================  ===============================================
 Meeting                                  Outcome
 =======================================  ===============================================
-weight read and write on one bank        read first, write waits at most 2 cycles
+weight read and write on one bank        read first, write waits, section 6
 SELECT against a set in flight           section 6
 second SELECT before the first applies   the later one counts, section 3.2
 STATUS against data beats                in stream order, section 4.2

@@ -52,7 +52,8 @@ Signals cross between the clocks only through the two-flip-flop synchronizer
 
 Every crossing is a toggle or a level. The BIST write address and data are
 set one core cycle before the request toggles and held until the acknowledge
-returns. They are therefore stable whenever the agent sees the request.
+returns. Their paths into the synchronizer are bounded to half a core period,
+so they are stable whenever the agent sees the request.
 
 2.2 Resets
 ----------
@@ -185,7 +186,10 @@ One subcarrier starts every 8 cycles, so at full rate two places are held:
    places = 16 / 8 + 2 (status pair) = 4
 
 A STATUS request is issued only at a subcarrier boundary and only while at
-most two places are reserved, so a status pair never stalls full-rate data.
+most two places are reserved. The layer 0 at that boundary waits while the
+request waits, and also in the cycle in which the request is issued and the
+cycle after it, which leave the FIFO's input free for the two status beats.
+Each request therefore costs the layer stream at least two cycles.
 The worst case for the reserve is a ``layer_tlast`` on every data beat, which
 makes one-layer subcarriers. Each then holds its place for 9 cycles. Such
 traffic runs at 4 subcarriers in 9 cycles and slows down the layer stream
@@ -263,10 +267,12 @@ The group counter saturates at 68.
 
 Two reads in a row hit the same bank only when a symbol ends and the next
 begins, because the last word read and word 0 may share a bank. A write is
-issued in the first cycle its bank is not read, which is at most 2 cycles
-after it is ready. The eight reads of a subcarrier touch three banks twice
-and two banks once, and the base bank rotates from group to group, so the
-SRAM current is spread over all ten macros.
+issued in the first cycle its bank is not read, which with whole subcarriers
+is at most 2 cycles after it is ready. Symbols shorter than a subcarrier read
+word 0 of bank 0 up to four times in a row and can hold a write longer
+(interface specification, section 6). The eight reads of a subcarrier touch
+three banks twice and two banks once, and the base bank rotates from group to
+group, so the SRAM current is spread over all ten macros.
 
 4.3 Buffers and select
 ----------------------
@@ -287,7 +293,9 @@ A weight beat carries two uncalibrated weights (signed Q1.15) for antennas 2j
 and 2j + 1. Four beats make a word and 552 words, 2,208 beats, make a set.
 Beat *b* of a set belongs to word b div 4 with j = b mod 4. The path makes two
 complex products a cycle and writes at most one word every 4 cycles. A write
-delay of 2 cycles therefore never builds a backlog.
+delay of 2 cycles therefore never builds a backlog. A longer delay behind
+short symbols fills the path's two word registers and holds off the weight
+stream for a few cycles.
 
 The coefficients of all eight antennas are copied at a set's first beat and
 the whole set is calibrated with that copy. With weight w = wr + j wi (Q1.15)
@@ -302,10 +310,10 @@ bits and saturated to 12 bits:
 
 for v = re and v = im, with sat12 limiting to [-2048, 2047].
 
-A set's buffer stays invalid while the set is in flight. The flag is set when
-word 551 of a set that ended at the right count has been written into the
-macros. The framing rule for malformed sets is given in the interface
-specification, section 5.
+A set's buffer stays invalid while the set is in flight. The flag is set as
+word 551 of a set that ended at the right count is passed to the weight
+memory for writing. The framing rule for malformed sets is given in the
+interface specification, section 5.
 
 6 Capture buffer and RLS engine
 ===============================
@@ -319,8 +327,11 @@ on core_clk, and used as two halves. Half *h* occupies addresses 64h to
 sample x of antenna *a* in round *r* (0 to 3), and word 2a + 1 + 16r is the
 matching sample y. The write side passes a full half to the core side by a
 toggle, and the core side replays it one word a cycle in address order into
-the RLS engine and returns it by another toggle. A half is owned by exactly
-one side at a time, and the two ports never meet on one address.
+the RLS engine and returns it by another toggle. The toggle leaves on the
+cal_clk edge that accepts ``capture_tlast``, one edge before word 63 reaches
+the macro, which limits when cal_clk may stop (interface specification,
+section 7). A half is owned by exactly one side at a time, and the two ports
+never meet on one address.
 
 Replay visits each antenna every 16 cycles, also from one half into the next,
 because an antenna's pair of words recurs every 16 addresses.
@@ -432,14 +443,17 @@ The BIST runs March C- over all eleven macros with solid data backgrounds:
 The ten weight macros are tested first, together on core_clk, 10 operations
 on each of 256 rows. The capture buffer follows. It is read on core_clk and
 written by a cal_clk agent through a request and acknowledge handshake, with
-5 writes and 5 reads on each of 128 addresses. Each write takes about 12
-core cycles, because its handshake crosses the clocks twice. A BIST therefore
-takes about 2,600 + 640 x 12 + 640 = 11,000 core cycles or 13 us, an
-estimate until the BIST run measures it. Each step of a write handshake waits
-at most 64 core cycles. A write not acknowledged by then ends the BIST with
-the capture buffer reported untested, and a stopped cal_clk cannot hang it. Its start, hold-off and results are
-given in the interface specification, section 8. The BIST run of the
-testbench passes on the final netlist.
+5 writes and 5 reads on each of 128 addresses. Each write takes about 13
+core cycles, because its handshake crosses the clocks twice. From BIST_START
+leaving the input register to its end, a BIST takes about 11,500 core cycles
+(13.5 us) in RTL simulation. Each step of a write handshake waits at most 64
+core cycles. A write not acknowledged by then ends the BIST with the capture
+buffer reported untested, after about 2,650 core cycles when cal_clk is
+stopped from the start. The time-out bounds the BIST, but the capture write
+side does not see a BIST while its clock is stopped. The resulting limit on
+cal_clk, and the BIST's start, hold-off and results, are given in the
+interface specification, section 8. The BIST run of the testbench passes on
+the final netlist.
 
 8 Floorplan and clocking
 ========================
