@@ -53,7 +53,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=sustained",
       "+test=virus",
@@ -64,7 +64,9 @@
       "+test=swap",
       "+test=rls",
       "+test=bist",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=select_after_set",
+      "+test=status_pair"
     ]
   },
   "spec": "doc/spec.rst",

@@ -110,7 +110,8 @@ run models 600 python3 scripts/liberty_models.py --netlist "$out/netlist.v" --ce
 # The RTL run of each test gives its window: the virus run prints its own,
 # and any other run's window spans its antenna data beats.
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-verilate=(verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --timescale 1ns/1ps
+timescale=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+verilate=(verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --timescale "$timescale"
           -j "$threads")
 
 if [ $reuse -eq 0 ] || [ ! -x "$out/rtl/Vprecoder_tb" ]; then

@@ -3,7 +3,9 @@
 // Self-checking top-level testbench of the precoder
 // ----------------------------------------------------------------------------
 
-`timescale 1ns/1ps
+// Femtosecond precision keeps the half periods of both clocks exact, so
+// core_clk runs at 1.17647 ns and cal_clk at 2.0345 ns.
+`timescale 1ns/1fs
 
 module precoder_tb;
 
@@ -16,6 +18,7 @@ module precoder_tb;
   localparam int CAPTURE_WORDS = 64;
   localparam int RLS_STEPS     = 68;
   localparam int VIRUS_SETS    = 240;
+  localparam int SET_TAIL      = 16;
 
   localparam logic [15:0] LAMBDA_RESET = 16'h7EB8;
   localparam logic [31:0] COEF_ONE     = 32'h0000_4000;
@@ -127,7 +130,7 @@ module precoder_tb;
   task automatic fail(input string message);
     errors++;
     if (errors <= 20)
-      $display("BENCH FAIL at %0t ns: %s", $realtime, message);
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
   endtask
 
   // ---------------------------------------------------------------- arithmetic
@@ -212,9 +215,9 @@ module precoder_tb;
   logic [31:0]  coef [8];
   bit           coef_known = 1'b1;
   logic [15:0]  lambda = LAMBDA_RESET;
-  bit           sticky_framing = 1'b0;
-  bit           sticky_invalid = 1'b0;
-  bit           sticky_postponed = 1'b0;
+  int           framing_events = 0;
+  int           invalid_events = 0;
+  int           postponed_events = 0;
   bit           bist_done = 1'b0;
   bit           bist_untested = 1'b0;
 
@@ -224,6 +227,8 @@ module precoder_tb;
   bit           symbol_invalid = 1'b0;
   bit           symbol_known = 1'b1;
   logic [255:0] symbols = '0;
+  logic [191:0] layer_words [8];
+  logic [191:0] layer_words_old [8];
   longint       symbol_start_cycle = -1000;
   longint       select_cycle = -1000;
 
@@ -243,12 +248,37 @@ module precoder_tb;
   longint       error_events [2][$];
   bit           error_ambiguous [2];
 
+  // Status requests and the points at which they may issue
+  logic [63:0]  point_flags [$];
+  int           point_framing [$];
+  int           point_invalid [$];
+  int           point_postponed [$];
+  longint       point_cycle [$];
+  int           request_first [$];
+  int           request_last [$];
+  int           requests_at_close [$];
+  int           requests_open [$];
+  int           issue_points [$];
+
+  // Symbol that started just after a set's tlast
+  bit           fork_open = 1'b0;
+  int           fork_choice = -1;
+  bit           fork_old_live = 1'b0;
+  bit           fork_old_invalid = 1'b0;
+  bit           fork_old_known = 1'b1;
+  longint       fork_cycle = -1000;
+  int           fork_tail = 0;
+  longint       set_start_cycle = -1000;
+
   logic [255:0] expect_data [$];
   logic [255:0] expect_mask [$];
   logic [1:0]   expect_tag [$];
   int           expect_kind [$];
   longint       expect_accept [$];
-  int           file_index [$];
+  int           expect_index [$];
+  bit           expect_has_alt [$];
+  logic [255:0] expect_alt_data [$];
+  logic [255:0] expect_alt_mask [$];
 
   bit           in_episode = 1'b0;
   realtime      episode_time = 0.0;
@@ -283,9 +313,9 @@ module precoder_tb;
       coef[a] = COEF_ONE;
     coef_known = 1'b1;
     lambda = LAMBDA_RESET;
-    sticky_framing = 1'b0;
-    sticky_invalid = 1'b0;
-    sticky_postponed = 1'b0;
+    framing_events = 0;
+    invalid_events = 0;
+    postponed_events = 0;
     bist_done = 1'b0;
     bist_untested = 1'b0;
     layer_index = 0;
@@ -307,58 +337,247 @@ module precoder_tb;
     expect_tag.delete();
     expect_kind.delete();
     expect_accept.delete();
-    file_index.delete();
+    expect_index.delete();
+    expect_has_alt.delete();
+    expect_alt_data.delete();
+    expect_alt_mask.delete();
+    fork_open = 1'b0;
+    fork_choice = -1;
+    requests_reset();
   endtask
 
   task automatic push_expect(input logic [255:0] data, input logic [255:0] mask, input logic user,
-                             input logic last, input int kind, input int index);
+                             input logic last, input int kind, input int index, input bit has_alt = 1'b0,
+                             input logic [255:0] alt_data = '0, input logic [255:0] alt_mask = '0);
     expect_data.push_back(data);
     expect_mask.push_back(mask);
     expect_tag.push_back({user, last});
     expect_kind.push_back(kind);
     expect_accept.push_back(cycle);
-    file_index.push_back(index);
+    expect_index.push_back(index);
+    expect_has_alt.push_back(has_alt);
+    expect_alt_data.push_back(alt_data);
+    expect_alt_mask.push_back(alt_mask);
   endtask
+
+  // ---------------------------------------------------------------- status requests
+  // A request issues at the next subcarrier boundary, and configuration beats
+  // behind it may pop first and show in its flags. Status beat 0 must match
+  // the model at one of the points up to the next data beat, no earlier than
+  // the point that the request before it took.
+  function automatic int add_point();
+    logic [63:0] flags;
+    flags = '0;
+    flags[0] = live;
+    flags[1] = pending();
+    flags[2] = buffer_valid[0];
+    flags[3] = buffer_valid[1];
+    flags[6] = bist_done;
+    flags[7] = bist_untested;
+    flags[39:24] = lambda;
+    point_flags.push_back(flags);
+    point_framing.push_back(framing_events);
+    point_invalid.push_back(invalid_events);
+    point_postponed.push_back(postponed_events);
+    point_cycle.push_back(cycle);
+    return point_flags.size() - 1;
+  endfunction
+
+  task automatic requests_reset();
+    point_flags.delete();
+    point_framing.delete();
+    point_invalid.delete();
+    point_postponed.delete();
+    point_cycle.delete();
+    request_first.delete();
+    request_last.delete();
+    requests_at_close.delete();
+    requests_open.delete();
+    issue_points.delete();
+    issue_points.push_back(add_point());
+  endtask
+
+  task automatic push_request(input int request);
+    logic [255:0] coefs;
+    push_expect('0, '1, 1'b1, 1'b0, KIND_FLAGS, request);
+    for (int a = 0; a < 8; a++)
+      coefs[32*a +: 32] = coef[a];
+    push_expect(coefs, coef_known ? '1 : '0, 1'b1, 1'b1, KIND_COEF, -1);
+  endtask
+
+  task automatic status_request();
+    int request;
+    request = request_first.size();
+    request_first.push_back(-1);
+    request_last.push_back(-1);
+    if (layer_index != 0) begin
+      requests_at_close.push_back(request);
+    end else begin
+      request_first[request] = add_point();
+      push_request(request);
+      requests_open.push_back(request);
+    end
+  endtask
+
+  // closing beat taken, with and without its own framing event
+  task automatic issue_at_close(input int framing_before);
+    int first;
+    if (requests_at_close.size() == 0)
+      return;
+    first = add_point();
+    point_framing[first] = framing_before;
+    if (framing_events != framing_before)
+      void'(add_point());
+    foreach (requests_at_close[n]) begin
+      request_first[requests_at_close[n]] = first;
+      push_request(requests_at_close[n]);
+      requests_open.push_back(requests_at_close[n]);
+    end
+    requests_at_close.delete();
+  endtask
+
+  task automatic close_requests();
+    foreach (requests_open[n])
+      request_last[requests_open[n]] = point_flags.size() - 1;
+    requests_open.delete();
+  endtask
+
+  // matching points carry over to the next request
+  function automatic logic [255:0] status_expect(input int request, input logic [255:0] mask,
+                                                 input logic [1:0] errors);
+    int           first;
+    int           last;
+    int           matched [$];
+    int           from;
+    logic [255:0] word;
+    logic [255:0] earliest;
+    logic [255:0] hit;
+    bit           computed;
+    first = request_first[request];
+    last = request_last[request] >= 0 ? request_last[request] : point_flags.size() - 1;
+    computed = 1'b0;
+    for (int j = first; j <= last; j++) begin
+      foreach (issue_points[n]) begin
+        from = issue_points[n];
+        if (from > j)
+          continue;
+        word = '0;
+        word[63:0] = point_flags[j];
+        word[19] = point_framing[j] > point_framing[from];
+        word[21:20] = errors;
+        word[22] = point_invalid[j] > point_invalid[from];
+        word[23] = point_postponed[j] > point_postponed[from];
+        if (!computed)
+          earliest = word;
+        computed = 1'b1;
+        if (((antenna_tdata ^ word) & mask) === '0) begin
+          if (matched.size() == 0)
+            hit = word;
+          matched.push_back(j);
+          break;
+        end
+      end
+    end
+    if (matched.size() > 0) begin
+      issue_points = matched;
+      return hit;
+    end
+    issue_points.delete();
+    for (int j = first; j <= last; j++)
+      issue_points.push_back(j);
+    return computed ? earliest : point_flags[first];
+  endfunction
 
   // ---------------------------------------------------------------- layer beats
   task automatic start_symbol();
     if (trace)
       $display("%0d symbol start: live %0b select %0b set active %0b target %0b", cycle, live, select_reg,
                weight_active, weight_target);
+    if (fork_open)
+      fail("testbench: a symbol started before the outcome of the symbol after a set's tlast was seen");
+    fork_open = 1'b0;
     if (pending()) begin
-      if (weight_active && weight_target == select_reg)
-        sticky_postponed = 1'b1;
-      else
+      if (weight_active && weight_target == select_reg) begin
+        postponed_events++;
+      end else begin
+        // The last word of a set that just ended may still be on its way into
+        // the macros, so either buffer is a correct read here.
+        if (!weight_active && weight_target == select_reg && cycle - weight_last_cycle <= SET_TAIL) begin
+          fork_open = 1'b1;
+          fork_choice = -1;
+          fork_old_live = live;
+          fork_old_invalid = !buffer_valid[live];
+          fork_old_known = buffer_known[live];
+          fork_cycle = cycle;
+          fork_tail = int'(cycle - weight_last_cycle);
+        end
         live = select_reg;
+      end
     end
     symbol_invalid = !buffer_valid[live];
     symbol_known = buffer_known[live];
     if (symbol_invalid)
-      sticky_invalid = 1'b1;
+      invalid_events++;
     in_symbol = 1'b1;
     symbol_start_cycle = cycle;
   endtask
 
-  task automatic close_subcarrier(input bit last);
-    int           group;
+  // the old buffer after all: the swap was postponed
+  task automatic fork_take_old();
+    if (point_cycle[point_cycle.size() - 1] >= fork_cycle || set_start_cycle >= fork_cycle
+        || symbol_start_cycle != fork_cycle) begin
+      fail("testbench: events that depend on the buffer read came before its outcome");
+      return;
+    end
+    live = fork_old_live;
+    postponed_events++;
+    invalid_events += int'(fork_old_invalid) - int'(symbol_invalid);
+    symbol_invalid = fork_old_invalid;
+    symbol_known = fork_old_known;
+    for (int k = 0; k < 8; k++)
+      layer_words[k] = layer_words_old[k];
+  endtask
+
+  function automatic logic [255:0] subcarrier_sum(input bit old);
     logic [191:0] weights;
     logic [255:0] data;
+    data = '0;
+    weights = '0;
+    for (int a = 0; a < 8; a++) begin
+      for (int k = 0; k <= layer_index; k++)
+        weights[24*k +: 24] = old ? layer_words_old[k][24*a +: 24] : layer_words[k][24*a +: 24];
+      data[32*a +: 32] = lane_sum(layer_index + 1, weights, symbols);
+    end
+    return data;
+  endfunction
+
+  task automatic close_subcarrier(input bit last, input int framing_before);
+    logic [255:0] data;
     logic [255:0] mask;
-    group = subcarrier / GROUP_SIZE;
-    if (group > GROUPS - 1)
-      group = GROUPS - 1;
+    logic [255:0] old_data;
+    logic [255:0] old_mask;
+    int           index;
     data = '0;
     mask = '1;
     if (!symbol_invalid) begin
-      for (int a = 0; a < 8; a++) begin
-        for (int k = 0; k <= layer_index; k++)
-          weights[24*k +: 24] = memory[live][8*group + k][24*a +: 24];
-        data[32*a +: 32] = lane_sum(layer_index + 1, weights, symbols);
-      end
+      data = subcarrier_sum(1'b0);
       if (!symbol_known)
         mask = '0;
     end
-    push_expect(data, mask, 1'b0, last, KIND_DATA, sustained_index >= 0 ? sustained_index : -1);
+    index = sustained_index >= 0 ? sustained_index : -1;
+    if (fork_open) begin
+      old_data = '0;
+      old_mask = '1;
+      if (!fork_old_invalid) begin
+        old_data = subcarrier_sum(1'b1);
+        if (!fork_old_known)
+          old_mask = '0;
+      end
+      push_expect(data, mask, 1'b0, last, KIND_DATA, index, 1'b1, old_data, old_mask);
+    end else begin
+      push_expect(data, mask, 1'b0, last, KIND_DATA, index);
+    end
+    issue_at_close(framing_before);
     if (sustained_index >= 0)
       sustained_index++;
     layer_index = 0;
@@ -375,6 +594,10 @@ module precoder_tb;
     bist_untested = !cal_running;
     buffer_valid[0] = 1'b0;
     buffer_valid[1] = 1'b0;
+    // March C- leaves zeros in every word
+    for (int b = 0; b < 2; b++)
+      for (int w = 0; w < SET_WORDS; w++)
+        memory[b][w] = '0;
     weight_count = 0;
     weight_active = 1'b0;
     weight_drop_until = cycle + 32;
@@ -384,8 +607,8 @@ module precoder_tb;
   endtask
 
   task automatic layer_beat(input logic [31:0] data, input logic user, input logic last);
-    logic [255:0] flags;
-    logic [255:0] coefs;
+    int group;
+    int framing_before;
     if (user) begin
       case (data[31:28])
         OP_LAMBDA: begin
@@ -407,38 +630,31 @@ module precoder_tb;
         OP_STATUS: begin
           if (trace)
             $display("%0d status request", cycle);
-          flags = '0;
-          flags[0] = live;
-          flags[1] = pending();
-          flags[2] = buffer_valid[0];
-          flags[3] = buffer_valid[1];
-          flags[6] = bist_done;
-          flags[7] = bist_untested;
-          flags[19] = sticky_framing;
-          flags[22] = sticky_invalid;
-          flags[23] = sticky_postponed;
-          flags[39:24] = lambda;
-          push_expect(flags, '1, 1'b1, 1'b0, KIND_FLAGS, -1);
-          for (int a = 0; a < 8; a++)
-            coefs[32*a +: 32] = coef[a];
-          push_expect(coefs, coef_known ? '1 : '0, 1'b1, 1'b1, KIND_COEF, -1);
-          sticky_framing = 1'b0;
-          sticky_invalid = 1'b0;
-          sticky_postponed = 1'b0;
+          status_request();
         end
         default: ;
       endcase
+      if (requests_open.size() > 0 && data[31:28] inside {OP_LAMBDA, OP_SELECT, OP_BIST})
+        void'(add_point());
       return;
     end
+    if (layer_index == 0)
+      close_requests();
     if (!in_symbol)
       start_symbol();
+    group = subcarrier / GROUP_SIZE;
+    if (group > GROUPS - 1)
+      group = GROUPS - 1;
+    layer_words[layer_index] = memory[live][8*group + layer_index];
+    layer_words_old[layer_index] = memory[fork_old_live][8*group + layer_index];
     symbols[32*layer_index +: 32] = data;
+    framing_before = framing_events;
     if (subcarrier >= GROUPS * GROUP_SIZE)
-      sticky_framing = 1'b1;
+      framing_events++;
     if (last && layer_index != 7)
-      sticky_framing = 1'b1;
+      framing_events++;
     if (last || layer_index == 7)
-      close_subcarrier(last);
+      close_subcarrier(last, framing_before);
     else
       layer_index++;
   endtask
@@ -450,6 +666,7 @@ module precoder_tb;
     if (cycle < weight_drop_until)
       return;
     if (weight_count == 0) begin
+      set_start_cycle = cycle;
       weight_target = !live;
       for (int a = 0; a < 8; a++)
         weight_coef[a] = coef[a];
@@ -534,6 +751,12 @@ module precoder_tb;
     int           index;
     bit           value;
     bit           known;
+    logic [1:0]   errors;
+    bit           has_alt;
+    logic [255:0] alt_data;
+    logic [255:0] alt_mask;
+    bit           new_read;
+    bit           old_read;
     if (expect_data.size() == 0) begin
       fail($sformatf("unexpected antenna beat tuser %0b tlast %0b", antenna_tuser, antenna_tlast));
       return;
@@ -543,7 +766,10 @@ module precoder_tb;
     tag = expect_tag.pop_front();
     kind = expect_kind.pop_front();
     accept = expect_accept.pop_front();
-    index = file_index.pop_front();
+    index = expect_index.pop_front();
+    has_alt = expect_has_alt.pop_front();
+    alt_data = expect_alt_data.pop_front();
+    alt_mask = expect_alt_mask.pop_front();
     if (kind == KIND_FLAGS) begin
       if (weight_event_cycle >= accept - 64) begin
         mask[2] = 1'b0;
@@ -555,10 +781,11 @@ module precoder_tb;
       end
       for (int k = 0; k < 2; k++) begin
         resolve_error(k, accept, value, known);
-        data[20 + k] = value;
+        errors[k] = value;
         mask[20 + k] = known;
         consume_error(k, accept);
       end
+      data = status_expect(index, mask, errors);
       last_flags = antenna_tdata[63:0];
       last_flags_valid = 1'b1;
       status_beats++;
@@ -566,6 +793,28 @@ module precoder_tb;
     if (kind == KIND_COEF) begin
       last_coef = antenna_tdata;
       status_beats++;
+    end
+    if (kind == KIND_DATA && has_alt) begin
+      new_read = ((antenna_tdata ^ data) & mask) === '0;
+      old_read = ((antenna_tdata ^ alt_data) & alt_mask) === '0;
+      if (fork_choice < 0) begin
+        fork_open = 1'b0;
+        if (new_read) begin
+          fork_choice = 0;
+        end else if (old_read) begin
+          fork_choice = 1;
+          fork_take_old();
+        end else begin
+          fork_choice = 2;
+          fail($sformatf("symbol %0d cycles after a set's tlast read neither buffer: got %h, old %h, new %h",
+                         fork_tail, antenna_tdata, alt_data, data));
+          mask = '0;
+        end
+      end
+      if (fork_choice == 1) begin
+        data = alt_data;
+        mask = alt_mask;
+      end
     end
     if (kind == KIND_DATA) begin
       data_beats++;
@@ -603,7 +852,18 @@ module precoder_tb;
   bit          weight_hold = 1'b0;
   bit          capture_hold = 1'b0;
   longint      progress_cycle = 0;
+  longint      layer_accept_cycle = 0;
   longint      cycle_limit = 4000000;
+
+  // Layer beats timed against a weight tlast: a SELECT and the first data
+  // beat behind it are each taken a set number of cycles after the tlast.
+  bit          timed = 1'b0;
+  int          timed_select_at = 2;
+  int          timed_data_at = 4;
+  longint      timed_tlast = -1;
+  longint      seen_tlast = -1;
+  longint      seen_select = -1;
+  longint      seen_data = -1;
 
   function automatic bit chance(input int gap);
     return ($urandom % 100) >= gap;
@@ -638,7 +898,7 @@ module precoder_tb;
       if (pending() && !allow_first_pending)
         return 1'b0;
     end
-    if (beat[64]) begin
+    if (beat[64] && !timed) begin
       if (layer_tvalid && starts_symbol({layer_tuser, layer_tlast, layer_tdata}) && pending())
         return 1'b0;
       if (cycle - symbol_start_cycle < 16)
@@ -699,6 +959,16 @@ module precoder_tb;
       fail("first weight beat accepted while a select is pending");
 
     // scoreboard updates, weight before layer
+    if (timed && weight_accept && weight_tlast)
+      seen_tlast = cycle;
+    if (timed && layer_accept) begin
+      if (layer_tuser) begin
+        seen_select = cycle;
+      end else begin
+        seen_data = cycle;
+        timed = 1'b0;
+      end
+    end
     if (weight_accept) begin
       weight_beat(weight_tdata, weight_tlast);
       void'(weight_queue.pop_front());
@@ -708,14 +978,34 @@ module precoder_tb;
       layer_beat(layer_tdata, layer_tuser, layer_tlast);
       void'(layer_queue.pop_front());
       progress_cycle = cycle;
+      layer_accept_cycle = cycle;
     end
     if (output_accept && started) begin
       check_output();
       progress_cycle = cycle;
     end
 
+    // Beat 2206 goes on the port now and the tlast next, each taken at the
+    // following edge, because neither opens a word.
+    if (timed && timed_tlast < 0 && (!weight_tvalid || weight_tready) && weight_queue.size() == 2
+        && !weight_hold)
+      timed_tlast = cycle + 2;
+
     // layer driver
-    if (!layer_tvalid || layer_tready) begin
+    if (timed) begin
+      if (!layer_tvalid || layer_tready) begin
+        if (layer_queue.size() > 0 && timed_tlast >= 0
+            && cycle + 1 == timed_tlast + (layer_queue[0][33] ? timed_select_at : timed_data_at)) begin
+          layer_next = layer_queue[0];
+          layer_tvalid <= 1'b1;
+          layer_tuser <= layer_next[33];
+          layer_tlast <= layer_next[32];
+          layer_tdata <= layer_next[31:0];
+        end else begin
+          layer_tvalid <= 1'b0;
+        end
+      end
+    end else if (!layer_tvalid || layer_tready) begin
       if (layer_queue.size() > 0 && !layer_hold && chance(layer_gap) && layer_allowed(layer_queue[0])) begin
         layer_next = layer_queue[0];
         layer_tvalid <= 1'b1;
@@ -1361,6 +1651,9 @@ module precoder_tb;
 
     // reset start swept over the capture handover and replay
     for (int offset = 0; offset < 48; offset++) begin
+      // The identity set moves c away from the last step's value, and the
+      // pair below can leave before the reset reaches the core domain.
+      coef_known = 1'b0;
       capture_identity(CAPTURE_WORDS);
       do
         @(posedge cal_clk);
@@ -1421,6 +1714,135 @@ module precoder_tb;
     ready_pct = 100;
   endtask
 
+  // ---------------------------------------------------------------- select after set
+  // Buffer 1 live, a good set into buffer 0 at one beat a cycle, a SELECT of
+  // buffer 0 just after its tlast and a one-subcarrier symbol at each offset
+  task automatic run_select_after_set();
+    int wait_cycles;
+    start();
+    load_and_select(32768);
+    symbol(1, 0, 32768);
+    drain(20);
+    for (int offset = 0; offset <= 20; offset++) begin
+      if (live != 1'b1 || pending()) begin
+        config_beat(OP_SELECT, 28'h1);
+        symbol(1, 0, 32768);
+        drain(20);
+      end
+      status();
+      expect_flag(0, 1'b1, "buffer 1 live before the set");
+      expect_flag(1, 1'b0, "no select pending before the set");
+      expect_flag(3, 1'b1, "buffer 1 valid before the set");
+
+      // SELECT two cycles after the tlast, or one before the symbol
+      timed_select_at = offset >= 3 ? 2 : offset - 1;
+      timed_data_at = offset;
+      timed_tlast = -1;
+      seen_tlast = -1;
+      seen_select = -1;
+      seen_data = -1;
+      fork_choice = -1;
+      timed = 1'b1;
+      config_beat(OP_SELECT, 28'h0);
+      symbol(1, 0, 32768);
+      weight_set(SET_BEATS, 1'b1, 32768);
+      wait_cycles = 0;
+      while (timed && wait_cycles < 4 * SET_BEATS) begin
+        @(posedge core_clk);
+        wait_cycles++;
+      end
+      if (timed) begin
+        fail($sformatf("select after set, offset %0d: timed layer beats never sent", offset));
+        timed = 1'b0;
+      end
+      drain(100);
+      if (seen_tlast != timed_tlast || seen_select != seen_tlast + timed_select_at
+          || seen_data != seen_tlast + timed_data_at)
+        fail($sformatf("select after set, offset %0d: SELECT and data taken %0d and %0d cycles after the tlast",
+                       offset, seen_select - seen_tlast, seen_data - seen_tlast));
+      status();
+      expect_flag(2, 1'b1, "buffer 0 valid after the set");
+      expect_flag(3, 1'b1, "buffer 1 valid after the set");
+      expect_flag(22, 1'b0, "no invalid-buffer read after the set");
+      case (fork_choice)
+        0: $display("select after set: offset %0d read the new set", offset);
+        1: $display("select after set: offset %0d read the old buffer, swap postponed", offset);
+        2: $display("select after set: offset %0d read neither buffer", offset);
+        default: $display("select after set: offset %0d read the new set, its last word written", offset);
+      endcase
+    end
+  endtask
+
+  // ---------------------------------------------------------------- status pair
+  // A stall fails the run and resets the DUT, so that later cases still run
+  task automatic settle(input int limit, input string what, output bit ok);
+    ok = 1'b1;
+    layer_accept_cycle = cycle;
+    while (layer_queue.size() > 0 || layer_tvalid) begin
+      @(posedge core_clk);
+      if (cycle - layer_accept_cycle > limit) begin
+        ok = 1'b0;
+        break;
+      end
+    end
+    if (ok)
+      return;
+    fail($sformatf("%s: layer stream stalled, %0d beats not taken in %0d cycles (layer_tready %b)",
+                   what, layer_queue.size(), limit, layer_tready));
+    @(negedge core_clk);
+    layer_queue.delete();
+    layer_tvalid = 1'b0;
+    core_rst_n = 1'b0;
+    cal_rst_n = 1'b0;
+    #(100.0);
+    core_rst_n = 1'b1;
+    cal_rst_n = 1'b1;
+    cycles(20);
+  endtask
+
+  // Two STATUS beats inside a subcarrier, with a beat between them or none
+  task automatic run_status_pair();
+    string between [5];
+    string what;
+    bit    ok;
+    between = '{"nothing", "a SELECT", "a LAMBDA", "a third STATUS", "a BIST_START"};
+    start();
+    for (int variant = 0; variant < 5; variant++) begin
+      what = {"two STATUS beats inside a subcarrier with ", between[variant], " between them"};
+      load_and_select(32768);
+      symbol(2, 0, 32768);
+      drain(20);
+
+      for (int l = 0; l < 3; l++)
+        layer_queue.push_back({1'b0, 1'b0, random_symbol(32768)});
+      config_beat(OP_STATUS, 28'h0);
+      case (variant)
+        1: config_beat(OP_SELECT, {27'h0, !live});
+        2: config_beat(OP_LAMBDA, 28'h0007123);
+        3: config_beat(OP_STATUS, 28'h0);
+        4: config_beat(OP_BIST, 28'h0);
+        default: ;
+      endcase
+      config_beat(OP_STATUS, 28'h0);
+      for (int l = 3; l < 8; l++)
+        layer_queue.push_back({1'b0, 1'b0, random_symbol(32768)});
+      symbol(3, 0, 32768);
+
+      // the BIST holds the stream for about 11,000 cycles
+      settle(variant == 4 ? 20000 : 2000, what, ok);
+      if (!ok)
+        continue;
+      drain(20);
+      $display("%s: %0d status beats so far", what, status_beats);
+      if (variant == 1) begin
+        config_beat(OP_SELECT, {27'h0, live});
+        status();
+        expect_flag(1, 1'b0, "select cancelled");
+      end
+    end
+    status();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     for (int a = 0; a < 8; a++) begin
@@ -1433,6 +1855,7 @@ module precoder_tb;
     buffer_known[1] = 1'b1;
     error_ambiguous[0] = 1'b0;
     error_ambiguous[1] = 1'b0;
+    requests_reset();
     void'($value$plusargs("test=%s", test));
     trace = $test$plusargs("trace");
     $readmemh("tests/cases/arith_calibrate.hex", arith_cal);
@@ -1447,15 +1870,17 @@ module precoder_tb;
     $readmemh("tests/cases/virus_expect.hex", vir_expect);
     check_arithmetic();
     case (test)
-      "sustained": run_sustained();
-      "virus":     run_virus();
-      "random":    run_random();
-      "swap":      run_swap();
-      "rls":       run_rls();
-      "framing":   run_framing();
-      "bist":      run_bist();
-      "reset":     run_reset();
-      default:     fail({"unknown test ", test});
+      "sustained":        run_sustained();
+      "virus":            run_virus();
+      "random":           run_random();
+      "swap":             run_swap();
+      "rls":              run_rls();
+      "framing":          run_framing();
+      "bist":             run_bist();
+      "reset":            run_reset();
+      "select_after_set": run_select_after_set();
+      "status_pair":      run_status_pair();
+      default:            fail({"unknown test ", test});
     endcase
     drain(50);
     $display("test %s: %0d data beats, %0d status beats, %0d cycles", test, data_beats, status_beats, cycle);
