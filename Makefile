@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan gp place cts route final check-floorplan picture picture-routed \
-        bumps early test-checks scan-shift vt-mix figures signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
+        bumps early test-checks scan-shift vt-mix bist-bound figures signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -147,6 +147,19 @@ ODB       ?= $(OUT)/placed.odb
 # the specification's 32% (section 9.3).
 vt-mix:
 	python3 scripts/vt_mix.py $(RESULTS)/6_final.v
+
+# Every path from the BIST write address and data into cal_clk within half a
+# core period, on the global placement database; the constraints without that
+# bound must fail.
+bist-bound:
+	mkdir -p $(OUT)
+	set -o pipefail; BOUND_SDC=$(REPO)/constraints/func.sdc $(ORFS) run RUN_SCRIPT=$(REPO)/scripts/bist_bound.tcl \
+	    RUN_LOG_NAME_STEM=bist_bound | grep -E '^(PASS|FAIL|bist-bound)'
+	sed -e '/^set_max_delay \[expr {$$core_period \/ 2.0}\]/,+1d' constraints/func.sdc > $(OUT)/func_unbounded.sdc
+	! cmp -s constraints/func.sdc $(OUT)/func_unbounded.sdc
+	! BOUND_SDC=$(OUT)/func_unbounded.sdc $(ORFS) run RUN_SCRIPT=$(REPO)/scripts/bist_bound.tcl \
+	    RUN_LOG_NAME_STEM=bist_bound_case > $(OUT)/bist_bound_case.txt 2>&1
+	grep -m 1 '^FAIL  u_bist/write_' $(OUT)/bist_bound_case.txt
 
 check-floorplan:
 	openroad -python -exit -no_splash -threads $(THREADS) scripts/check_floorplan.py \

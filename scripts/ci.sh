@@ -103,12 +103,14 @@ if finish gp; then
         --early "$database"
     begin floorplan make --no-print-directory check-floorplan VARIANT=$variant THREADS=1 ODB="$database"
     begin floorplan-cases make --no-print-directory test-checks VARIANT=$variant ODB="$database"
+    begin bist-bound make --no-print-directory bist-bound VARIANT=$variant THREADS=1
     finish floorplan
     finish floorplan-cases
+    finish bist-bound
     finish ci-early
     tail -n 3 build/ci/ci-early.log
 else
-    for name in ci-early floorplan floorplan-cases; do
+    for name in ci-early floorplan floorplan-cases bist-bound; do
         blocked $name gp
     done
 fi
