@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan gp place cts route final check-floorplan picture picture-routed \
-        bumps early test-checks scan-shift vt-mix bist-bound figures signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
+        bumps early test-checks scan-shift vt-mix bist-bound figures input-hold signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -202,6 +202,23 @@ clock-report:
 	for corner in SS TT FF; do \
 	    if wait $${pids[$$corner]}; then echo "clock-report: $$corner in $(OUT)/clock_$$corner.json"; \
 	    else status=1; echo "clock-report: $$corner failed"; grep -h 'FAIL\|Error' $(OUT)/clock_$$corner.log; fi; \
+	done; \
+	exit $$status
+
+# Worst hold slack of each input interface of a finished sign-off run, one
+# session per corner side by side (doc/integration.rst, section 7)
+input-hold:
+	mkdir -p $(OUT)
+	declare -A pids; status=0; \
+	for corner in SS TT FF; do \
+	    ODB=$(CLOCK_RUN)/layout/final.odb SPEF=$(CLOCK_RUN)/parasitics/$$corner.spef CORNER=$$corner \
+	        SDC=constraints/func.sdc openroad -exit -no_splash -threads 1 scripts/input_hold.tcl \
+	        > $(OUT)/input_hold_$$corner.log 2>&1 & \
+	    pids[$$corner]=$$!; \
+	done; \
+	for corner in SS TT FF; do \
+	    wait $${pids[$$corner]} || { status=1; echo "input-hold: $$corner failed"; }; \
+	    grep -h 'input hold\|FAIL' $(OUT)/input_hold_$$corner.log; \
 	done; \
 	exit $$status
 
