@@ -44,7 +44,7 @@ specification now states it are listed below.
    :widths: 5, 35, 8, 32, 20
 
    "S1", "Dropping beats up to the next weight_tlast after a bad set also throws away the good set that follows. If the dropped beats are not counted, no set is ever accepted.", "high", "The first beat after a reset, a BIST or any weight_tlast is beat 0. Only beats after the 2,208th are dropped to their tlast, and the count check rejects the rest of a cut set. Capture sets follow the same rule (interface 5.2, 7).", "+test=framing, +test=reset"
-   "S2", "A SELECT redirects a set in flight into the live buffer, also when it comes just after weight_tlast while word 551 is still being calibrated.", "high", "The target buffer is latched at the set's first beat and carried with each word. The set is in flight, and its buffer invalid, until word 551 is written (interface 5.1, 6).", "+test=swap"
+   "S2", "A SELECT redirects a set in flight into the live buffer, also when it comes just after weight_tlast while word 551 is still being calibrated.", "high", "The target buffer is latched at the set's first beat and carried with each word. The set is in flight, and its buffer invalid, until its valid flag sets (interface 5.1, 6).", "+test=swap"
    "S3", "After a core reset inside a subcarrier the layer count is off, and the symbol ends without antenna_tlast.", "medium", "layer_tlast at any layer count closes the subcarrier, sends it with antenna_tlast, restarts the counters and sets the framing error (interface 3.3).", "+test=reset, +test=framing"
    "S4", "P has no bounds and zero is a state it cannot leave, for example a muted antenna with lambda = 1.", "medium", "P is clamped to [0x0010, 0xFFFF] at each write-back and lambda to [0.75, 1.0] (spec 6.2, 6.3).", "+test=rls, long muted and lambda = 1 runs"
    "S5", "The symbol after a postponed swap has no defined outcome.", "medium", "The symbol starts on the old buffer, the select stays pending and status reports swap postponed (interface 6).", "+test=swap"
@@ -213,3 +213,20 @@ covers it; run route-9 is release 1.4's clean run.
    "R2", "The ECO stage of run route-9 read hold -5.43 ps at 42 write data pins of u_weight_mem/g_bank[1].u_high and repaired them to its 5 ps margin with 40 buffers; after the reroute of its own repair, sign-off read FF hold +1.80 ps on the same pins, under the +5 ps aim. The 5 ps margin was measured on route-8's database, where the ECO view and sign-off agreed because nothing was rerouted.", "medium", "None in this release; hold is met at every corner. The cause is the macro's clock arrival against its write data registers at FF, which the tree stage's macro aim sets; the margin for a stage that reroutes needs the reroute's own cost (about 3.3 ps here).", "run route-9's ECO stage log and sign-off slack (runs/route-9.rst); listed as open"
    "R3", "Trial clone-1 cut the pipe gate into 8 clones: the tree builder inserted 17 delay buffers on core_clk instead of 30, and the free registers arrived at 386.0 ps instead of 461.3 ps at the first gate check (SS, placement parasitics), but the tree stage's gate tap step then spread the gated subtrees to -152.6 to +50.7 ps about the free registers and the stage ended at setup -3.22 ps and hold -60.95 ps.", "medium", "Not in the release. The tap step picks each gate's tap on a tree padded to one deep subtree; it needs rewriting for a tree without that padding before clones can go in.", "trial clone-1 (runs/route-9.rst, Clock tree); listed as open"
    "R4", "The flow repairs setup to 0 ps (SETUP_SLACK_MARGIN = 0), so paths whose cause is a weak driver (the RLS divider's select, a BUFx2 into 18 loads) stay at +20 ps and the +25 ps aim is left to chance.", "medium", "Not in the release. Trial margin-1 repaired to a 30 ps margin at the tree stage and global route: global route ended at +28.5 ps (release: +0.007 ps) with 1,694 cells resized against 769, 261 buffers inserted against 340, +0.1% area, and 259 hold buffers against 302.", "trial margin-1 through global route (runs/route-9.rst); listed as open"
+
+13 Findings after release 1.4
+=============================
+
+The faults below were found in the signed-off release 1.4 (commit
+``8b1a011``) on legal input or in its constraints and testbench. Each was
+repaired at its cause, and run route-10 is the clean build of the repairs.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "F1", "A SELECT just after weight_tlast and a symbol whose first data beat leaves the input register in the one cycle between the set leaving flight and its buffer's valid flag setting: the swap went ahead onto a buffer that read as invalid, and the whole symbol was sent as zeros with the invalid-buffer read flag set.", "high", "Commit ad00587: a good set stays in flight through the cycle of set_done and leaves it as the valid flag sets, so no cycle sees it out of flight with its buffer invalid. The hold on a new set's first beat, the other user of the in-flight flag, waits one cycle longer (interface 5.1).", "+test=select_after_set, a symbol 0 to 20 cycles after the tlast (fails at 4 cycles on the RTL before the repair); route-10 sign-off bench and gatesim"
+   "F2", "Two STATUS beats inside one subcarrier, also with a SELECT, LAMBDA or BIST_START between them: the second waited in the input register for the first request's issue at the next boundary, which needed the data beats behind it, and the layer stream hung until a reset.", "high", "Commit ad00587: STATUS beats leave the input register at once and up to 15 requests wait for the boundary, where they issue in order, each after the pair before it has been formed. A 16th STATUS beat inside one subcarrier still holds the stream, a limit stated in interface 3.2.", "+test=status_pair, with nothing, a SELECT, a LAMBDA, a third STATUS and a BIST_START between the two (every case stalls on the RTL before the repair); route-10 sign-off bench and gatesim"
+   "F3", "The BIST capture write address and data had only the one-period bound of every core_clk to cal_clk path, so they could arrive as late as a request launched one cycle after them, and the agent could take a new request with old data.", "medium", "Commits ad00587 and 5a126d0: their paths into cal_clk are bounded to half a core period in constraints/func.sdc. The scan swap, which rebuilds the registers, removes the bound first and sets it again on the scan twins.", "make bist-bound in CI on the global placement database (fails on the constraints without the bound); route-10 sign-off slack"
+   "F4", "The testbench toggled its clocks at 1 ps precision, so core_clk ran at 1.176 ns and cal_clk at 2.034 ns, and the recorded throughput (106.325 per us) and the virus window came from a clock 0.04% fast.", "medium", "Commit 6dd98a1: 1 fs precision in the testbench, the bench settings and the gate-level activity run, so the clocks run at 1.17647 and 2.0345 ns.", "the bench's clock lines (1.176470 and 2.034500 ns) and figures in route-10 sign-off"
+   "F5", "Run route-10's clock report finds 9 clock pins over the SDC's 100 ps clock-path limit at SS (223.8 ps), all loads of u_weight_mem/g_bank[1].read_clk behind one ICGx4 gate: the port balance hung seven BUFx24 buffers for single port registers on the gate's net, five of them in its second round before detailed routing, after the slew repair. Sign-off's electrical check holds pins to the Liberty limit and passes.", "medium", "None in this run, which repairs the faults above and changes no flow step. The second balance must not load a gated net without a slew repair after it.", "make clock-report on run route-10 (runs/route-10.rst, Clock-path slew); listed as open"

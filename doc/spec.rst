@@ -670,18 +670,18 @@ The virus run of the testbench (``+test=virus``) drives all eight lanes with
 full-scale random symbols and weights, reads a weight word every cycle, and
 meanwhile loads 12 weight sets and replays 240 capture sets. Its window opens
 when this traffic starts and closes when it has drained, and the run prints
-both ends (``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``): 2,864.1 to
-34,578.5 ns, about 26,960 core cycles. The sustained run (``+test=sustained``)
+both ends (``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``): 2,865.3 to
+34,586.5 ns, about 26,960 core cycles. The sustained run (``+test=sustained``)
 precodes one full symbol from one weight buffer, and its window spans its
-antenna data beats, 2,884.1 to 33,695.3 ns.
+antenna data beats, 2,885.3 to 33,708.8 ns.
 
 ``make activity`` simulates the virus run on the final netlist and writes its
 switching activity over the virus window as the view ``precoder_virus.saif``
-in the build's views folder. On run route-9, OpenSTA's ``read_saif`` takes the
-activity of 355,829 of the netlist's 355,829 pins from this file (100%).
+in the build's views folder. On run route-10, OpenSTA's ``read_saif`` takes the
+activity of 359,402 of the netlist's 359,402 pins from this file (100%).
 
 Power was computed by OpenSTA from each run's activity on the final netlist of
-run route-9 (commit ``55eff70``, the ECO stage's database), with the flow's
+run route-10 (built from commit ``5a126d0``, the ECO stage's database), with the flow's
 extracted parasitics
 (``6_final.spef``) and the SS Liberty files. The standard-cell power is split
 into four parts that add up to it: switching and internal power of the
@@ -704,17 +704,17 @@ The split is listed below in mW.
 ==================  =========  ===========  =======
 Component           Virus      Sustained    Ratio
 ==================  =========  ===========  =======
-switching, logic    11.24      6.90         1.63
-internal, logic     14.47      9.80         1.48
-clock tree          9.79       7.49         1.31
-leakage             0.77       0.89         0.87
-standard cells      36.27      25.09        1.446
+switching, logic    11.32      7.00         1.62
+internal, logic     14.56      9.85         1.48
+clock tree          10.21      7.84         1.30
+leakage             0.79       0.92         0.86
+standard cells      36.87      25.61        1.440
 macros, estimate    5.53       3.80         1.46
-total               41.81      28.89        1.45
+total               42.41      29.41        1.44
 ==================  =========  ===========  =======
 
 The specification requires the standard-cell power under the virus to exceed
-the sustained workload's by at least 15%. It does so by 44.6%, and the script
+the sustained workload's by at least 15%. It does so by 44.0%, and the script
 fails below a ratio of 1.15.
 
 The virus raises all three dynamic parts. Switching power charges the load of
@@ -725,7 +725,7 @@ section 2.1). Both follow the toggle rate, which the virus raises because its
 full-scale random operands reach every bit of the multipliers while the write
 path and the RLS engine run as well. Internal power rises less than switching
 power, because part of it is drawn at the clock pins of the flip-flops, which
-toggle in every clocked cycle of either run (sequential internal power 1.43
+toggle in every clocked cycle of either run (sequential internal power 1.44
 times, combinational 1.52 times).
 
 The clock tree rises least. Its root and its ungated branches, which include
@@ -739,8 +739,8 @@ does not run.
 
 Leakage does not rise. It is static power (same document, section 2.2), set
 by the logic state at each cell's inputs and not by the toggle rate, and the
-states that the virus leaves behind leak 13% less than those of the sustained
-run. It is 2.1% of the standard-cell power under the virus and 3.5% in the
+states that the virus leaves behind leak 14% less than those of the sustained
+run. It is 2.1% of the standard-cell power under the virus and 3.6% in the
 sustained run.
 
 The macro row is an estimate. Under the virus each weight macro sees 0.24
@@ -748,7 +748,7 @@ accesses a cycle (one read a cycle over five banks, and the writes of the
 weight sets) against 0.20 in the sustained run, and the capture buffer sees
 1.14 accesses a core cycle (reads and cal_clk writes) against none. The
 sign-off's power check counts the macros differently. It adds the full
-19.8 mW of section 9.2 to the power of the kit's macro Liberty files, 47.9 mW
+19.8 mW of section 9.2 to the power of the kit's macro Liberty files, 47.8 mW
 in all, and this is the macro power that the IR analysis carries.
 
 9.5 Static drop under the virus
@@ -756,22 +756,22 @@ in all, and this is the macro power that the IR analysis carries.
 
 The sign-off's IR check feeds each supply net at the sources under its eight
 bumps and loads the grid with the power of the sign-off's power check, counted
-over the virus window (signoff/precoder.toml): 84.2 mW at SS in run route-9,
-of which 47.9 mW is the macros' estimate. The IR case is the signed-off
-database of run route-9 (the ECO stage's output), and the same sign-off run
+over the virus window (signoff/precoder.toml): 84.8 mW at SS in run route-10,
+of which 47.8 mW is the macros' estimate. The IR case is the signed-off
+database of run route-10 (the ECO stage's output), and the same sign-off run
 meets setup and hold on it in both modes at SS, TT and FF.
 
 The specification's limit is 3% per rail at 1.25 times the virus power.
 Static drop scales with current, so the measured worst drop times 1.25 is
 held against 3% (18.9 mV), which is the same as the 2.4% (15.1 mV) of
-section 9.2 at the virus power. The worst drops of run route-9 are listed
+section 9.2 at the virus power. The worst drops of run route-10 are listed
 below (estimates, as they rest on the macros' power estimate).
 
 =====  ===============  ================  =====  ===================================
 Rail   Worst drop       Drop x 1.25       Limit  Place (um)
 =====  ===============  ================  =====  ===================================
-VDD    9.64 mV, 1.53%   12.1 mV, 1.91%    3%     195.3, 22.6, south row's east macro
-VSS    12.2 mV, 1.94%   15.3 mV, 2.43%    3%     5.5, 18.0, capture buffer
+VDD    9.7 mV, 1.54%    12.1 mV, 1.92%    3%     195.3, 22.6, south row's east macro
+VSS    12.4 mV, 1.97%   15.5 mV, 2.47%    3%     5.5, 18.0, capture buffer
 =====  ===============  ================  =====  ===================================
 
 Each worst point lies in a corner of the die whose nearest bump belongs to
@@ -785,7 +785,7 @@ macros and the keep-out). ``scripts/ir_map.py`` generates both pictures
 build's views folder.
 
 .. image:: img/precoder_ir_vdd.png
-   :alt: Static drop of VDD under the virus at SS, run route-9
+   :alt: Static drop of VDD under the virus at SS, run route-10
 
 .. image:: img/precoder_ir_vss.png
-   :alt: Static drop of VSS under the virus at SS, run route-9
+   :alt: Static drop of VSS under the virus at SS, run route-10

@@ -6,7 +6,8 @@ Release 1.0 is run route-4 (``release-1.0.rst``), release 1.1 is run
 route-5 (``release-1.1.rst``), release 1.2 is run route-7
 (``release-1.2.rst``), release 1.3 is run route-8 (``release-1.3.rst``,
 one ``make signoff`` in an empty build folder) and release 1.4 is run
-route-9 (``release-1.4.rst``, the same); run route-6 (``route-6.rst``) is the first
+route-9 (``release-1.4.rst``, the same); run route-10 (``route-10.rst``) signs off
+the repairs of release 1.4 in the same way; run route-6 (``route-6.rst``) is the first
 signed off from one ``make signoff`` in an empty build folder, and run
 route-7 (``route-7.rst``) redid route-6's ECO stage with each port's cell at
 its pin, with every project check passing. Each run below was made at
@@ -276,6 +277,28 @@ run's own record.
      - 108,843
      - 13,405
      - ``route-9.rst``, ``release-1.4.rst``
+   * - route-10 (starts 1 and 2)
+     - ad00587 and db2d816; clean clones beside the locked files, empty build folders, 12 threads
+     - stopped in the floorplan stage: STA-0562 on the floorplan SDC (the BIST write bound lost its start registers in the scan swap), then signal 11 in the timer with the bound through nets; fixed in 5a126d0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route-10.rst`` (First starts)
+   * - route-10
+     - 5a126d0 (79720e6 pulled in before the ECO stage: testbench, documents and make targets only); clean clone beside the locked files, empty build folder, 12 threads
+     - GDS, ECO stage (3 cells, routed at its first attempt), whole sign-off and a second with the release bars: SIGNOFF PASS (the repairs of release 1.4)
+     - +6.6 (sign-off, func SS)
+     - 0
+     - +4.8 (FF), both modes
+     - 0 (global route)
+     - 0 router markers; deck 0
+     - 109,875
+     - 13,527
+     - ``route-10.rst``
 
 CI times
 ========
