@@ -10,7 +10,7 @@ The picture shows the signed-off database of run route-10, the repairs of releas
 
 The repairs of release 1.4 are **signed off** by run route-10 (`runs/route-10.rst`): one `make signoff RECORD=1 RELEASE=1 THREADS=12` from an empty build folder in a fresh clone of commit `5a126d0` beside the locked files, with the testbench, document and make-target commits up to `79720e6` pulled in before the ECO stage (no input of a layout stage changed). Its recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), its release run (`--release`) **SIGNOFF PASS** with 30 passed (`lock` and `record` 18 of 18 included), and all 9 steps of the project checks passed. Every figure below is route-10's unless a row names another run; `runs/signoff.csv` holds them. Release 1.4 (run route-9) is tag `v1.4`, commit `8b1a011`, built from `55eff70`; release 1.3 (run route-8) is commit `3268510`.
 
-The repairs, each with a testbench run or check that fails without it (review rows F1 to F4): a symbol that started just after a set's last write was sent as zeros (a set now stays in flight until its buffer is valid, `+test=select_after_set`); two STATUS beats inside one subcarrier hung the layer stream (requests now wait as a count of up to 15, `+test=status_pair`); the BIST capture write data had no bound ahead of its request (half a core period, `make bist-bound`); and the testbench ran its clocks 0.04% fast (now 1.17647 and 2.0345 ns). The interface specification, the specification and the integration notes now say what the design does where they were silent or wrong. Setup fell to +6.6 ps and the project's clock-path slew limit is missed on one gated net; both are listed under What is open.
+The runs and checks that cover the repairs are listed in the design review (rows F1 to F4): `+test=select_after_set` (a symbol that starts 0 to 20 cycles after a set's last beat, with a select pending, reads the old buffer or the new set), `+test=status_pair` (two STATUS beats inside one subcarrier, alone or around a SELECT, LAMBDA, STATUS or BIST_START), `make bist-bound` (the BIST write address and data reach cal_clk within half a core period) and the testbench's clocks at 1.17647 and 2.0345 ns. Setup stands at +6.6 ps, and the project's clock-path slew limit is missed on one gated net; both are listed under What is open.
 
 ## Targets
 
