@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan gp place cts route final check-floorplan picture picture-routed \
-        bumps early test-checks scan-shift vt-mix bist-bound figures input-hold signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
+        bumps early test-checks scan-shift vt-mix clock-slew bist-bound figures input-hold signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -203,6 +203,26 @@ clock-report:
 	    if wait $${pids[$$corner]}; then echo "clock-report: $$corner in $(OUT)/clock_$$corner.json"; \
 	    else status=1; echo "clock-report: $$corner failed"; grep -h 'FAIL\|Error' $(OUT)/clock_$$corner.log; fi; \
 	done; \
+	exit $$status
+
+# Every clock-path pin of a finished sign-off run against the constraints'
+# clock-path transition limit, in both modes at every corner, one session each
+# side by side; fails on any pin over the limit (scripts/clock_slew.tcl).
+.PHONY: clock-slew
+clock-slew:
+	mkdir -p $(OUT)
+	declare -A pids; status=0; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	    ODB=$(CLOCK_RUN)/layout/final.odb SPEF=$(CLOCK_RUN)/parasitics/$$corner.spef CORNER=$$corner \
+	        SDC=constraints/$$mode.sdc openroad -exit -no_splash -threads 1 scripts/clock_slew.tcl \
+	        > $(OUT)/clock_slew_$${mode}_$$corner.log 2>&1 & \
+	    pids[$$mode$$corner]=$$!; \
+	done; done; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	    wait $${pids[$$mode$$corner]} || status=1; \
+	    grep -h 'clock-slew: \(PASS\|FAIL\|  \)' $(OUT)/clock_slew_$${mode}_$$corner.log | head -n 12 \
+	        || { status=1; echo "clock-slew: $$mode $$corner gave no verdict"; tail -n 5 $(OUT)/clock_slew_$${mode}_$$corner.log; }; \
+	done; done; \
 	exit $$status
 
 # Worst hold slack of each input interface of a finished sign-off run, one

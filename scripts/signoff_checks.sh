@@ -83,6 +83,14 @@ if after; then
     step views-case make --no-print-directory check-views-case VARIANT="$variant"
 fi
 
+# ---------------------------------------------------------------- clock slew
+# Every clock-path pin of the signed-off layout against the constraints'
+# clock-path transition limit, both modes, every corner, on the sign-off's own
+# extraction (make clock-slew).
+if after; then
+    step clock-slew make --no-print-directory clock-slew VARIANT="$variant"
+fi
+
 # ---------------------------------------------------------------- power
 # The gate-level build and the virus activity of the views are reused, so only
 # the sustained run is simulated again.
