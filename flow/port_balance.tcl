@@ -126,6 +126,17 @@ proc new_leaf_for {leaf_name group mean} {
             if {$above eq ""} {
                 break
             }
+            # A new leaf buffer loads the net it hangs on. Only a net driven
+            # by a buffer, and not refused by the slew guard, may take one: a
+            # clock gate's output or a port net is left as the tree built it.
+            set above_net [[$stage findITerm A] getNet]
+            set above_driver [$above_net getFirstOutput]
+            if {$above_driver eq "NULL" || ![regexp {^BUF} [[[$above_driver getInst] getMaster] getName]]} {
+                break
+            }
+            if {[dict exists $::port_balance_refused [$above_net getName]]} {
+                continue
+            }
             set estimate [expr {$above + $stage_delay}]
             if {abs($estimate - $mean) < $best} {
                 set best [expr {abs($estimate - $mean)}]
@@ -138,6 +149,11 @@ proc new_leaf_for {leaf_name group mean} {
             return $count
         }
     } else {
+        if {[dict exists $::port_balance_refused $leaf_name]} {
+            puts [format "post_cts: %d registers stay %+.1f ps from the mean on %s, refused by the slew guard: %s" \
+                      $count [expr {$arrival - $mean}] $leaf_name $names]
+            return $count
+        }
         set target $leaf
     }
     set name "clkleaf_port_[llength [$block getInsts]]"
@@ -148,9 +164,13 @@ proc new_leaf_for {leaf_name group mean} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $target
     [$buffer findITerm Y] connect $net
+    set moves {}
     foreach member $group {
-        [lindex $member 0] connect $net
+        set iterm [lindex $member 0]
+        lappend moves [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        $iterm connect $net
     }
+    lappend ::port_balance_added [list $name [$target getName] $moves]
     puts [format "post_cts: %d registers %+.1f ps from the mean get %s on %s" $count \
               [expr {$arrival - $mean}] $name [$target getName]]
     return 0
@@ -328,6 +348,75 @@ proc balance_port_registers {margin reach {span_limit 0} {load_limit 0} {new_lea
     return $missed
 }
 
+# ---------------------------------------------------------------- slew guard
+
+# The tree stage and the leaf pass have repaired the clock slew before the
+# balance runs, so a leaf buffer that the balance adds must not undo it: its
+# input loads the net it hangs on, and several of them on one net can slow
+# every pin of that net. After each round, every net that took a new leaf
+# buffer is read again (SS, placement parasitics); where a pin of that net or
+# of the new leaf is over limit_ps, the round's new buffers on that net are
+# taken out, their registers go back to their leaves, and the net is refused
+# as a target for the rest of the stage. Returns the number taken out.
+set ::port_balance_refused [dict create]
+set ::port_balance_added {}
+
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || $pin eq "NULL"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && abs($slew) < 1e20 && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc guard_new_leaf_slew {limit_ps} {
+    set block [ord::get_db_block]
+    set by_target [dict create]
+    foreach added $::port_balance_added {
+        dict lappend by_target [lindex $added 1] $added
+    }
+    set removed 0
+    dict for {target_name entries} $by_target {
+        set target [$block findNet $target_name]
+        set worst [net_worst_slew $target]
+        foreach added $entries {
+            set leaf [$block findNet "[lindex $added 0]_net"]
+            if {$leaf ne "NULL"} {
+                set worst [expr {max($worst, [net_worst_slew $leaf])}]
+            }
+        }
+        if {$worst <= $limit_ps} {
+            continue
+        }
+        foreach added $entries {
+            lassign $added name - moves
+            foreach move $moves {
+                lassign $move inst_name pin_name old_net
+                [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet $old_net]
+            }
+            set leaf [$block findNet "${name}_net"]
+            odb::dbInst_destroy [$block findInst $name]
+            odb::dbNet_destroy $leaf
+            incr removed
+        }
+        dict set ::port_balance_refused $target_name 1
+        puts [format "post_cts: slew guard: %s reads %.1f ps with %d new leaf buffers (limit %.0f ps), taken out" \
+                  $target_name $worst [llength $entries] $limit_ps]
+    }
+    set ::port_balance_added {}
+    return $removed
+}
+
 # Spread of the port registers' clock arrivals about their clock's mean, as
 # sign-off judges it (limit: 5% of the period), worst registers first.
 proc report_port_spread {title limit {worst 5}} {
@@ -377,17 +466,22 @@ proc report_port_spread {title limit {worst 5}} {
 # With new_rounds given, only the first new_rounds rounds add leaf buffers: a
 # leaf buffer hung high up a branch loads that net and delays every leaf below
 # it, so later rounds only move registers between existing leaves.
-proc run_port_balance {rounds margin reach {span_limit 0} {load_limit 0} {new_rounds -1}} {
+proc run_port_balance {rounds margin reach {span_limit 0} {load_limit 0} {new_rounds -1} {slew_limit 60}} {
     set ::clock_tree_built 1
     source $::env(PRECODER_SDC)
     estimate_parasitics -placement
     report_port_spread "before the balance" 58.8
     for {set round 0} {$round < $rounds} {incr round} {
         set new_leaves [expr {$new_rounds < 0 || $round < $new_rounds}]
+        set ::port_balance_added {}
         set missed [balance_port_registers $margin $reach $span_limit $load_limit $new_leaves]
         global_connect
         detailed_placement
         estimate_parasitics -placement
+        if {[guard_new_leaf_slew $slew_limit] > 0} {
+            detailed_placement
+            estimate_parasitics -placement
+        }
         report_port_spread "round [expr {$round + 1}]" 58.8
     }
     source $::env(PRECODER_SDC)

@@ -154,6 +154,61 @@ proc macro_launch_arrivals {inst clock_pin port} {
 # small input), taken from trial trees, and a second round moves the buffers
 # that missed the aim by their miss.
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- register tree root
+
+# The tree builder pads the free registers' tree with a chain of delay
+# buffers ahead of its root (clkport_core_clk_net_regs), to meet the gated
+# subtrees as it built them. The gates are hung on new taps below (gated
+# subtrees), which bring them to the free registers wherever those arrive,
+# so the full padding only makes every register late. REGISTER_CHAIN_CUT of
+# its buffers next to the root are taken out. Two is what this design's gates
+# can follow: on the tree of run route-10's placement, two came out (free
+# registers 472.1 -> 428.5 ps at SS, placement parasitics), and two gates of
+# u_output were then at the edge of the taps within reach; their subtrees
+# ended within -53.3 to +17.4 ps of the free registers, where with the whole
+# chain the registers came 44 ps later.
+# cal_clk's tree, with two delay buffers in all, is left as built.
+set chain_cut 2
+foreach root_name {clkport_core_clk_net_regs} {
+    set root_net [$block findNet $root_name]
+    if {$root_net eq "NULL"} {
+        utl::error FLW 962 "no register tree root $root_name"
+    }
+    set root_driver [$root_net getFirstOutput]
+    if {$root_driver eq "NULL"} {
+        continue
+    }
+    set root_buffer [$root_driver getInst]
+    set chain {}
+    set net [[$root_buffer findITerm A] getNet]
+    while {$net ne "NULL" && [regexp {^delaynet_} [$net getName]]} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        set driver [$net getFirstOutput]
+        if {$loads != 1 || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set cut [expr {min($chain_cut, [llength $chain] - 1)}]
+    if {$cut < 1} {
+        puts "post_cts: [$root_net getName], [llength $chain] delay buffers ahead of its root, none taken out"
+        continue
+    }
+    set above [[[lindex $chain [expr {$cut - 1}]] findITerm A] getNet]
+    [$root_buffer findITerm A] disconnect
+    foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    [$root_buffer findITerm A] connect $above
+    puts "post_cts: [$root_net getName], $cut of [llength $chain] delay buffers ahead of its root taken out, root on [$above getName]"
+}
 set dbu [$block getDbUnitsPerMicron]
 set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 80.0}]
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -185,7 +240,9 @@ foreach entry $::macro_clock_pins {
 
 # Tap for each macro: predicted arrival closest to the aim, not later than
 # 10 ps past it; a tap that another macro uses counts 15 ps more.
-proc place_macro_buffers {entries tap_lists} {
+# With reach (um) above 0, only taps within reach are taken, and an entry
+# that none serves is left with its buffer unconnected.
+proc place_macro_buffers {entries tap_lists {reach 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set used [dict create]
     foreach entry $entries {
@@ -196,6 +253,9 @@ proc place_macro_buffers {entries tap_lists} {
         foreach tap [dict get $tap_lists $net_name] {
             lassign $tap net arrival x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$reach > 0 && $distance > $reach} {
+                continue
+            }
             set predicted [expr {$arrival + 30.0 + $slope * $distance + $correction}]
             if {[dict exists $used [$net getName]]} {
                 set predicted [expr {$predicted + 15.0 * [dict get $used [$net getName]]}]
@@ -209,12 +269,19 @@ proc place_macro_buffers {entries tap_lists} {
                 set best $tap
             }
         }
+        set input [$buffer findITerm A]
+        if {$best eq "" && $reach > 0} {
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            puts [format "post_cts: %s/%s, no tap within %.0f um for aim %.1f ps" $inst_name $pin_name $reach $target]
+            continue
+        }
         if {$best eq ""} {
             set best [list [[ord::get_db_block] findNet $net_name] 0.0 $pin_x $pin_y]
         }
         lassign $best net arrival x y
         dict incr used [$net getName]
-        set input [$buffer findITerm A]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
@@ -321,8 +388,23 @@ proc clock_nets_above {iterm} {
     return $nets
 }
 
+# The tap for each gate comes from the same delay model as the macros', but
+# the model does not hold for a gate far from its tap, and each gate buffer
+# loads the tap it hangs on, which moves the other gates on that tap: taken
+# in two open rounds, run route-10's tree stage ended its gated subtrees at
+# -58.3 to +78.2 ps, where the tree builder had left them at +15.0 to
+# +78.1 ps. The re-tap is therefore a closed loop. Taps lie within
+# GATE_TAP_REACH um of the gate; after each round every gate's registers are
+# read against the free registers, the miss is added to the gate's
+# correction, and the best tap seen so far is kept for each gate, its
+# original net among them. After the last round each gate goes to its best
+# place, and the subtrees are read and reported once more.
+set gate_reach 80.0
+set gate_rounds 4
 set gate_entries {}
 set gate_index 0
+set gate_best [dict create]
+set gate_home [dict create]
 foreach root_name [dict keys $tap_lists] {
     set root [$block findNet $root_name]
     set free_mean [register_mean $root]
@@ -336,6 +418,8 @@ foreach root_name [dict keys $tap_lists] {
         }
         set clock_pin [$gate findITerm CLK]
         set arrival [get_property [sta::find_pin "[$gate getName]/CLK"] arrival_max_rise]
+        dict set gate_home [$gate getName] [[$clock_pin getNet] getName]
+        dict set gate_best [$gate getName] [list "" 0 0 [expr {$gated_mean - $free_mean}]]
         set buffer [odb::dbInst_create $block $buffer_master "gate_clkbuf_$gate_index"]
         set clock_net [odb::dbNet_create $block "gate_clknet_$gate_index"]
         $clock_net setSigType CLOCK
@@ -358,17 +442,88 @@ dict for {root_name taps} $tap_lists {
     }
     dict set gate_taps $root_name $fresh
 }
+
+# A gate whose buffer has no input (no tap within reach) is clocked from its
+# own net again for the reading, so that the round sees the tree as it is.
+proc gate_connect_home {gate_name buffer home_name} {
+    set block [ord::get_db_block]
+    set clock_pin [[$block findInst $gate_name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $home_name]
+}
+
+proc gate_connect_buffer {gate_name buffer} {
+    set clock_pin [[[ord::get_db_block] findInst $gate_name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$buffer findITerm Y] getNet]
+}
+
+set gate_open $gate_entries
+for {set round 1} {$round <= $gate_rounds && [llength $gate_open] > 0} {incr round} {
+    place_macro_buffers $gate_open $gate_taps $gate_reach
+    foreach entry $gate_open {
+        lassign $entry gate_name - - buffer
+        if {[[$buffer findITerm A] getNet] eq "NULL"} {
+            gate_connect_home $gate_name $buffer [dict get $gate_home $gate_name]
+        } else {
+            gate_connect_buffer $gate_name $buffer
+        }
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set next {}
+    set open {}
+    foreach entry $gate_entries {
+        lassign $entry gate_name pin_name root_name buffer target correction slope
+        set gate [$block findInst $gate_name]
+        set free_mean [register_mean [$block findNet $root_name]]
+        set deviation [expr {[register_mean [[$gate findITerm GCLK] getNet]] - $free_mean}]
+        set tap [[$buffer findITerm A] getNet]
+        set tap_name [expr {$tap eq "NULL" ? "" : [$tap getName]}]
+        lassign [$buffer getLocation] x y
+        if {abs($deviation) < abs([lindex [dict get $gate_best $gate_name] 3])} {
+            dict set gate_best $gate_name [list $tap_name $x $y $deviation]
+        }
+        puts [format "post_cts: gate round %d: %s from %s, registers %+.1f ps from the free registers (best %+.1f)" \
+                  $round $gate_name [expr {$tap_name eq "" ? "its own net" : $tap_name}] $deviation \
+                  [lindex [dict get $gate_best $gate_name] 3]]
+        # the model's miss counts only where a tap was taken
+        if {$tap_name ne ""} {
+            set correction [expr {$correction + $deviation}]
+        }
+        set entry [list $gate_name $pin_name $root_name $buffer $target $correction $slope]
+        lappend next $entry
+        if {abs($deviation) > 15.0} {
+            lappend open $entry
+        }
+    }
+    # gates within 15 ps keep their tap; the others are placed again
+    set gate_entries $next
+    set gate_open $open
+}
+foreach entry $gate_entries {
+    lassign $entry gate_name - - buffer
+    lassign [dict get $gate_best $gate_name] tap_name x y deviation
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    if {$tap_name eq ""} {
+        gate_connect_home $gate_name $buffer [dict get $gate_home $gate_name]
+        puts [format "post_cts: %s stays on %s (%+.1f ps)" $gate_name [dict get $gate_home $gate_name] $deviation]
+    } else {
+        $input connect [$block findNet $tap_name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        gate_connect_buffer $gate_name $buffer
+        puts [format "post_cts: %s from %s (%+.1f ps when read)" $gate_name $tap_name $deviation]
+    }
+}
 if {[llength $gate_entries] > 0} {
-    place_macro_buffers $gate_entries $gate_taps
     global_connect
     detailed_placement
     estimate_parasitics -placement
-    set gate_entries [check_macro_clocks $gate_entries]
-    place_macro_buffers $gate_entries $gate_taps
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-    check_macro_clocks $gate_entries
 }
 remove_idle_clock_buffers
 foreach root_name [dict keys $tap_lists] {

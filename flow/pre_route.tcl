@@ -44,8 +44,22 @@ estimate_parasitics -placement
 # balance had filled, which moves their arrivals: the balance runs again, to a
 # tighter margin (35 ps against sign-off's 5% of the period, 58.8 ps), since
 # routed wires move the arrivals once more.
+# A new leaf buffer may hang only on a buffer's net, and the slew guard takes
+# out any that slows a net past 60 ps (flow/port_balance.tcl).
 source [file join [file dirname [file normalize [info script]]] port_balance.tcl]
 run_port_balance 3 35 60 30 500 1
+remove_idle_clock_buffers
+
+# The balance moves registers between leaves after the leaf pass has centred
+# them, and on run route-10 left a leaf buffer 40 um from the registers that
+# it then drove (52 ps at TT on their clock pins, against 23 ps on route-9).
+# Leaf drivers are centred once more, and the slew repair runs again over
+# every clock pin, so that no membership change is left unrepaired.
+centre_leaf_drivers 8
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repeat_long_clock_inputs 65
 remove_idle_clock_buffers
 estimate_parasitics -placement
 report_leaves "before routing" 12
