@@ -54,6 +54,18 @@ proc leaf_shape {net} {
                 distance [expr {(abs($driver_x - $centre_x) + abs($driver_y - $centre_y)) / double($dbu)}]]
 }
 
+# A name for a new clock buffer, PREFIX_N with N the block's cell count, and
+# its net PREFIX_N_net. Cells removed since (idle buffers, the port balance's
+# slew guard) lower the count, so N is raised past any name already taken.
+proc fresh_clock_name {prefix} {
+    set block [ord::get_db_block]
+    set n [llength [$block getInsts]]
+    while {[$block findInst "${prefix}_$n"] ne "NULL" || [$block findNet "${prefix}_${n}_net"] ne "NULL"} {
+        incr n
+    }
+    return "${prefix}_$n"
+}
+
 # ---------------------------------------------------------------- centre
 
 # The tree builder leaves some leaf buffers at the taps of its H-tree, up to
@@ -137,7 +149,7 @@ proc split_leaves {span_limit load_limit bin_size} {
                 incr sum_x $x
                 incr sum_y $y
             }
-            set name "clkleaf_split_[llength [$block getInsts]]"
+            set name [fresh_clock_name clkleaf_split]
             set buffer [odb::dbInst_create $block [$driver getMaster] $name]
             set leaf [odb::dbNet_create $block "${name}_net"]
             $leaf setSigType CLOCK
@@ -230,7 +242,7 @@ proc repeat_long_clock_round {limit_ps} {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
-            set name "clkrepeat_[llength [$block getInsts]]"
+            set name [fresh_clock_name clkrepeat]
             set repeater [odb::dbInst_create $block $driver_master $name]
             set output [odb::dbNet_create $block "${name}_net"]
             $output setSigType CLOCK

@@ -156,7 +156,8 @@ proc new_leaf_for {leaf_name group mean} {
         }
         set target $leaf
     }
-    set name "clkleaf_port_[llength [$block getInsts]]"
+    # fresh_clock_name: flow/clock_leaves.tcl, sourced before this file
+    set name [fresh_clock_name clkleaf_port]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK

@@ -161,13 +161,12 @@ set block [ord::get_db_block]
 # buffers ahead of its root (clkport_core_clk_net_regs), to meet the gated
 # subtrees as it built them. The gates are hung on new taps below (gated
 # subtrees), which bring them to the free registers wherever those arrive,
-# so the full padding only makes every register late. REGISTER_CHAIN_CUT of
-# its buffers next to the root are taken out. Two is what this design's gates
-# can follow: on the tree of run route-10's placement, two came out (free
-# registers 472.1 -> 428.5 ps at SS, placement parasitics), and two gates of
-# u_output were then at the edge of the taps within reach; their subtrees
-# ended within -53.3 to +17.4 ps of the free registers, where with the whole
-# chain the registers came 44 ps later.
+# so the full padding only makes every register late. The chain_cut buffers
+# of the chain next to the root are taken out: two, which moves the free
+# registers about 44 ps earlier at SS and leaves u_output's gates, the
+# furthest from the root, still a tap within reach (gate_reach below). The
+# count fits this netlist's placement: where u_output's gates find no tap
+# within reach, their subtrees stay late (they are reported below).
 # cal_clk's tree, with two delay buffers in all, is left as built.
 set chain_cut 2
 foreach root_name {clkport_core_clk_net_regs} {
@@ -389,16 +388,14 @@ proc clock_nets_above {iterm} {
 }
 
 # The tap for each gate comes from the same delay model as the macros', but
-# the model does not hold for a gate far from its tap, and each gate buffer
-# loads the tap it hangs on, which moves the other gates on that tap: taken
-# in two open rounds, run route-10's tree stage ended its gated subtrees at
-# -58.3 to +78.2 ps, where the tree builder had left them at +15.0 to
-# +78.1 ps. The re-tap is therefore a closed loop. Taps lie within
-# GATE_TAP_REACH um of the gate; after each round every gate's registers are
-# read against the free registers, the miss is added to the gate's
-# correction, and the best tap seen so far is kept for each gate, its
-# original net among them. After the last round each gate goes to its best
-# place, and the subtrees are read and reported once more.
+# the model misses by tens of ps for a gate far from its tap, and each gate
+# buffer loads the tap it hangs on, which moves the other gates on that tap.
+# The re-tap is therefore a closed loop. Taps lie within gate_reach um of the
+# gate; after each round every gate's registers are read against the free
+# registers, the miss is added to the gate's correction, and the best tap
+# seen so far is kept for each gate, its original net among them. After the
+# last round each gate goes to its best place, and the subtrees are read and
+# reported once more.
 set gate_reach 80.0
 set gate_rounds 4
 set gate_entries {}

@@ -51,10 +51,9 @@ run_port_balance 3 35 60 30 500 1
 remove_idle_clock_buffers
 
 # The balance moves registers between leaves after the leaf pass has centred
-# them, and on run route-10 left a leaf buffer 40 um from the registers that
-# it then drove (52 ps at TT on their clock pins, against 23 ps on route-9).
-# Leaf drivers are centred once more, and the slew repair runs again over
-# every clock pin, so that no membership change is left unrepaired.
+# them, which can leave a leaf buffer tens of um from the registers it then
+# drives. Leaf drivers are centred once more, and the slew repair runs again
+# over every clock pin, so that no membership change is left unrepaired.
 centre_leaf_drivers 8
 global_connect
 detailed_placement
