@@ -218,8 +218,9 @@ covers it; run route-9 is release 1.4's clean run.
 =============================
 
 The faults below were found in the signed-off release 1.4 (commit
-``8b1a011``) on legal input or in its constraints and testbench. Each was
-repaired at its cause, and run route-10 is the clean build of the repairs.
+``8b1a011``) on legal input or in its constraints and testbench, and in the layout of their repairs. Each was
+repaired at its cause: run route-10 is the clean build of rows F1 to F4, and
+run route-11 of rows F5 and F6.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
@@ -229,4 +230,6 @@ repaired at its cause, and run route-10 is the clean build of the repairs.
    "F2", "Two STATUS beats inside one subcarrier, also with a SELECT, LAMBDA or BIST_START between them: the second waited in the input register for the first request's issue at the next boundary, which needed the data beats behind it, and the layer stream hung until a reset.", "high", "Commit ad00587: STATUS beats leave the input register at once and up to 15 requests wait for the boundary, where they issue in order, each after the pair before it has been formed. A 16th STATUS beat inside one subcarrier still holds the stream, a limit stated in interface 3.2.", "+test=status_pair, with nothing, a SELECT, a LAMBDA, a third STATUS and a BIST_START between the two (every case stalls on the RTL before the repair); route-10 sign-off bench and gatesim"
    "F3", "The BIST capture write address and data had only the one-period bound of every core_clk to cal_clk path, so they could arrive as late as a request launched one cycle after them, and the agent could take a new request with old data.", "medium", "Commits ad00587 and 5a126d0: their paths into cal_clk are bounded to half a core period in constraints/func.sdc. The scan swap, which rebuilds the registers, removes the bound first and sets it again on the scan twins.", "make bist-bound in CI on the global placement database (fails on the constraints without the bound); route-10 sign-off slack"
    "F4", "The testbench toggled its clocks at 1 ps precision, so core_clk ran at 1.176 ns and cal_clk at 2.034 ns, and the recorded throughput (106.325 per us) and the virus window came from a clock 0.04% fast.", "medium", "Commit 6dd98a1: 1 fs precision in the testbench, the bench settings and the gate-level activity run, so the clocks run at 1.17647 and 2.0345 ns.", "the bench's clock lines (1.176470 and 2.034500 ns) and figures in route-10 sign-off"
-   "F5", "Run route-10's clock report finds 9 clock pins over the SDC's 100 ps clock-path limit at SS (223.8 ps), all loads of u_weight_mem/g_bank[1].read_clk behind one ICGx4 gate: the port balance hung seven BUFx24 buffers for single port registers on the gate's net, five of them in its second round before detailed routing, after the slew repair. Sign-off's electrical check holds pins to the Liberty limit and passes.", "medium", "None in this run, which repairs the faults above and changes no flow step. The second balance must not load a gated net without a slew repair after it.", "make clock-report on run route-10 (runs/route-10.rst, Clock-path slew); listed as open"
+   "F5", "Run route-10's clock report finds 9 clock pins over the SDC's 100 ps clock-path limit at SS (223.8 ps), all loads of u_weight_mem/g_bank[1].read_clk behind one ICGx4 gate: the port balance hung seven BUFx24 buffers for single port registers on the gate's net, five of them in its second round before detailed routing, after the slew repair. Sign-off's electrical check holds pins to the Liberty limit and passes, and no project check read the SDC's limit.", "medium", "Commit 0b46ab3: a new leaf buffer of the port balance hangs only on a buffer's net, never on a clock gate's output, and a slew guard takes out a round's new buffers on any net that they slow past 60 ps (SS, placement parasitics); before routing, the leaf drivers are centred and the slew repair runs again after the balance. Commit f59b393: make clock-slew, a step of the project checks after sign-off, reads every clock-path pin against the constraints' limit in both modes at SS, TT and FF.", "make clock-slew fails on route-10's database (10 of 12,679 clock-path pins over 100 ps at SS) and passes on route-11 (0 of 12,683 over, worst 77.2 ps at FF), in the project checks of its sign-off (runs/route-11.rst, Clock-path slew)"
+   "F6", "Route-10's tree fell behind route-9's from nearly the same netlist: setup +6.6 ps (lane 6's registers 100 ps ahead of the bank-select launch flop), gated subtrees -54.4 to +122.1 ps about the free registers, neighbouring leaves 195.0 ps apart, clock power 10.35 mW, clock slew at TT 52.0 ps. The tree stage hung each clock gate on a tap chosen by a delay model in two open rounds, whose misses reached 81 ps, and each gate buffer loaded taps that other gates shared; route-9's spread came out of the same step by chance. The port balance then loaded three gates' outputs (row F5).", "high", "Commit 0b46ab3: the gate tap step is a closed loop (each gate read back after every round, four at most, taps within 80 um, the best tap seen kept, its own net among them), and two of the seven delay buffers ahead of core_clk's register tree root are taken out, so that the balanced registers arrive earlier; the port balance keeps off gate outputs (row F5).", "trials tap-1 and tap-2 on route-10's placement (gated subtrees -18.0 to +29.6 and -53.3 to +17.4 ps at the tree stage, against -58.3 to +78.2); run route-11 sign-off (SIGNOFF PASS): register insertion 394.9 ps at SS (release 1.4: 413.5), clock slew at TT 23.3 ps (23.4), bank-select paths +47.3 ps; still behind release 1.4 on setup (+11.8 ps, a lane accumulator path), the latest gated subtree (+39.9 ps, span -37.7 to +39.9), neighbouring leaves (144.0 ps), clock power (10.21 mW), listed as open; route-11's tree stage database equals tap-2's byte for byte (runs/route-11.rst)"
+   "F7", "The number of delay buffers taken out ahead of the register tree root is fixed at two. On release 1.4's netlist and placement (trial tap-3) the chain has six, and with two out the four clock gates of u_output find no tap within 80 um early enough: their subtrees stay up to 49.0 ps late and the tree stage ends at setup -42.84 ps. With none out (tap-4) the loop holds that netlist's subtrees within -39.9 to +17.3 ps.", "medium", "None in this run. The count fits the current netlist and placement; it needs to follow what the gates can reach, and a feasibility test by the tap model before the cut, tried on both placements, found even one buffer out infeasible for g_lane[7] where the loop in fact reached it (the model's offset is pessimistic by tens of ps), so it was not taken.", "trials tap-3 and tap-4 (runs/route-11.rst, Trials); listed as open"

@@ -677,11 +677,11 @@ antenna data beats, 2,885.3 to 33,708.8 ns.
 
 ``make activity`` simulates the virus run on the final netlist and writes its
 switching activity over the virus window as the view ``precoder_virus.saif``
-in the build's views folder. On run route-10, OpenSTA's ``read_saif`` takes the
-activity of 359,402 of the netlist's 359,402 pins from this file (100%).
+in the build's views folder. On run route-11, OpenSTA's ``read_saif`` takes the
+activity of 360,874 of the netlist's 360,874 pins from this file (100%).
 
 Power was computed by OpenSTA from each run's activity on the final netlist of
-run route-10 (built from commit ``5a126d0``, the ECO stage's database), with the flow's
+run route-11 (built from commit ``0b46ab3``, the ECO stage's database), with the flow's
 extracted parasitics
 (``6_final.spef``) and the SS Liberty files. The standard-cell power is split
 into four parts that add up to it: switching and internal power of the
@@ -704,13 +704,13 @@ The split is listed below in mW.
 ==================  =========  ===========  =======
 Component           Virus      Sustained    Ratio
 ==================  =========  ===========  =======
-switching, logic    11.32      7.00         1.62
-internal, logic     14.56      9.85         1.48
-clock tree          10.21      7.84         1.30
-leakage             0.79       0.92         0.86
-standard cells      36.87      25.61        1.440
+switching, logic    11.32      7.02         1.61
+internal, logic     14.58      9.87         1.48
+clock tree          10.06      7.71         1.31
+leakage             0.80       0.92         0.86
+standard cells      36.76      25.52        1.440
 macros, estimate    5.53       3.80         1.46
-total               42.41      29.41        1.44
+total               42.29      29.32        1.44
 ==================  =========  ===========  =======
 
 The specification requires the standard-cell power under the virus to exceed
@@ -740,7 +740,7 @@ does not run.
 Leakage does not rise. It is static power (same document, section 2.2), set
 by the logic state at each cell's inputs and not by the toggle rate, and the
 states that the virus leaves behind leak 14% less than those of the sustained
-run. It is 2.1% of the standard-cell power under the virus and 3.6% in the
+run. It is 2.2% of the standard-cell power under the virus and 3.6% in the
 sustained run.
 
 The macro row is an estimate. Under the virus each weight macro sees 0.24
@@ -756,22 +756,22 @@ in all, and this is the macro power that the IR analysis carries.
 
 The sign-off's IR check feeds each supply net at the sources under its eight
 bumps and loads the grid with the power of the sign-off's power check, counted
-over the virus window (signoff/precoder.toml): 84.8 mW at SS in run route-10,
+over the virus window (signoff/precoder.toml): 84.6 mW at SS in run route-11,
 of which 47.8 mW is the macros' estimate. The IR case is the signed-off
-database of run route-10 (the ECO stage's output), and the same sign-off run
+database of run route-11 (the ECO stage's output), and the same sign-off run
 meets setup and hold on it in both modes at SS, TT and FF.
 
 The specification's limit is 3% per rail at 1.25 times the virus power.
 Static drop scales with current, so the measured worst drop times 1.25 is
 held against 3% (18.9 mV), which is the same as the 2.4% (15.1 mV) of
-section 9.2 at the virus power. The worst drops of run route-10 are listed
+section 9.2 at the virus power. The worst drops of run route-11 are listed
 below (estimates, as they rest on the macros' power estimate).
 
 =====  ===============  ================  =====  ===================================
 Rail   Worst drop       Drop x 1.25       Limit  Place (um)
 =====  ===============  ================  =====  ===================================
 VDD    9.7 mV, 1.54%    12.1 mV, 1.92%    3%     195.3, 22.6, south row's east macro
-VSS    12.4 mV, 1.97%   15.5 mV, 2.47%    3%     5.5, 18.0, capture buffer
+VSS    12.4 mV, 1.97%   15.5 mV, 2.46%    3%     5.5, 18.0, capture buffer
 =====  ===============  ================  =====  ===================================
 
 Each worst point lies in a corner of the die whose nearest bump belongs to
@@ -785,7 +785,7 @@ macros and the keep-out). ``scripts/ir_map.py`` generates both pictures
 build's views folder.
 
 .. image:: img/precoder_ir_vdd.png
-   :alt: Static drop of VDD under the virus at SS, run route-10
+   :alt: Static drop of VDD under the virus at SS, run route-11
 
 .. image:: img/precoder_ir_vss.png
-   :alt: Static drop of VSS under the virus at SS, run route-10
+   :alt: Static drop of VSS under the virus at SS, run route-11

@@ -7,7 +7,8 @@ route-5 (``release-1.1.rst``), release 1.2 is run route-7
 (``release-1.2.rst``), release 1.3 is run route-8 (``release-1.3.rst``,
 one ``make signoff`` in an empty build folder) and release 1.4 is run
 route-9 (``release-1.4.rst``, the same); run route-10 (``route-10.rst``) signs off
-the repairs of release 1.4 in the same way; run route-6 (``route-6.rst``) is the first
+the repairs of release 1.4 in the same way, and run route-11 (``route-11.rst``)
+their clock tree built again; run route-6 (``route-6.rst``) is the first
 signed off from one ``make signoff`` in an empty build folder, and run
 route-7 (``route-7.rst``) redid route-6's ECO stage with each port's cell at
 its pin, with every project check passing. Each run below was made at
@@ -299,8 +300,63 @@ run's own record.
      - 109,875
      - 13,527
      - ``route-10.rst``
+   * - tap-1
+     - 0b46ab3 without its register root change (working tree); route-10's placement, 6 threads
+     - tree stage and global route (trial of the closed gate loop and the port balance guard)
+     - +0.016 (global route, setup repair; tree stage -1.33)
+     - 0
+     - +15.010 at the flow's margin (1,613 hold buffers)
+     - 0 (global route)
+     - 
+     - 
+     - 
+     - ``route-11.rst`` (Trials)
+   * - tap-2
+     - 0b46ab3 (the register root change under a trial switch); route-10's placement, 6 threads to the tree stage, 3 at global route
+     - tree stage and global route (tree stage database equal to route-11's)
+     - +0.008 (global route, setup repair; tree stage -1.77)
+     - 0
+     - +15.000 at the flow's margin (315 hold buffers); tree stage -20.40
+     - 0 (global route)
+     - 
+     - 
+     - 
+     - ``route-11.rst`` (Trials)
+   * - tap-3
+     - 0b46ab3 tree stage (names of 3fb401c) on release 1.4's RTL and placement (8b1a011), 4 threads
+     - tree stage (first start stopped in the port balance on a buffer name in use)
+     - -42.84 (tree stage)
+     - 
+     - +14.83 (tree stage)
+     - 
+     - 
+     - 
+     - 
+     - ``route-11.rst`` (Trials)
+   * - tap-4
+     - as tap-3 with no delay buffer taken out, 3 threads
+     - tree stage
+     - -5.52 (tree stage)
+     - 
+     - -24.84 (tree stage)
+     - 
+     - 
+     - 
+     - 
+     - ``route-11.rst`` (Trials)
+   * - route-11
+     - 0b46ab3; clean clone beside the locked files, empty build folder, 12 threads
+     - GDS, ECO stage (30 cells, routed at its first attempt), whole sign-off and a second with the release bars: SIGNOFF PASS (the clock tree of the repairs)
+     - +11.8 (sign-off, func SS)
+     - 0
+     - +0.6 (FF), both modes
+     - 0 (global route)
+     - 0 router markers; deck 0
+     - 110,611
+     - 13,583
+     - ``route-11.rst``
 
 CI times
 ========
 
-The times below were measured on the commits named. ``.ci/run`` on a clean checkout of commit ``de3d942`` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), ``--early`` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that ``c4b30ae`` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of ``d3f65a5``, before these changes, passed in 1,502 s (25.0 min) on the machine alone; ``.ci/run`` on a clean checkout of ``3f32d5e`` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of ``a5883e6``, which runs the same steps as ``de3d942``, passed in 1,220 s (20.3 min), and ``.ci/run`` on a clean checkout of ``5f3cf46`` with an empty HOME in 1,173 s (19.6 min) beside the release 1.2 run, which meets the 20-minute aim (review row H4). CI's own run of ``bddb19d`` passed in 1,101 s (18.4 min). ``.ci/run`` on a clean clone of ``aa26780`` with an empty HOME passed in 1,576 s beside four place-and-route runs (load 18 to 36), a time not comparable with the aim. ``.ci/run`` on a clean clone of ``7581888`` with an empty HOME, which adds ``make bist-bound`` beside the floorplan checks, passed in 955 s (15.9 min) on the otherwise idle machine (global placement step 833 s, ``bist-bound`` 73 s); CI's own run after release 1.4 took 1,365 s.
+The times below were measured on the commits named. ``.ci/run`` on a clean checkout of commit ``de3d942`` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), ``--early`` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that ``c4b30ae`` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of ``d3f65a5``, before these changes, passed in 1,502 s (25.0 min) on the machine alone; ``.ci/run`` on a clean checkout of ``3f32d5e`` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of ``a5883e6``, which runs the same steps as ``de3d942``, passed in 1,220 s (20.3 min), and ``.ci/run`` on a clean checkout of ``5f3cf46`` with an empty HOME in 1,173 s (19.6 min) beside the release 1.2 run, which meets the 20-minute aim (review row H4). CI's own run of ``bddb19d`` passed in 1,101 s (18.4 min). ``.ci/run`` on a clean clone of ``aa26780`` with an empty HOME passed in 1,576 s beside four place-and-route runs (load 18 to 36), a time not comparable with the aim. ``.ci/run`` on a clean clone of ``7581888`` with an empty HOME, which adds ``make bist-bound`` beside the floorplan checks, passed in 955 s (15.9 min) on the otherwise idle machine (global placement step 833 s, ``bist-bound`` 73 s); CI's own run after release 1.4 took 1,365 s, and after route-10 1,025 s. ``.ci/run`` on a clean clone of ``3fb401c`` with an empty HOME passed in 822 s (13.7 min) beside route-11's final and ECO stages.

@@ -4,57 +4,62 @@
 
 ![Routed layout of the precoder](doc/img/precoder_routed.png)
 
-The picture shows the signed-off database of run route-10, the repairs of release 1.4 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them (`scripts/picture.py`).
+The picture shows the signed-off database of run route-11 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them (`scripts/picture.py`).
 
 ## Status
 
-The repairs of release 1.4 are **signed off** by run route-10 (`runs/route-10.rst`): one `make signoff RECORD=1 RELEASE=1 THREADS=12` from an empty build folder in a fresh clone of commit `5a126d0` beside the locked files, with the testbench, document and make-target commits up to `79720e6` pulled in before the ECO stage (no input of a layout stage changed). Its recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), its release run (`--release`) **SIGNOFF PASS** with 30 passed (`lock` and `record` 18 of 18 included), and all 9 steps of the project checks passed. Every figure below is route-10's unless a row names another run; `runs/signoff.csv` holds them. Release 1.4 (run route-9) is tag `v1.4`, commit `8b1a011`, built from `55eff70`; release 1.3 (run route-8) is commit `3268510`.
+The repairs of release 1.4 and their clock tree are **signed off** by run route-11 (`runs/route-11.rst`): one `make signoff RECORD=1 RELEASE=1 THREADS=12` from an empty build folder in a fresh clone of commit `0b46ab3` beside the locked files, with nothing changed in the clone while it ran (13:29:45 to 16:56:36, 3 h 27 min). Its recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), its release run (`--release`) **SIGNOFF PASS** with 30 passed (`lock` and `record` 18 of 18 included), and all 10 steps of the project checks passed, the clock-path slew of every clock pin in both modes at SS, TT and FF among them. Every figure below is route-11's unless a row names another run; `runs/signoff.csv` holds them. Main differs from `0b46ab3` in comments, in the naming of a new clock buffer where a name is already in use (no stage of route-11 met one), and in documents. Run route-10 (commit `5a126d0`) signed off the function repairs (review rows F1 to F4); release 1.4 (run route-9) is tag `v1.4`, commit `8b1a011`, built from `55eff70`.
 
-The runs and checks that cover the repairs are listed in the design review (rows F1 to F4): `+test=select_after_set` (a symbol that starts 0 to 20 cycles after a set's last beat, with a select pending, reads the old buffer or the new set), `+test=status_pair` (two STATUS beats inside one subcarrier, alone or around a SELECT, LAMBDA, STATUS or BIST_START), `make bist-bound` (the BIST write address and data reach cal_clk within half a core period) and the testbench's clocks at 1.17647 and 2.0345 ns. Setup stands at +6.6 ps, and the project's clock-path slew limit is missed on one gated net; both are listed under What is open.
+The tree stage hangs each clock gate on its tap in a closed loop (read back after every round, the best tap kept) and takes two of the delay buffers ahead of core_clk's register tree root out; the port balance no longer hangs leaf buffers on a clock gate's output, and a slew guard takes out any that slows a net; `make clock-slew`, a step of the project checks, holds every clock-path pin to the constraints' 100 ps limit (review rows F5 and F6). Against release 1.4, route-11 keeps the register insertion (394.9 ps at SS against 413.5) and the clock slew at TT (23.3 ps against 23.4), and stays behind it on setup (+11.8 ps against +22.5), the latest gated subtree (+39.9 ps against +35.1), neighbouring leaves (144.0 ps against 103.5), clock power (10.21 mW against 9.92), FF hold (+0.6 ps against +1.80) and hold cells (4,651 against 4,059); each is under What is open with the cause that its run shows.
 
 ## Targets
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.28, clocks at 1.17647 and 2.0345 ns | route-10 sign-off, bench on RTL | met |
-| Bench on RTL, synthesized and final netlists | all runs pass | 16 of 16, 24 of 24 | route-10 sign-off, `bench`, `gatesim` | met |
-| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-10 sign-off, `coverage` | met |
-| Mutants, overall and control | 85% and 70% | 90.0% and 90.0% (5 survivors, none visible at the ports, `runs/route-10.rst`) | route-10 sign-off, `mutants` | met |
-| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6; 7 of 7, with 51 of 30,669 compare points (lane accumulator bits) resting on 64 random runs of 20,000 cycles | route-10 sign-off, `equiv`, `rtl` | met |
-| Synthesized cells | at most 150,000 | 99,868 | route-10 sign-off, `size` | met |
-| Placed cells against the plan | 115,000 within 20% | 109,875 | route-10 sign-off, `placement` | met |
-| Threshold-voltage mix | SLVT at most 32% of cells | 2.33% (2,556 of 109,875; LVT 39,456, RVT 67,863) | route-10 final netlist, `scripts/vt_mix.py` | met |
-| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-10 sign-off, `goals` | met |
-| Setup, every mode and corner | 0 ps | +6.6 ps (func, SS) | route-10 sign-off, `slack` | met |
-| Hold, every mode and corner | 0 ps | +4.8 ps (FF), +10.2 ps (TT), +11.0 ps (SS) | route-10 sign-off, `slack` | met |
-| Port register skew, core_clk | 58.8 ps | 34.7 ps (SS), 28.4 (TT), 25.3 (FF) | route-10 sign-off, `clocks` | met |
-| Port register skew, cal_clk | 101.7 ps | 5.8 ps (SS) | route-10 sign-off, `clocks` | met |
-| Clock slew at typical | 60 ps | 52.0 ps | route-10 sign-off, `clocks` | met |
-| Clock-path slew, every corner (constraints) | 100 ps | 223.8 ps at SS, 183.0 at TT, 170.1 at FF, 9 pins over, all on `u_weight_mem/g_bank[1].read_clk` | route-10, `make clock-report` | missed |
-| Slew, capacitance, port buffers | clean | clean (worst slew 286.9 ps at SS against 320 ps), 0 ports without a buffer | route-10 sign-off, `electrical` | met |
-| Routing, router's checker | 0 markers | 0 | route-10 sign-off, `routing` | met |
-| LVS | clean | 7 of 7 items | route-10 sign-off, `lvs` | met |
-| DRC | clean | 0 markers of the judged rules; 58,767 markers of rules that stock blocks break are not judged | route-10 sign-off, `drc` | met |
-| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.54% (9.7 mV), VSS 1.97% (12.4 mV) (estimate, macro power) | route-10 sign-off, `ir` | met |
-| Virus power at SS | | 84.8 mW: macros 47.8 mW (estimate), internal 48.4, switching 14.3, clock tree 10.3, leakage 2.2 mW | route-10 sign-off, `power` | recorded |
-| Virus against sustained cell power | at least 1.15 times | 1.440 | route-10, `scripts/power_ratio.sh` | met |
-| Utilization | 54% at the start | 57.1% routed | route-10 sign-off, `placement` | met |
-| Scan chains | 16 chains, every flop | 16 chains, 9,619 flops, shift simulation passes | route-10, `scripts/scan_shift.py` | met |
-| Four-state reset | no unknown control output | none unknown | route-10, `make fourstate` | met |
-| Hand-off views read back | ports match, model within 5 ps of flat | passed | route-10, `make check-views` | met |
-| Flow time | one clean build to the last check within 6 h | 4 h 8 min at 12 threads | route-10 | met |
-| CI time | about 20 min | 15.9 min (955 s), `.ci/run` on a clean clone of `7581888` with an empty HOME, the machine otherwise idle; CI's own run after release 1.4 took 22.8 min (1,365 s) | CI | met on the latest run |
+| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.28, clocks at 1.17647 and 2.0345 ns | route-11 sign-off, bench on RTL | met |
+| Bench on RTL, synthesized and final netlists | all runs pass | 16 of 16, 24 of 24 | route-11 sign-off, `bench`, `gatesim` | met |
+| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-11 sign-off, `coverage` | met |
+| Mutants, overall and control | 85% and 70% | 90.0% and 90.0% (route-10's 5 survivors, none visible at the ports, `runs/route-10.rst`) | route-11 sign-off, `mutants` | met |
+| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6; 7 of 7, with 52 of 30,669 compare points (lane accumulator bits) resting on 20,000 random cycles | route-11 sign-off, `equiv`, `rtl` | met |
+| Synthesized cells | at most 150,000 | 99,868 | route-11 sign-off, `size` | met |
+| Placed cells against the plan | 115,000 within 20% | 110,611 | route-11 sign-off, `placement` | met |
+| Threshold-voltage mix | SLVT at most 32% of cells | 2.39% (2,647 of 110,611; LVT 39,445, RVT 68,519) | route-11 final netlist, `scripts/vt_mix.py` | met |
+| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-11 sign-off, `goals` | met |
+| Setup, every mode and corner | 0 ps | +11.8 ps (func, SS, inside lane 6's accumulator) | route-11 sign-off, `slack` | met |
+| Hold, every mode and corner | 0 ps | +0.6 ps (FF, a macro write data pin), +21.6 ps (TT), +25.3 ps (SS) | route-11 sign-off, `slack` | met |
+| Port register skew, core_clk | 58.8 ps | 41.6 ps (SS), 31.2 (TT), 25.5 (FF) | route-11 sign-off, `clocks` | met |
+| Port register skew, cal_clk | 101.7 ps | 5.6 ps (SS) | route-11 sign-off, `clocks` | met |
+| Clock slew at typical | 60 ps | 23.3 ps | route-11 sign-off, `clocks` | met |
+| Clock-path slew, every clock pin, both modes, every corner (constraints) | 100 ps | 75.0 ps at SS, 74.0 at TT, 77.2 at FF, 0 of 12,683 pins over | route-11, `make clock-slew` (fails on route-10: 10 pins over, 223.8 ps) | met |
+| Slew, capacitance, port buffers | clean | clean (worst slew 273.3 ps at SS against 320 ps), 0 ports without a buffer | route-11 sign-off, `electrical` | met |
+| Routing, router's checker | 0 markers | 0 | route-11 sign-off, `routing` | met |
+| LVS | clean | 7 of 7 items | route-11 sign-off, `lvs` | met |
+| DRC | clean | 0 markers of the judged rules; 58,912 markers of rules that stock blocks break are not judged | route-11 sign-off, `drc` | met |
+| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.54% (9.7 mV), VSS 1.97% (12.4 mV) (estimate, macro power) | route-11 sign-off, `ir` | met |
+| Virus power at SS | | 84.6 mW: macros 47.8 mW (estimate), internal 48.3, switching 14.3, clock tree 10.2, leakage 2.2 mW | route-11 sign-off, `power` | recorded |
+| Virus against sustained cell power | at least 1.15 times | 1.440 | route-11, `scripts/power_ratio.sh` | met |
+| Utilization | 54% at the start | 57.2% routed | route-11 sign-off, `placement` | met |
+| Scan chains | 16 chains, every flop | 16 chains, 9,619 flops, shift simulation passes | route-11, `scripts/scan_shift.py` | met |
+| Four-state reset | no unknown control output | none unknown | route-11, `make fourstate` | met |
+| Hand-off views read back | ports match, model within 5 ps of flat | passed | route-11, `make check-views` | met |
+| Flow time | one clean build to the last check within 6 h | 3 h 27 min at 12 threads | route-11 | met |
+| CI time | about 20 min | 13.7 min (822 s), `.ci/run` on a clean clone of `3fb401c` with an empty HOME, beside route-11's final and ECO stages; CI's own run after route-10 took 17.1 min (1,025 s) | CI | met on the latest run |
 
 ## What is open
 
-- Clock-path slew: the project's SDC holds clock paths to 100 ps at every corner, and 9 clock pins of route-10 exceed it (223.8 ps at SS), all loads of one gated net, `u_weight_mem/g_bank[1].read_clk`. The port balance hangs BUFx24 buffers for single port registers on the gate's output (seven here, five of them in its second round before detailed routing, after the slew repair). Sign-off's `electrical` check, which holds pins to the Liberty limit, passes. The second balance must not load a gated net without a slew repair after it (`runs/route-10.rst`, Clock-path slew).
-- Setup margin of +25 ps at SS (an aim of release 1.4): +6.6 ps on the bank-select path (review row C14), whose launch flop is clocked 100 ps after lane 6's registers; route-9 reached +22.5 ps. Trial margin-1 of release 1.4 (a 30 ps repair margin) was not taken further (review row R4).
-- A shallower core_clk tree (aims of release 1.4, left until these repairs were closed): port register insertion 423.7 ps at SS (aim at most 320), the delay buffer chain ahead of the register root (review row C10), gated subtrees -54.4 to +122.1 ps about the free registers (aim within 25), neighbouring leaves up to 195.0 ps apart (aim 60), clock power 10.35 mW. Trial clone-1's gate tap step needs rewriting first (review row R3).
-- ECO stage with nothing to edit: route-10's ECO stage moved one port cell back to its pin, resized one cell and added one hold buffer, and rerouted 493 nets in 48.6 min (aim under 15 min, review row M1).
-- FF hold of at least +5 ps: +4.8 ps inside the RLS engine; hold cells 3,920 (439 on macro inputs).
-- The tree stages of two builds were not compared byte for byte.
+- Figures of release 1.4 that route-11 does not reach (review row F6; causes in `runs/route-11.rst`):
+  - Setup +11.8 ps at SS against +22.5 ps (aim +25). The worst path now runs inside lane 6's accumulator (`g_three.k1_high[5]` to `accumulator_real[30]`), whose two registers are clocked 7 ps apart: a logic path, which the flow repairs to a margin of 0 ps (review row R4), and not the clock tree; the bank-select launch flops read +47.3 ps (project STA on sign-off's SS extraction). A setup repair margin (trial margin-1 of release 1.4) was not taken into this run.
+  - The latest gated subtree +39.9 ps about the free registers at SS against +35.1 ps (route-11: -37.7 to +39.9 ps, a span of 77.6 ps against release 1.4's 102.1; aim within 25). The closed loop runs at the tree stage, which ended within -53.3 to +17.4 ps (placement parasitics); the leaf pass, its repeaters and the routed wires moved five subtrees past +35.1 ps afterwards (`u_output/g_entry[0]`, `u_rls/g_state[5]`, lanes 2 and 3, `u_output/u_output_gate`).
+  - Neighbouring leaves up to 144.0 ps apart against 103.5 ps (aim 60): one leaf of lane 0 (`clkleaf_split_111257_net`, 6 registers, 524.6 ps) stands behind three repeaters in series that the slew repair put on the 100 um wire from its parent after the leaf split had placed its bin far from it.
+  - Clock power 10.21 mW against 9.92 mW.
+  - FF hold +0.6 ps against +1.80 ps (aim +5) and hold cells 4,651 (1,330 on macro pins) against 4,059 (709; aim at most 2,611): the macro clock taps are still chosen in two open rounds by a delay model (misses of -86.3 to +75.7 ps in route-11's tree stage), and the ECO stage repaired the write data pins of `u_weight_mem/g_bank[1].u_high` with 24 buffers to +5.1 ps in its own view, where sign-off reads +0.6 ps on the same pin after the stage's reroute of 2,594 nets (review row R2).
+- The count of delay buffers taken out ahead of the register tree root is fixed at two, which suits this netlist and placement: on release 1.4's (trial tap-3) u_output's four gates found no tap within reach and stayed up to 49.0 ps late (review row F7).
+- The shallower core_clk tree of release 1.4's aims: register insertion 394.9 ps at SS (aim at most 320; 305.9 ps at TT), gated subtrees within 25 ps, neighbouring leaves within 60 ps.
+- ECO stage with nothing to edit: route-11's ECO stage added or resized 29 cells (24 hold buffers among them), moved one port cell back to its pin and rerouted 2,594 nets in 40.3 min (aim under 15 min, review row M1).
 - The global route stage's hold repair stops with ODB-1200 on some inputs (a fault of the repair command, worked round by `flow/hold_guard.tcl`, review row C12); open upstream.
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` have nothing to judge.
+
+The clock-path slew limit of the constraints is met (0 of 12,683 clock-path pins over 100 ps, `make clock-slew`), and two builds' tree stages compare equal (route-11's tree stage database equals trial tap-2's byte for byte). No ECO script or metal patch was written for these repairs; the flow's own ECO stage is the only one.
 
 ## Known weaknesses
 
@@ -62,7 +67,7 @@ The runs and checks that cover the repairs are listed in the design review (rows
 - The testbench treats a weight or capture set error near a STATUS request as uncertain for the next request only. In a probe, three requests within about 10 cycles of a bad set's `weight_tlast` gave a false failure, since the third may legally show the error; no run of the bench makes that stimulus.
 - The RTL assertions in `prc_weight_write` and `prc_sequencer` are evaluated before reset has acted. Under random initialization, `+test=reset` with seeds 8 and 10 (not in the run list) stopped on them in probes.
 - The locked four-state testbench (`tb/fourstate_tb.sv`) still toggles its clocks at 1 ps precision, so its core_clk runs at 1.176 ns. It checks only the values after reset.
-- Hold at FF is met by +4.8 ps (`runs/route-10.rst`). A top that times the block flat should keep margin there, and at the layer stream's inputs (7.1 ps at FF).
+- Hold at FF is met by +0.6 ps at a macro write data pin (`runs/route-11.rst`). A top that times the block flat should keep margin there, and at the layer stream's inputs (11.8 ps at FF, `make input-hold`).
 - The RLS update pipeline accepts one update every 2 cycles (specification, section 6.4), so each stage's multipliers are idle every second cycle.
 - The Liberty models carry no on-chip variation, and their output hold arcs are the late clock-to-output arcs. The chip should time hold at this block's outputs on its netlist.
 - The macros have typical-only, abstract timing views and no power model; every IR and power figure that includes them is an estimate, and the IR drop is pessimistic on the macros' share (specification, section 9.4).
