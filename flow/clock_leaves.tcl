@@ -90,16 +90,80 @@ proc centre_leaf_drivers {distance_limit} {
 
 # ---------------------------------------------------------------- split
 
+# Arrival at a net's driver output (SS, as last estimated), or "" unknown
+proc net_driver_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
+        return ""
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) >= 1e20} {
+        return ""
+    }
+    return $arrival
+}
+
+# The net that a split bin's new leaf buffer hangs on: the leaf's parent or a
+# sibling of it (a buffer's net on the same net above, so at the same depth
+# and under the same clock gates), whichever has its driver nearest the bin,
+# among those whose driver arrival lies within 10 ps of the parent's. A bin
+# hung on a far parent gets a long input wire, which the slew repair then
+# cuts with repeaters in series, each a stage later than its neighbours.
+proc split_parent {parent bin_x bin_y} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        return $parent
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    set parent_arrival [net_driver_arrival $parent]
+    if {$above eq "NULL" || $parent_arrival eq ""} {
+        return $parent
+    }
+    lassign [$driver getAvgXY] found x y
+    set best $parent
+    set best_distance [expr {abs($x - $bin_x) + abs($y - $bin_y)}]
+    foreach iterm [$above getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sibling [$iterm getInst]
+        if {![regexp {^(BUF|CLKBUF)} [[$sibling getMaster] getName]]} {
+            continue
+        }
+        set output [$sibling findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set arrival [net_driver_arrival [$output getNet]]
+        if {$arrival eq "" || abs($arrival - $parent_arrival) > 10.0} {
+            continue
+        }
+        lassign [$output getAvgXY] found x y
+        set distance [expr {abs($x - $bin_x) + abs($y - $bin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [$output getNet]
+        }
+    }
+    return $best
+}
+
 # A leaf whose registers span more than span_limit um, or whose fanout times
 # span exceeds load_limit (a long wire that carries many pins), is cut into
 # bins of bin_size um. The bin nearest the buffer stays on it; every other
-# bin gets a copy of the leaf buffer of its own, on the same parent net, so
-# that the split leaves stay at the same depth.
+# bin gets a copy of the leaf buffer of its own, on the parent net or the
+# sibling nearest the bin (split_parent), so that the split leaves stay at
+# the same depth.
 proc split_leaves {span_limit load_limit bin_size} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set bin [expr {round($bin_size * $dbu)}]
     set count 0
+    set sibling_count 0
     foreach net [clock_leaf_nets] {
         set shape [leaf_shape $net]
         set span [dict get $shape span]
@@ -149,13 +213,19 @@ proc split_leaves {span_limit load_limit bin_size} {
                 incr sum_x $x
                 incr sum_y $y
             }
+            set bin_x [expr {$sum_x / [llength $members]}]
+            set bin_y [expr {$sum_y / [llength $members]}]
             set name [fresh_clock_name clkleaf_split]
             set buffer [odb::dbInst_create $block [$driver getMaster] $name]
             set leaf [odb::dbNet_create $block "${name}_net"]
             $leaf setSigType CLOCK
-            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setLocation $bin_x $bin_y
             $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect $parent
+            set bin_parent [split_parent $parent $bin_x $bin_y]
+            if {$bin_parent ne $parent} {
+                incr sibling_count
+            }
+            [$buffer findITerm A] connect $bin_parent
             [$buffer findITerm Y] connect $leaf
             foreach sink $members {
                 [lindex $sink 0] connect $leaf
@@ -165,7 +235,7 @@ proc split_leaves {span_limit load_limit bin_size} {
         puts [format "clock_leaves: leaf %s, %d sinks over %.0f um, split in %d" [$net getName] \
                   [dict get $shape count] $span [dict size $bins]]
     }
-    puts "clock_leaves: $count leaf buffers added"
+    puts "clock_leaves: $count leaf buffers added, $sibling_count of them on a sibling of their parent"
 }
 
 # ---------------------------------------------------------------- report
@@ -192,9 +262,11 @@ proc report_leaves {label rows} {
 # A clock pin whose wire from its driver is long reads a slow edge. Placement
 # estimates of clock slew came out about 0.6 times the extracted values on
 # route-7 (166 against 277 ps at SS on the worst leaf input), so a pin over
-# limit_ps (SS, placement parasitics) gets a repeater of the driver's master
-# halfway along its wire. The repeater adds a stage to that branch only.
-# Legalisation moves new buffers, so the pass runs up to three rounds.
+# limit_ps (SS, placement parasitics) gets a repeater halfway along its wire.
+# The repeater drives one pin, so it is a BUFx12, which has the delay of a
+# BUFx24 into one load at half its internal power. It adds a stage to that
+# branch only. Legalisation moves new buffers, so the pass runs up to three
+# rounds.
 proc repeat_long_clock_inputs {limit_ps} {
     set total 0
     set rounds 0
@@ -224,10 +296,7 @@ proc repeat_long_clock_round {limit_ps} {
         if {$driver eq "NULL"} {
             continue
         }
-        set driver_master [[$driver getInst] getMaster]
-        if {![regexp {^BUF} [$driver_master getName]]} {
-            set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-        }
+        set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
         lassign [$driver getAvgXY] found driver_x driver_y
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
@@ -243,7 +312,7 @@ proc repeat_long_clock_round {limit_ps} {
             }
             lassign [$iterm getAvgXY] found x y
             set name [fresh_clock_name clkrepeat]
-            set repeater [odb::dbInst_create $block $driver_master $name]
+            set repeater [odb::dbInst_create $block $repeater_master $name]
             set output [odb::dbNet_create $block "${name}_net"]
             $output setSigType CLOCK
             $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]

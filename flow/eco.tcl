@@ -31,15 +31,13 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # The routed layout is held to sign-off's bars with a margin for hold
-# (ECO_HOLD_MARGIN, ps as the SDC). This session reads both corners at once.
-# On route-8's signed-off database (the ECO stage's output) it reads FF hold
-# +9.82 ps where sign-off read +9.8 ps: no gap, now that the port cells stay
-# at their pins and no moved cell is timed on old wires. (Route-8's ECO view
-# of +6.80 ps was read on the routed database before its port cells moved
-# back.) The margin is therefore the +5 ps aim itself, so that a clean build
-# whose hold already meets the aim gets no edit (review rows C1 and M1).
-# Route-6 to route-8 used 8 ps.
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# (ECO_HOLD_MARGIN, ps as the SDC). This session reads both corners at once,
+# on the routed parasitics, where new nets read none. The stage's own reroute
+# then gives the edited nets and their neighbours new wires, which this view
+# cannot see: on route-11 it moved the worst FF hold pin by -4.5 ps after the
+# repair had left it at +5.06 ps. The margin is therefore the +5 ps aim plus
+# 5 ps for the reroute, so that the repair still holds in sign-off's view.
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set setup_margin 0
 
 # The cell behind a data port stands within this distance of its pin

@@ -15,7 +15,10 @@
 # sees the nets as before.
 #
 # Sourcing this file also wraps the flow's repair_timing_helper: a call for
-# setup and hold runs setup repair, then hold repair under the guard.
+# setup and hold runs setup repair, then hold repair under the guard. Where a
+# stage sets ::setup_repair_margin (ps), its setup repair works to that margin
+# while its hold repair still spends setup slack down to the flow's
+# SETUP_SLACK_MARGIN.
 
 proc ::hold_guard_set {} {
     set guarded {}
@@ -64,7 +67,15 @@ if {[info commands ::orfs_repair_timing_helper] ne ""} {
             return [::orfs_repair_timing_helper {*}$args]
         }
         if {"-hold" ni $args} {
-            ::orfs_repair_timing_helper -setup {*}$args
+            set saved $::env(SETUP_SLACK_MARGIN)
+            if {[info exists ::setup_repair_margin]} {
+                set ::env(SETUP_SLACK_MARGIN) $::setup_repair_margin
+            }
+            set status [catch {::orfs_repair_timing_helper -setup {*}$args} result options]
+            set ::env(SETUP_SLACK_MARGIN) $saved
+            if {$status} {
+                return -options $options $result
+            }
         }
         set rest [lsearch -all -inline -not -exact $args -hold]
         ::guarded_hold_repair ::orfs_repair_timing_helper -hold {*}$rest

@@ -3,97 +3,9 @@
 # Macro clock pins, clock leaves, port registers, scan order, repair
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [file normalize [info script]]] clock_taps.tcl]
+
 # ---------------------------------------------------------------- macro clock pins
-
-# Leaf nets below a clock net: follow buffers and inverters of the tree down to
-# the nets that clock registers.
-proc leaf_clock_nets {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set has_register 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            set master_name [$master getName]
-            if {[regexp {^(BUF|INV|CLKBUF|HB)} $master_name]} {
-                foreach out [[$iterm getInst] getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend pending [$out getNet]
-                    }
-                }
-            } elseif {[regexp {^S?DF} $master_name]} {
-                set has_register 1
-            }
-        }
-        if {$has_register} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-# Nets of the tree below a clock net, through buffers only, as
-# {net arrival x y}: the arrival at the driver's output and the pins' places.
-proc tree_taps {root} {
-    set taps {}
-    set pending [list $root]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set driver [$net getFirstOutput]
-        set arrival ""
-        if {$driver ne "NULL"} {
-            set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-            set arrival [get_property $pin arrival_max_rise]
-        }
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {$arrival ne "" && abs($arrival) < 1e20} {
-                lappend taps [list $net $arrival $x $y]
-            }
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend pending [$out getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $taps
-}
-
-# The clock port above a clock net, through buffers, inverters and gates
-proc clock_port_of {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm CLK]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
 
 # Clock arrivals of the registers of one clock that launch into a macro's
 # inputs, found back through buffers and inverters from each input pin. The
@@ -152,7 +64,13 @@ proc macro_launch_arrivals {inst clock_pin port} {
 # the whole wire. The tap is chosen by a delay model of the buffer and its
 # wire, 30 ps and 1 ps per um to a macro (0.3 ps per um to a clock gate's
 # small input), taken from trial trees, and a second round moves the buffers
-# that missed the aim by their miss.
+# that missed the aim by their miss; once the gates are re-tapped, the macros'
+# taps are chosen again in a closed loop (macro taps, closed).
+#
+# Macro and gate buffers drive one pin each and are BUFx12: a BUFx24 costs
+# about twice its internal power at the same delay to one load (about 34 ps
+# either way on route-11's layout, SS), and the clock tree's power is mostly
+# its buffers' internal power.
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- register tree root
@@ -161,26 +79,40 @@ set block [ord::get_db_block]
 # buffers ahead of its root (clkport_core_clk_net_regs), to meet the gated
 # subtrees as it built them. The gates are hung on new taps below (gated
 # subtrees), which bring them to the free registers wherever those arrive,
-# so the full padding only makes every register late. The chain_cut buffers
-# of the chain next to the root are taken out: two, which moves the free
-# registers about 44 ps earlier at SS and leaves u_output's gates, the
-# furthest from the root, still a tap within reach (gate_reach below). The
-# count fits this netlist's placement: where u_output's gates find no tap
-# within reach, their subtrees stay late (they are reported below).
+# so padding that the gates do not need only makes every register late.
+#
+# How many buffers of the chain next to the root come out is read off the
+# netlist at hand, just before the gates are re-tapped (choose_register_cut).
+# With k buffers bypassed the free registers arrive earlier, so the gates
+# must be clocked earlier to meet them. Each k is set and the tree read at
+# it; k is a candidate while every gate that is off the free registers by
+# more than the window still has a tap that the loop's first round would
+# take: within twice gate_reach um (the loop's farthest) and predicted by
+# the tap model (30 ps and 0.3 ps per um) no later than 10 ps past the
+# arrival its clock pin then needs. The gate loop then confirms the
+# largest candidate: a gate that ends the loop late on its own net, with no
+# tap within reach that was better, gives one buffer back to the chain, and
+# the loop runs again. Bypassed buffers are removed as idle at the end.
 # cal_clk's tree, with two delay buffers in all, is left as built.
-set chain_cut 2
-foreach root_name {clkport_core_clk_net_regs} {
-    set root_net [$block findNet $root_name]
-    if {$root_net eq "NULL"} {
-        utl::error FLW 962 "no register tree root $root_name"
-    }
-    set root_driver [$root_net getFirstOutput]
-    if {$root_driver eq "NULL"} {
-        continue
-    }
+set ::pc_block $block
+set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gate_reach 80.0
+set gate_rounds 4
+set gate_window 15.0
+
+set ::register_cut [dict create]
+set root_name clkport_core_clk_net_regs
+set root_net [$block findNet $root_name]
+if {$root_net eq "NULL"} {
+    utl::error FLW 962 "no register tree root $root_name"
+}
+set root_driver [$root_net getFirstOutput]
+if {$root_driver ne "NULL"} {
     set root_buffer [$root_driver getInst]
+    # chain_nets: the root buffer's input net, then each chain buffer's input
     set chain {}
-    set net [[$root_buffer findITerm A] getNet]
+    set chain_nets [list [[$root_buffer findITerm A] getNet]]
+    set net [lindex $chain_nets 0]
     while {$net ne "NULL" && [regexp {^delaynet_} [$net getName]]} {
         set loads 0
         foreach iterm [$net getITerms] {
@@ -192,25 +124,98 @@ foreach root_name {clkport_core_clk_net_regs} {
         }
         lappend chain [$driver getInst]
         set net [[[$driver getInst] findITerm A] getNet]
+        lappend chain_nets $net
     }
-    set cut [expr {min($chain_cut, [llength $chain] - 1)}]
-    if {$cut < 1} {
-        puts "post_cts: [$root_net getName], [llength $chain] delay buffers ahead of its root, none taken out"
-        continue
-    }
-    set above [[[lindex $chain [expr {$cut - 1}]] findITerm A] getNet]
-    [$root_buffer findITerm A] disconnect
-    foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
-        set output [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-    }
-    [$root_buffer findITerm A] connect $above
-    puts "post_cts: [$root_net getName], $cut of [llength $chain] delay buffers ahead of its root taken out, root on [$above getName]"
+    dict set ::register_cut root_buffer $root_buffer
+    dict set ::register_cut chain $chain
+    dict set ::register_cut chain_nets $chain_nets
+    dict set ::register_cut cut 0
 }
+
+# The root on chain net k: k buffers of the chain bypassed
+proc set_register_cut {cut} {
+    set root_buffer [dict get $::register_cut root_buffer]
+    [$root_buffer findITerm A] disconnect
+    [$root_buffer findITerm A] connect [lindex [dict get $::register_cut chain_nets] $cut]
+    dict set ::register_cut cut $cut
+}
+
+# The largest cut at which every gate that is off the free registers by more
+# than the window still has a tap within reach that is not later than the
+# arrival its clock pin needs. Each cut is set and the tree read at it (SS,
+# placement parasitics), so the free registers' shift and the taps' arrivals
+# are the tree's own, not a model's.
+proc choose_register_cut {root_names} {
+    if {![dict exists $::register_cut chain]} {
+        return 0
+    }
+    set block $::pc_block
+    set dbu [$block getDbUnitsPerMicron]
+    set chain [dict get $::register_cut chain]
+    set candidate 0
+    for {set k 1} {$k < [llength $chain]} {incr k} {
+        set_register_cut $k
+        estimate_parasitics -placement
+        set short {}
+        set spread {}
+        foreach root_name $root_names {
+            set root [$block findNet $root_name]
+            set free_mean [register_mean $root]
+            if {$free_mean eq ""} {
+                continue
+            }
+            set taps [fresh_taps $root_name]
+            foreach gate [gated_subtrees $root] {
+                set gated_mean [register_mean [[$gate findITerm GCLK] getNet]]
+                if {$gated_mean eq ""} {
+                    continue
+                }
+                set deviation [expr {$gated_mean - $free_mean}]
+                lappend spread $deviation
+                if {abs($deviation) <= $::gate_window} {
+                    continue
+                }
+                set aim [expr {[pin_arrival_max [$gate getName] CLK] - $deviation}]
+                lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+                set reached 0
+                foreach tap $taps {
+                    lassign $tap net arrival x y
+                    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+                    if {$distance <= 2.0 * $::gate_reach && $arrival + 30.0 + 0.3 * $distance <= $aim + 10.0} {
+                        set reached 1
+                        break
+                    }
+                }
+                if {!$reached} {
+                    lappend short [$gate getName]
+                }
+            }
+        }
+        set spread [lsort -real $spread]
+        puts [format "post_cts: register root cut of %d on %s: gates %+.1f to %+.1f ps from the free registers, %d without a tap within %.0f um%s" \
+                  $k [[lindex [dict get $::register_cut chain_nets] $k] getName] [lindex $spread 0] [lindex $spread end] \
+                  [llength $short] [expr {2.0 * $::gate_reach}] [expr {[llength $short] ? " ([join $short {, }])" : ""}]]
+        if {[llength $short] > 0} {
+            break
+        }
+        set candidate $k
+    }
+    set_register_cut $candidate
+    estimate_parasitics -placement
+    puts "post_cts: clkport_core_clk_net_regs, $candidate of [llength $chain] delay buffers ahead of its root bypassed"
+    return $candidate
+}
+
+# One buffer back: the root moves to the next chain net towards the root
+proc give_back_register_cut {} {
+    set cut [expr {[dict get $::register_cut cut] - 1}]
+    set_register_cut $cut
+    puts "post_cts: register root cut given back to $cut, root on [[lindex [dict get $::register_cut chain_nets] $cut] getName]"
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 80.0}]
-set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set buffer_master $::buffer_master
 estimate_parasitics -placement
 
 set macro_entries {}
@@ -226,7 +231,7 @@ foreach entry $::macro_clock_pins {
         utl::error FLW 960 "no register launches into $inst_name"
     }
     if {![dict exists $tap_lists $net_name]} {
-        dict set tap_lists $net_name [tree_taps $root]
+        dict set tap_lists $net_name [fresh_taps $net_name]
     }
     set buffer [odb::dbInst_create $block $buffer_master "macro_clkbuf_$macro_index"]
     set clock_net [odb::dbNet_create $block "macro_clknet_$macro_index"]
@@ -235,61 +240,6 @@ foreach entry $::macro_clock_pins {
     $iterm connect $clock_net
     lappend macro_entries [list $inst_name $pin_name $net_name $buffer [expr {[lindex $launches 0] - $macro_lead}] 0.0 1.0]
     incr macro_index
-}
-
-# Tap for each macro: predicted arrival closest to the aim, not later than
-# 10 ps past it; a tap that another macro uses counts 15 ps more.
-# With reach (um) above 0, only taps within reach are taken, and an entry
-# that none serves is left with its buffer unconnected.
-proc place_macro_buffers {entries tap_lists {reach 0}} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set used [dict create]
-    foreach entry $entries {
-        lassign $entry inst_name pin_name net_name buffer target correction slope
-        lassign [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getAvgXY] found pin_x pin_y
-        set best ""
-        set best_error 1e30
-        foreach tap [dict get $tap_lists $net_name] {
-            lassign $tap net arrival x y
-            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            if {$reach > 0 && $distance > $reach} {
-                continue
-            }
-            set predicted [expr {$arrival + 30.0 + $slope * $distance + $correction}]
-            if {[dict exists $used [$net getName]]} {
-                set predicted [expr {$predicted + 15.0 * [dict get $used [$net getName]]}]
-            }
-            if {$predicted > $target + 10.0} {
-                continue
-            }
-            set error [expr {abs($predicted - $target)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best $tap
-            }
-        }
-        set input [$buffer findITerm A]
-        if {$best eq "" && $reach > 0} {
-            if {[$input getNet] ne "NULL"} {
-                $input disconnect
-            }
-            puts [format "post_cts: %s/%s, no tap within %.0f um for aim %.1f ps" $inst_name $pin_name $reach $target]
-            continue
-        }
-        if {$best eq ""} {
-            set best [list [[ord::get_db_block] findNet $net_name] 0.0 $pin_x $pin_y]
-        }
-        lassign $best net arrival x y
-        dict incr used [$net getName]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
-        $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-        $buffer setPlacementStatus PLACED
-        puts [format "post_cts: %s/%s from %s (tap at %.1f ps, %.1f um away, aim %.1f ps)" $inst_name $pin_name \
-                  [$net getName] $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] $target]
-    }
 }
 
 # Arrival at each macro against its aim; returns the entries with the error
@@ -339,201 +289,145 @@ report_leaves "leaves centred and split" 12
 # ---------------------------------------------------------------- gated subtrees
 
 # The tree builder balances levels across the clock gates, but the leaf pass
-# and the repeaters move whole subtrees: in a trial tree the four gates of
-# u_output ended 68 ps ahead of the free registers. A gate whose registers'
-# mean arrival is more than 15 ps off the free registers' is hung, through a
+# and the repeaters move whole subtrees. A gate whose registers' mean arrival
+# is more than gate_window ps off the free registers' is hung, through a
 # buffer of its own, on the tap of the free tree that brings it back.
-proc register_mean {net} {
-    set sum 0.0
-    set count 0
-    foreach leaf [leaf_clock_nets $net] {
-        foreach load [$leaf getITerms] {
-            if {[$load isInputSignal] && [regexp {^S?DF} [[[$load getInst] getMaster] getName]]} {
-                set arrival [get_property [sta::find_pin "[[$load getInst] getName]/CLK"] arrival_max_rise]
-                set sum [expr {$sum + $arrival}]
-                incr count
-            }
-        }
-    }
-    return [expr {$count ? $sum / $count : ""}]
-}
-
-proc gated_subtrees {root} {
-    set gates {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        if {[$root getName] ni [clock_nets_above [$inst findITerm CLK]]} {
-            continue
-        }
-        lappend gates $inst
-    }
-    return $gates
-}
-
-# Clock nets above a pin, through buffers and inverters
-proc clock_nets_above {iterm} {
-    set nets {}
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-        lappend nets [$net getName]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return $nets
-}
-
 # The tap for each gate comes from the same delay model as the macros', but
 # the model misses by tens of ps for a gate far from its tap, and each gate
 # buffer loads the tap it hangs on, which moves the other gates on that tap.
 # The re-tap is therefore a closed loop. Taps lie within gate_reach um of the
-# gate; after each round every gate's registers are read against the free
+# gate, or within twice that for a gate that none nearer serves; after each
+# round every gate's registers are read against the free
 # registers, the miss is added to the gate's correction, and the best tap
 # seen so far is kept for each gate, its original net among them. After the
-# last round each gate goes to its best place, and the subtrees are read and
-# reported once more.
-set gate_reach 80.0
-set gate_rounds 4
-set gate_entries {}
-set gate_index 0
-set gate_best [dict create]
-set gate_home [dict create]
-foreach root_name [dict keys $tap_lists] {
-    set root [$block findNet $root_name]
-    set free_mean [register_mean $root]
-    if {$free_mean eq ""} {
-        continue
-    }
-    foreach gate [gated_subtrees $root] {
-        set gated_mean [register_mean [[$gate findITerm GCLK] getNet]]
-        if {$gated_mean eq "" || abs($gated_mean - $free_mean) <= 15.0} {
-            continue
-        }
-        set clock_pin [$gate findITerm CLK]
-        set arrival [get_property [sta::find_pin "[$gate getName]/CLK"] arrival_max_rise]
-        dict set gate_home [$gate getName] [[$clock_pin getNet] getName]
-        dict set gate_best [$gate getName] [list "" 0 0 [expr {$gated_mean - $free_mean}]]
-        set buffer [odb::dbInst_create $block $buffer_master "gate_clkbuf_$gate_index"]
-        set clock_net [odb::dbNet_create $block "gate_clknet_$gate_index"]
-        $clock_net setSigType CLOCK
-        $clock_pin disconnect
-        [$buffer findITerm Y] connect $clock_net
-        $clock_pin connect $clock_net
-        puts [format "post_cts: %s, registers at %.1f ps against %.1f ps free" [$gate getName] $gated_mean $free_mean]
-        lappend gate_entries [list [$gate getName] CLK $root_name $buffer [expr {$arrival - ($gated_mean - $free_mean)}] 0.0 0.3]
-        incr gate_index
-    }
-}
-# The taps are read again, as the leaf pass has moved their arrivals.
-set gate_taps [dict create]
-dict for {root_name taps} $tap_lists {
-    set fresh {}
-    foreach tap [tree_taps [$block findNet $root_name]] {
-        if {![regexp {^(macro|gate)_clknet_} [[lindex $tap 0] getName]]} {
-            lappend fresh $tap
-        }
-    }
-    dict set gate_taps $root_name $fresh
-}
+# last round each gate goes to its best place. retap_gates returns the gates
+# that end late on their own net, for which no tap within reach was better.
+set ::gate_reach $gate_reach
+set ::gate_rounds $gate_rounds
+set ::gate_window $gate_window
+set ::gate_index 0
+set ::gate_entries {}
 
-# A gate whose buffer has no input (no tap within reach) is clocked from its
-# own net again for the reading, so that the round sees the tree as it is.
-proc gate_connect_home {gate_name buffer home_name} {
-    set block [ord::get_db_block]
-    set clock_pin [[$block findInst $gate_name] findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [$block findNet $home_name]
-}
-
-proc gate_connect_buffer {gate_name buffer} {
-    set clock_pin [[[ord::get_db_block] findInst $gate_name] findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$buffer findITerm Y] getNet]
-}
-
-set gate_open $gate_entries
-for {set round 1} {$round <= $gate_rounds && [llength $gate_open] > 0} {incr round} {
-    place_macro_buffers $gate_open $gate_taps $gate_reach
-    foreach entry $gate_open {
-        lassign $entry gate_name - - buffer
-        if {[[$buffer findITerm A] getNet] eq "NULL"} {
-            gate_connect_home $gate_name $buffer [dict get $gate_home $gate_name]
-        } else {
-            gate_connect_buffer $gate_name $buffer
-        }
+set root_names [dict keys $tap_lists]
+choose_register_cut $root_names
+while 1 {
+    set late [retap_gates $root_names]
+    set cut [expr {[dict exists $::register_cut cut] ? [dict get $::register_cut cut] : 0}]
+    if {[llength $late] == 0} {
+        puts "post_cts: register root cut of $cut confirmed: every gate on a tap within reach or within the window"
+        break
     }
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-    set next {}
-    set open {}
-    foreach entry $gate_entries {
-        lassign $entry gate_name pin_name root_name buffer target correction slope
-        set gate [$block findInst $gate_name]
-        set free_mean [register_mean [$block findNet $root_name]]
-        set deviation [expr {[register_mean [[$gate findITerm GCLK] getNet]] - $free_mean}]
-        set tap [[$buffer findITerm A] getNet]
-        set tap_name [expr {$tap eq "NULL" ? "" : [$tap getName]}]
-        lassign [$buffer getLocation] x y
-        if {abs($deviation) < abs([lindex [dict get $gate_best $gate_name] 3])} {
-            dict set gate_best $gate_name [list $tap_name $x $y $deviation]
-        }
-        puts [format "post_cts: gate round %d: %s from %s, registers %+.1f ps from the free registers (best %+.1f)" \
-                  $round $gate_name [expr {$tap_name eq "" ? "its own net" : $tap_name}] $deviation \
-                  [lindex [dict get $gate_best $gate_name] 3]]
-        # the model's miss counts only where a tap was taken
-        if {$tap_name ne ""} {
-            set correction [expr {$correction + $deviation}]
-        }
-        set entry [list $gate_name $pin_name $root_name $buffer $target $correction $slope]
-        lappend next $entry
-        if {abs($deviation) > 15.0} {
-            lappend open $entry
-        }
+    puts "post_cts: [llength $late] gates late on their own net, no tap within reach: [join $late {, }]"
+    if {$cut == 0} {
+        puts "post_cts: no buffer left to give back; these gates stay on their own nets"
+        break
     }
-    # gates within 15 ps keep their tap; the others are placed again
-    set gate_entries $next
-    set gate_open $open
-}
-foreach entry $gate_entries {
-    lassign $entry gate_name - - buffer
-    lassign [dict get $gate_best $gate_name] tap_name x y deviation
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    if {$tap_name eq ""} {
-        gate_connect_home $gate_name $buffer [dict get $gate_home $gate_name]
-        puts [format "post_cts: %s stays on %s (%+.1f ps)" $gate_name [dict get $gate_home $gate_name] $deviation]
-    } else {
-        $input connect [$block findNet $tap_name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        gate_connect_buffer $gate_name $buffer
-        puts [format "post_cts: %s from %s (%+.1f ps when read)" $gate_name $tap_name $deviation]
-    }
-}
-if {[llength $gate_entries] > 0} {
+    undo_gate_taps
+    give_back_register_cut
     global_connect
     detailed_placement
     estimate_parasitics -placement
 }
 remove_idle_clock_buffers
-foreach root_name [dict keys $tap_lists] {
-    set root [$block findNet $root_name]
-    set free_mean [register_mean $root]
-    foreach gate [gated_subtrees $root] {
-        set gated_mean [register_mean [[$gate findITerm GCLK] getNet]]
-        if {$gated_mean ne ""} {
-            puts [format "post_cts: subtree %s at %.1f ps, %+.1f ps from the free registers" [$gate getName] \
-                      $gated_mean [expr {$gated_mean - $free_mean}]]
-        }
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- macro taps, closed
+
+# The gate loop moves the registers that launch into the macros, and the
+# macros' first taps came from the open model above. Each macro's aim is
+# read again from its launch registers, and its tap is then chosen in a
+# closed loop as the gates' are: up to macro_rounds rounds, each macro read
+# back against its aim after every round, its miss added to its correction,
+# and the best tap seen kept (its tap from above among them). A macro within
+# macro_window ps of its aim keeps its tap.
+set macro_rounds 4
+set macro_window 10.0
+set macro_best [dict create]
+set checked {}
+foreach entry $macro_entries {
+    lassign $entry inst_name pin_name net_name buffer target correction slope
+    set root [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    set launches [lsort -real [macro_launch_arrivals $inst [$inst findITerm $pin_name] [clock_port_of $root]]]
+    set target [expr {[lindex $launches 0] - $macro_lead}]
+    set arrival [get_property [sta::find_pin "$inst_name/$pin_name"] arrival_max_rise]
+    lassign [$buffer getLocation] x y
+    set tap_name [[[$buffer findITerm A] getNet] getName]
+    set miss [expr {$arrival - $target}]
+    # a tap on a chain net that the cut bypasses is not kept
+    set kept_miss [expr {$tap_name in [bypassed_chain_nets] ? 1e9 : $miss}]
+    dict set macro_best $inst_name [list $tap_name $x $y $kept_miss]
+    puts [format "post_cts: %s/%s clocked at %.1f ps, aim read again %.1f ps (%+.1f)" $inst_name $pin_name \
+              $arrival $target [expr {$arrival - $target}]]
+    lappend checked [list $inst_name $pin_name $net_name $buffer $target $correction $slope]
+}
+set macro_entries $checked
+set macro_taps [dict create]
+foreach net_name [dict keys $tap_lists] {
+    dict set macro_taps $net_name [fresh_taps $net_name]
+}
+set macro_open {}
+foreach entry $macro_entries {
+    if {abs([lindex [dict get $macro_best [lindex $entry 0]] 3]) > $macro_window} {
+        lappend macro_open $entry
     }
 }
+for {set round 1} {$round <= $macro_rounds && [llength $macro_open] > 0} {incr round} {
+    place_macro_buffers $macro_open $macro_taps
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set next {}
+    set macro_open {}
+    foreach entry $macro_entries {
+        lassign $entry inst_name pin_name net_name buffer target correction slope
+        set arrival [get_property [sta::find_pin "$inst_name/$pin_name"] arrival_max_rise]
+        if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) >= 1e20} {
+            utl::error FLW 963 "macro clock $inst_name/$pin_name has no arrival after its tap round"
+        }
+        set miss [expr {$arrival - $target}]
+        set tap_name [[[$buffer findITerm A] getNet] getName]
+        lassign [$buffer getLocation] x y
+        if {abs($miss) < abs([lindex [dict get $macro_best $inst_name] 3])} {
+            dict set macro_best $inst_name [list $tap_name $x $y $miss]
+        }
+        puts [format "post_cts: macro round %d: %s/%s from %s, %+.1f ps from its aim (best %+.1f)" $round \
+                  $inst_name $pin_name $tap_name $miss [lindex [dict get $macro_best $inst_name] 3]]
+        set entry [list $inst_name $pin_name $net_name $buffer $target [expr {$correction + $miss}] $slope]
+        lappend next $entry
+        if {abs($miss) > $macro_window} {
+            lappend macro_open $entry
+        }
+    }
+    set macro_entries $next
+}
+foreach entry $macro_entries {
+    lassign $entry inst_name - - buffer
+    lassign [dict get $macro_best $inst_name] tap_name x y miss
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [$block findNet $tap_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: %s from %s (%+.1f ps from its aim when read)" $inst_name $tap_name $miss]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+remove_idle_clock_buffers
+estimate_parasitics -placement
+check_macro_clocks $macro_entries
+
+# The macro buffers load taps that gates share, which moves those gates. The
+# gate loop runs once more on the gates now off the free registers by more
+# than the window, moving their buffers (flow/clock_taps.tcl).
+set late [retap_gates $root_names]
+if {[llength $late] > 0} {
+    puts "post_cts: [llength $late] gates late on their own net after the macro taps: [join $late {, }]"
+}
+remove_idle_clock_buffers
+estimate_parasitics -placement
+report_gated_subtrees [dict keys $tap_lists]
 
 # ---------------------------------------------------------------- port registers
 

@@ -13,6 +13,13 @@ set_wire_rc -clock -layer M5
 # part with the adders' carry nets guarded (flow/hold_guard.tcl).
 source [file join [file dirname [file normalize [info script]]] hold_guard.tcl]
 
+# Global route's setup repair works to a margin of 25 ps, the setup aim.
+# Detailed routing and the ECO stage then move each path by a few ps either
+# way, so a repair that stops at 0 ps leaves the worst paths' last
+# picoseconds to chance (review row R4). The tree stage's repair, on
+# placement parasitics, keeps the flow's 0 ps.
+set ::setup_repair_margin 25
+
 # ---------------------------------------------------------------- scan enable
 
 # scan_en reaches every scan flop and clock gate, but the functional case
@@ -40,6 +47,35 @@ repeat_long_clock_inputs 65
 check_placement -verbose
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- gated subtrees
+
+# The tree stage's hold repair, this leaf pass and its repeaters move the
+# gated subtrees after the tree stage's gate loop. The loop runs once more
+# on the gates now more than 15 ps off their free registers: a gate buffer
+# from the tree stage is moved to a better tap, and a gate still on its own
+# net gets one (flow/clock_taps.tcl). It comes before the port balance, which
+# then balances the port registers on the tree as it stays.
+source [file join [file dirname [file normalize [info script]]] clock_taps.tcl]
+set ::pc_block [ord::get_db_block]
+set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::gate_reach 80.0
+set ::gate_rounds 4
+set ::gate_window 15.0
+set ::gate_index 0
+set clock_roots {}
+foreach root_name {clkport_core_clk_net clkport_cal_clk_net} {
+    if {[$::pc_block findNet $root_name] ne "NULL"} {
+        lappend clock_roots $root_name
+    }
+}
+report_gated_subtrees $clock_roots
+set late [retap_gates $clock_roots]
+if {[llength $late] > 0} {
+    puts "pre_route: [llength $late] gates late on their own net, no tap within reach: [join $late {, }]"
+}
+remove_idle_clock_buffers
+estimate_parasitics -placement
+
 # The leaf pass moves and splits leaves that the tree stage's port register
 # balance had filled, which moves their arrivals: the balance runs again, to a
 # tighter margin (35 ps against sign-off's 5% of the period, 58.8 ps), since
@@ -62,6 +98,7 @@ repeat_long_clock_inputs 65
 remove_idle_clock_buffers
 estimate_parasitics -placement
 report_leaves "before routing" 12
+report_gated_subtrees $clock_roots
 
 # The chains are not stitched again here. Restitched after this pass on run
 # tree-1, they came out in a new order and left 1,057 of the tree stage's
