@@ -78,6 +78,8 @@ eco:
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_synth.sdc clock_period.txt 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.spef) $(ECO_RESULTS)
 	cp $(WORK_HOME)/$(VARIANT)_outline.mk $(WORK_HOME)/$(ECO_VARIANT)_outline.mk
+	ODB=$(RESULTS)/3_place.odb OUT=$(ECO_RESULTS)/macro_clock_roots.txt \
+	    openroad -exit -no_splash -threads 1 flow/macro_clock_roots.tcl
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(VARIANT) eco-run
 
 # The edits end in 7_eco_edit.odb, or in 7_eco.done when nothing is left to

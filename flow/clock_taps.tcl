@@ -436,6 +436,45 @@ proc undo_gate_taps {} {
     set ::gate_entries {}
 }
 
+# Clock arrivals of the registers of one clock that launch into a macro's
+# inputs, found back through buffers and inverters from each input pin. The
+# capture buffer's two clocks each time their own pins.
+proc macro_launch_arrivals {inst clock_pin port} {
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set hop 0} {$hop < 8} {incr hop} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set master [[[$driver getInst] getMaster] getName]
+            if {[regexp {^S?DF} $master]} {
+                if {[clock_port_of [[[$driver getInst] findITerm CLK] getNet]] ne $port} {
+                    break
+                }
+                set pin [sta::find_pin "[[$driver getInst] getName]/CLK"]
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival ne "" && abs($arrival) < 1e20} {
+                    lappend arrivals $arrival
+                }
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} $master]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+    }
+    return $arrivals
+}
+
 # Each gated subtree's registers against the free registers of its clock
 proc report_gated_subtrees {root_names} {
     set block $::pc_block

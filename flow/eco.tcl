@@ -11,6 +11,7 @@ source [file join [file dirname [file normalize [info script]]] clock_ports.tcl]
 source [file join [file dirname [file normalize [info script]]] dead_cells.tcl]
 source [file join [file dirname [file normalize [info script]]] port_cells.tcl]
 source [file join [file dirname [file normalize [info script]]] hold_guard.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_taps.tcl]
 load_design 6_1_fill.odb 6_1_fill.sdc
 set ::clock_tree_built 1
 
@@ -66,6 +67,71 @@ foreach inst [port_cells_to_pins $port_reach] {
     lappend port_moved [$inst getName]
 }
 lassign [remove_dead_buffers] removed_count removed_inputs
+
+# Macro clock sources. Every macro clock pin must still be clocked from the
+# clock net that it had before the tree (macro_clock_roots.txt, written from
+# the placement database by flow/macro_clock_roots.tcl). A pin whose buffer
+# hangs on another clock's tree has that buffer hung again on the tap of its
+# own tree that the tap model brings nearest its aim (MACRO_CLOCK_LEAD ps
+# ahead of its earliest launch register), halfway to the pin as the tree
+# stage places it; the tap the buffer leaves is routed again. Route-12's tree
+# stage hung u_capture's read clock buffer on the write clock's tap.
+set ::pc_block $block
+set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 80.0}]
+set roots_file $::env(RESULTS_DIR)/macro_clock_roots.txt
+if {![file readable $roots_file]} {
+    utl::error FLW 970 "no macro clock roots file $roots_file"
+}
+set roots_in [open $roots_file]
+set rehung 0
+foreach line [split [string trim [read $roots_in]] "\n"] {
+    lassign [split $line " "] inst_name pin_name root_name
+    set inst [$block findInst $inst_name]
+    set root [$block findNet $root_name]
+    if {$inst eq "NULL" || $root eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        utl::error FLW 971 "macro clock $inst_name/$pin_name or its net $root_name not found"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set above [clock_nets_above $iterm]
+    if {$root_name in $above} {
+        continue
+    }
+    # the macro's own tap buffer, above any repeaters on its pin
+    set buffer ""
+    foreach net_name $above {
+        set driver [[$block findNet $net_name] getFirstOutput]
+        if {$driver ne "NULL" && [string match macro_clkbuf_* [[$driver getInst] getName]]} {
+            set buffer [$driver getInst]
+            break
+        }
+    }
+    if {$buffer eq ""} {
+        utl::error FLW 972 "macro clock $inst_name/$pin_name is not on $root_name and has no tap buffer"
+    }
+    set launches [lsort -real [macro_launch_arrivals $inst $iterm [clock_port_of $root]]]
+    if {[llength $launches] == 0} {
+        utl::error FLW 973 "no register launches into $inst_name/$pin_name"
+    }
+    set target [expr {[lindex $launches 0] - $macro_lead}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best [best_tap [tree_taps $root {^(macro|gate)_clknet_}] $pin_x $pin_y $target 0.0 1.0 [dict create] 0]
+    if {$best eq ""} {
+        set best [list $root 0.0 $pin_x $pin_y]
+    }
+    lassign $best tap arrival x y
+    set input [$buffer findITerm A]
+    set old_tap [$input getNet]
+    $input disconnect
+    $input connect $tap
+    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend removed_inputs [$old_tap getName]
+    incr rehung
+    puts [format "eco: %s/%s was clocked from %s, not %s: %s hung on %s (tap at %.1f ps, aim %.1f ps)" \
+              $inst_name $pin_name [lindex $above end] $root_name [$buffer getName] [$tap getName] $arrival $target]
+}
+close $roots_in
+puts "eco: $rehung macro clock pins hung again on their own clock's tree"
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 guarded_hold_repair repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose

@@ -7,44 +7,6 @@ source [file join [file dirname [file normalize [info script]]] clock_taps.tcl]
 
 # ---------------------------------------------------------------- macro clock pins
 
-# Clock arrivals of the registers of one clock that launch into a macro's
-# inputs, found back through buffers and inverters from each input pin. The
-# capture buffer's two clocks each time their own pins.
-proc macro_launch_arrivals {inst clock_pin port} {
-    set arrivals {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        for {set hop 0} {$hop < 8} {incr hop} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set master [[[$driver getInst] getMaster] getName]
-            if {[regexp {^S?DF} $master]} {
-                if {[clock_port_of [[[$driver getInst] findITerm CLK] getNet]] ne $port} {
-                    break
-                }
-                set pin [sta::find_pin "[[$driver getInst] getName]/CLK"]
-                set arrival [get_property $pin arrival_max_rise]
-                if {$arrival ne "" && abs($arrival) < 1e20} {
-                    lappend arrivals $arrival
-                }
-                break
-            }
-            if {![regexp {^(BUF|INV|HB)} $master]} {
-                break
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
-            if {$net eq "NULL"} {
-                break
-            }
-        }
-    }
-    return $arrivals
-}
 
 # Each macro is clocked MACRO_CLOCK_LEAD ps (SS, placement parasitics) ahead
 # of the earliest register that launches into its inputs, so that its write
@@ -356,7 +318,7 @@ foreach entry $macro_entries {
     set miss [expr {$arrival - $target}]
     # a tap on a chain net that the cut bypasses is not kept
     set kept_miss [expr {$tap_name in [bypassed_chain_nets] ? 1e9 : $miss}]
-    dict set macro_best $inst_name [list $tap_name $x $y $kept_miss]
+    dict set macro_best "$inst_name/$pin_name" [list $tap_name $x $y $kept_miss]
     puts [format "post_cts: %s/%s clocked at %.1f ps, aim read again %.1f ps (%+.1f)" $inst_name $pin_name \
               $arrival $target [expr {$arrival - $target}]]
     lappend checked [list $inst_name $pin_name $net_name $buffer $target $correction $slope]
@@ -368,7 +330,7 @@ foreach net_name [dict keys $tap_lists] {
 }
 set macro_open {}
 foreach entry $macro_entries {
-    if {abs([lindex [dict get $macro_best [lindex $entry 0]] 3]) > $macro_window} {
+    if {abs([lindex [dict get $macro_best "[lindex $entry 0]/[lindex $entry 1]"] 3]) > $macro_window} {
         lappend macro_open $entry
     }
 }
@@ -388,11 +350,11 @@ for {set round 1} {$round <= $macro_rounds && [llength $macro_open] > 0} {incr r
         set miss [expr {$arrival - $target}]
         set tap_name [[[$buffer findITerm A] getNet] getName]
         lassign [$buffer getLocation] x y
-        if {abs($miss) < abs([lindex [dict get $macro_best $inst_name] 3])} {
-            dict set macro_best $inst_name [list $tap_name $x $y $miss]
+        if {abs($miss) < abs([lindex [dict get $macro_best "$inst_name/$pin_name"] 3])} {
+            dict set macro_best "$inst_name/$pin_name" [list $tap_name $x $y $miss]
         }
         puts [format "post_cts: macro round %d: %s/%s from %s, %+.1f ps from its aim (best %+.1f)" $round \
-                  $inst_name $pin_name $tap_name $miss [lindex [dict get $macro_best $inst_name] 3]]
+                  $inst_name $pin_name $tap_name $miss [lindex [dict get $macro_best "$inst_name/$pin_name"] 3]]
         set entry [list $inst_name $pin_name $net_name $buffer $target [expr {$correction + $miss}] $slope]
         lappend next $entry
         if {abs($miss) > $macro_window} {
@@ -402,14 +364,14 @@ for {set round 1} {$round <= $macro_rounds && [llength $macro_open] > 0} {incr r
     set macro_entries $next
 }
 foreach entry $macro_entries {
-    lassign $entry inst_name - - buffer
-    lassign [dict get $macro_best $inst_name] tap_name x y miss
+    lassign $entry inst_name pin_name - buffer
+    lassign [dict get $macro_best "$inst_name/$pin_name"] tap_name x y miss
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [$block findNet $tap_name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "post_cts: %s from %s (%+.1f ps from its aim when read)" $inst_name $tap_name $miss]
+    puts [format "post_cts: %s/%s from %s (%+.1f ps from its aim when read)" $inst_name $pin_name $tap_name $miss]
 }
 global_connect
 detailed_placement
