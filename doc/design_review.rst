@@ -210,17 +210,18 @@ covers it; run route-9 is release 1.4's clean run.
    :widths: 5, 35, 8, 32, 20
 
    "R1", "Release 1.4's first clean start (commit 42dbb34) stopped in the tree stage with ODB-0369, 'Attempt to connect iterm of dont_touch instance scan_out_buffer_0': the placement stage had set every port buffer dont_touch, and the scan stitch reconnects the scan_out buffers' inputs.", "high", "Commit 55eff70: the 32 scan port buffers are neither locked nor dont_touch; the other 432 port buffers are.", "the tree stages of trials clone-1 and margin-1 and of run route-9 stitched all 16 chains"
-   "R2", "The ECO stage of run route-9 read hold -5.43 ps at 42 write data pins of u_weight_mem/g_bank[1].u_high and repaired them to its 5 ps margin with 40 buffers; after the reroute of its own repair, sign-off read FF hold +1.80 ps on the same pins, under the +5 ps aim. The 5 ps margin was measured on route-8's database, where the ECO view and sign-off agreed because nothing was rerouted.", "medium", "None in this release; hold is met at every corner. The cause is the macro's clock arrival against its write data registers at FF, which the tree stage's macro aim sets; the margin for a stage that reroutes needs the reroute's own cost (about 3.3 ps here).", "run route-9's ECO stage log and sign-off slack (runs/route-9.rst); listed as open"
+   "R2", "The ECO stage of run route-9 read hold -5.43 ps at 42 write data pins of u_weight_mem/g_bank[1].u_high and repaired them to its 5 ps margin with 40 buffers; after the reroute of its own repair, sign-off read FF hold +1.80 ps on the same pins, under the +5 ps aim. The 5 ps margin was measured on route-8's database, where the ECO view and sign-off agreed because nothing was rerouted.", "medium", "Commit 105a691: the ECO hold margin is 10 ps, the +5 ps aim plus the reroute's cost (3.3 ps on route-9, 4.5 ps on route-11), and the macro taps that set the write data's hold are chosen in a closed loop (row F8). A read-back of hold after the stage's own reroute, with a second repair where it falls short, is not built.", "run route-9's ECO stage log and sign-off slack (runs/route-9.rst); run route-12 (the ECO stage repaired 46 hold endpoints to +10.079 ps in its own view and sign-off read FF hold +7.7 ps after its reroute of 3,203 nets)"
    "R3", "Trial clone-1 cut the pipe gate into 8 clones: the tree builder inserted 17 delay buffers on core_clk instead of 30, and the free registers arrived at 386.0 ps instead of 461.3 ps at the first gate check (SS, placement parasitics), but the tree stage's gate tap step then spread the gated subtrees to -152.6 to +50.7 ps about the free registers and the stage ended at setup -3.22 ps and hold -60.95 ps.", "medium", "Not in the release. The tap step picks each gate's tap on a tree padded to one deep subtree; it needs rewriting for a tree without that padding before clones can go in.", "trial clone-1 (runs/route-9.rst, Clock tree); listed as open"
-   "R4", "The flow repairs setup to 0 ps (SETUP_SLACK_MARGIN = 0), so paths whose cause is a weak driver (the RLS divider's select, a BUFx2 into 18 loads) stay at +20 ps and the +25 ps aim is left to chance.", "medium", "Not in the release. Trial margin-1 repaired to a 30 ps margin at the tree stage and global route: global route ended at +28.5 ps (release: +0.007 ps) with 1,694 cells resized against 769, 261 buffers inserted against 340, +0.1% area, and 259 hold buffers against 302.", "trial margin-1 through global route (runs/route-9.rst); listed as open"
+   "R4", "The flow repairs setup to 0 ps (SETUP_SLACK_MARGIN = 0), so paths whose cause is a weak driver (the RLS divider's select, a BUFx2 into 18 loads) stay at +20 ps and the +25 ps aim is left to chance.", "medium", "Commit 105a691: global route's setup repair works to a 25 ps margin (the tree stage keeps 0 ps). Trial margin-1 repaired to a 30 ps margin at the tree stage and global route: global route ended at +28.5 ps (release: +0.007 ps) with 1,694 cells resized against 769, 261 buffers inserted against 340, +0.1% area, and 259 hold buffers against 302.", "trial margin-1 through global route (runs/route-9.rst); trial grt-1 and run route-12 at global route: +25.000 and +25.024 ps; route-12 sign-off +34.0 ps at SS"
 
 13 Findings after release 1.4
 =============================
 
 The faults below were found in the signed-off release 1.4 (commit
 ``8b1a011``) on legal input or in its constraints and testbench, and in the layout of their repairs. Each was
-repaired at its cause: run route-10 is the clean build of rows F1 to F4, and
-run route-11 of rows F5 and F6.
+repaired at its cause: run route-10 is the clean build of rows F1 to F4,
+run route-11 of rows F5 and F6, and run route-12 of rows F7 and F8, with its
+ECO stage and sign-off at commit 7242842 for row F9.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
@@ -232,4 +233,6 @@ run route-11 of rows F5 and F6.
    "F4", "The testbench toggled its clocks at 1 ps precision, so core_clk ran at 1.176 ns and cal_clk at 2.034 ns, and the recorded throughput (106.325 per us) and the virus window came from a clock 0.04% fast.", "medium", "Commit 6dd98a1: 1 fs precision in the testbench, the bench settings and the gate-level activity run, so the clocks run at 1.17647 and 2.0345 ns.", "the bench's clock lines (1.176470 and 2.034500 ns) and figures in route-10 sign-off"
    "F5", "Run route-10's clock report finds 9 clock pins over the SDC's 100 ps clock-path limit at SS (223.8 ps), all loads of u_weight_mem/g_bank[1].read_clk behind one ICGx4 gate: the port balance hung seven BUFx24 buffers for single port registers on the gate's net, five of them in its second round before detailed routing, after the slew repair. Sign-off's electrical check holds pins to the Liberty limit and passes, and no project check read the SDC's limit.", "medium", "Commit 0b46ab3: a new leaf buffer of the port balance hangs only on a buffer's net, never on a clock gate's output, and a slew guard takes out a round's new buffers on any net that they slow past 60 ps (SS, placement parasitics); before routing, the leaf drivers are centred and the slew repair runs again after the balance. Commit f59b393: make clock-slew, a step of the project checks after sign-off, reads every clock-path pin against the constraints' limit in both modes at SS, TT and FF.", "make clock-slew fails on route-10's database (10 of 12,679 clock-path pins over 100 ps at SS) and passes on route-11 (0 of 12,683 over, worst 77.2 ps at FF), in the project checks of its sign-off (runs/route-11.rst, Clock-path slew)"
    "F6", "Route-10's tree fell behind route-9's from nearly the same netlist: setup +6.6 ps (lane 6's registers 100 ps ahead of the bank-select launch flop), gated subtrees -54.4 to +122.1 ps about the free registers, neighbouring leaves 195.0 ps apart, clock power 10.35 mW, clock slew at TT 52.0 ps. The tree stage hung each clock gate on a tap chosen by a delay model in two open rounds, whose misses reached 81 ps, and each gate buffer loaded taps that other gates shared; route-9's spread came out of the same step by chance. The port balance then loaded three gates' outputs (row F5).", "high", "Commit 0b46ab3: the gate tap step is a closed loop (each gate read back after every round, four at most, taps within 80 um, the best tap seen kept, its own net among them), and two of the seven delay buffers ahead of core_clk's register tree root are taken out, so that the balanced registers arrive earlier; the port balance keeps off gate outputs (row F5).", "trials tap-1 and tap-2 on route-10's placement (gated subtrees -18.0 to +29.6 and -53.3 to +17.4 ps at the tree stage, against -58.3 to +78.2); run route-11 sign-off (SIGNOFF PASS): register insertion 394.9 ps at SS (release 1.4: 413.5), clock slew at TT 23.3 ps (23.4), bank-select paths +47.3 ps; still behind release 1.4 on setup (+11.8 ps, a lane accumulator path), the latest gated subtree (+39.9 ps, span -37.7 to +39.9), neighbouring leaves (144.0 ps), clock power (10.21 mW), listed as open; route-11's tree stage database equals tap-2's byte for byte (runs/route-11.rst)"
-   "F7", "The number of delay buffers taken out ahead of the register tree root is fixed at two. On release 1.4's netlist and placement (trial tap-3) the chain has six, and with two out the four clock gates of u_output find no tap within 80 um early enough: their subtrees stay up to 49.0 ps late and the tree stage ends at setup -42.84 ps. With none out (tap-4) the loop holds that netlist's subtrees within -39.9 to +17.3 ps.", "medium", "None in this run. The count fits the current netlist and placement; it needs to follow what the gates can reach, and a feasibility test by the tap model before the cut, tried on both placements, found even one buffer out infeasible for g_lane[7] where the loop in fact reached it (the model's offset is pessimistic by tens of ps), so it was not taken.", "trials tap-3 and tap-4 (runs/route-11.rst, Trials); listed as open"
+   "F7", "The number of delay buffers taken out ahead of the register tree root is fixed at two. On release 1.4's netlist and placement (trial tap-3) the chain has six, and with two out the four clock gates of u_output find no tap within 80 um early enough: their subtrees stay up to 49.0 ps late and the tree stage ends at setup -42.84 ps. With none out (tap-4) the loop holds that netlist's subtrees within -39.9 to +17.3 ps.", "medium", "Commit 105a691: the cut is read off the netlist at hand. Each cut is set and the tree read at it; the largest at which every gate off the free registers still has a tap that the gate loop's first round would take (within 160 um) is tried, and a gate that ends the loop late on its own net gives one buffer back. Bypassed buffers are removed as idle.", "trial tap-3 fails before the mend; trials cut-2 and cut-6 on release 1.4's netlist and placement (every gate on a tap within reach or within 15 ps; cut 0 of 6 with the first form of the bound, 5 of 6 with the committed one) and cut-5 on route-11's (5 of 7); run route-12 took 5 of 7 (runs/route-12.rst)"
+   "F8", "Route-11 stayed behind the figures stated before it: setup +11.8 ps (release 1.4: +22.5), neighbouring leaves 144.0 ps (103.5), clock power 10.21 mW (9.92), FF hold +0.6 ps (route-10: +4.8) and 4,651 hold cells (3,920). Causes in its own reports: setup repair to a 0 ps margin (row R4); a split leaf of lane 0 behind three repeaters in series on a 100 um wire to its parent; 226 one-pin BUFx24 clock buffers (71% of the clock figure is BUFx24 internal power); macro taps chosen by the delay model in two open rounds (-86.3 to +75.7 ps about their aims, 1,330 hold cells on macro pins); an ECO hold margin that its own reroute ate (row R2); and no gate loop after the leaf pass before routing.", "high", "Commit 105a691: global route's setup repair works to 25 ps; a split bin's buffer hangs on the parent or its sibling nearest the bin; gate and macro buffers and clock repeaters are BUFx12; the macro taps are chosen in a closed loop after the gates; the gate loop runs again after the macro taps and before routing; the ECO hold margin is 10 ps.", "run route-12 (SIGNOFF PASS at the ECO stage of 7242842: setup +34.0 ps at SS, clock power 9.51 mW, FF hold +7.7 ps, register insertion 345.7 ps at SS, clock slew at TT 22.9 ps; missed: hold cells 3,982 (377 on macro pins), neighbouring leaves 146.6 ps, latest gated subtree +56.6 ps, and make clock-slew fails on 5 of 12,589 pins (up to 113.9 ps at FF), all listed as open); trial grt-1 (global route at +25.000 ps)"
+   "F9", "Run route-12's sign-off as built from commit 105a691 failed: gatesim 15 of 24, equiv 5 of 6 (u_capture.u_buffer.u_macro/rclk differs from the synthesized netlist), rtl 4 of 6 and crossings 5 of 6 (72 unlisted core_clk to cal_clk crossings into the capture buffer's read pins), and power and ir could not run the virus workload. The closed macro loop kept its best tap per macro instance, so the capture buffer's read clock buffer took its write clock's tap (delaynet_0_cal_clk).", "high", "Commit 7242842: the best tap is kept per instance and clock pin; the ECO stage reads each macro clock pin's clock net from the placement database (flow/macro_clock_roots.tcl) and hangs the tap buffer of any pin off its own clock's tree back on that tree, routing the left tap again. A missing list or pin stops the stage.", "route-12's first sign-off (SIGNOFF FAIL, runs/route-12.rst); the ECO stage of 7242842 on route-12's routed database found the one pin and hung it on clknet_leaf_7_clkport_core_clk_net; its sign-off SIGNOFF PASS with gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 and crossings 6 of 6; the tree stage of 7242842 was not run through routing (listed as open)"

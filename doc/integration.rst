@@ -10,9 +10,9 @@ The precoder slice ``precoder`` is one flat ASAP7 block of 210.006 x
 core_clk at 850 MHz and cal_clk at 491.52 MHz. Its function is given in the
 specification and its ports, packets and status fields in the interface
 specification. Figures in these notes come from the signed-off database of
-run route-11 (built from commit 0b46ab3, SIGNOFF PASS, the repairs of
-release 1.4 with their clock tree built again) unless stated
-otherwise.
+run route-12 (the layout built from commit 105a691, its ECO stage and
+sign-off at commit 7242842, SIGNOFF PASS; the project's clock-path slew
+check fails on it, section 5) unless stated otherwise.
 
 The hand-off views are listed below. ``make views VARIANT=lvt_eco`` writes
 them into ``build/precoder/lvt_eco/views/`` from the ECO stage's database,
@@ -78,7 +78,7 @@ Every east pin lies below the keep-out, which starts at y 180.06.
 Each data pin meets one buffer next to it: an input drives one buffer, and an
 output is driven by one, within 10 um of the pin (``flow/port_cells.tcl``,
 at placement, where the 432 data port buffers are then locked in place;
-on route-11 all 464 stood within 10 um of their pins after the ECO stage; the clock
+on route-12 all 464 stood within 10 um of their pins after the ECO stage; the clock
 pins' buffers come from ``flow/clock_ports.tcl``). ``scan_en`` alone drives nine cells. The chip's drivers therefore
 see a pin capacitance and almost no wire inside the block, which is what
 the Liberty models assume.
@@ -119,7 +119,7 @@ ideal voltage, so the limit covers the drop from the bumps to the cells and
 nothing above them. Drops of the levels of a hierarchy add, so this 2.4% is
 the block's share of the chip's budget, and the drop of the package, the
 bumps and any chip-level distribution must be budgeted on top of it. The
-share and the drop that run route-11 measured are listed below. Static drop
+share and the drop that run route-12 measured are listed below. Static drop
 scales with current, so the column at 1.25 times is the measured figure
 scaled by 1.25.
 
@@ -127,13 +127,13 @@ scaled by 1.25.
 Rail                               At the virus power   At 1.25 times virus power
 =================================  ===================  ==========================
 block's share (limit)              2.4%, 15.1 mV        3.0%, 18.9 mV
-VDD, route-11                      1.54%, 9.7 mV        1.92%, 12.1 mV
-VSS, route-11                      1.97%, 12.4 mV       2.46%, 15.5 mV
+VDD, route-12                      1.54%, 9.7 mV        1.92%, 12.1 mV
+VSS, route-12                      1.97%, 12.4 mV       2.46%, 15.5 mV
 =================================  ===================  ==========================
 
 The worst VDD drop is at the east macro of the south row, the worst VSS drop
-at the capture buffer in the south-west corner. The virus drew 84.63 mW at SS
-over its window in route-11, of which 47.8 mW were macro power, so about
+at the capture buffer in the south-west corner. The virus drew 84.15 mW at SS
+over its window in route-12, of which 47.8 mW were macro power, so about
 135 mA flows through the 8 bumps of each net, about 17 mA a bump on average. These power and drop
 figures are estimates (section 10).
 
@@ -156,7 +156,7 @@ M8, M9     VDD and VSS mesh, vias from M6 upward       nothing
 The fuse bank's wiring must reach it from outside the block's outline, at
 the north or east die edge, because the rest of the block is closed to chip
 wiring. The LEF abstract must leave M1 to M5 open over the keep-out. On
-route-11's routed database the project's layout check finds no instance and
+route-12's routed database the project's layout check finds no instance and
 no signal wire below M6 in the keep-out. Route-2's database was also read for
 signal wires on M6 and M7 there and had none; that read was not repeated on
 later runs. The VDD bump at (175, 175) um overlaps the
@@ -172,7 +172,7 @@ therefore treat each clock pin as a sink with the insertion delay below, and
 balance its own launching and capturing registers to it. The insertion delay
 is the mean arrival at the port registers from the clock pin, each taken
 midway between its early and late arrival, and the skew is the largest
-distance of one port register from that mean. The figures of run route-11's
+distance of one port register from that mean. The figures of run route-12's
 sign-off are listed below. Shift mode has the same tree and the same
 figures, with the scan ports' registers added and a skew limit of 500 ps.
 
@@ -180,12 +180,12 @@ figures, with the scan ports' registers added and a skew limit of 500 ps.
 Clock      Corner  Insertion delay    Port-register     Skew limit     Port
                    (ps)               skew (ps)         (ps)           registers
 =========  ======  =================  ================  =============  ==========
-core_clk   SS      394.9              41.6              58.8           427
-core_clk   TT      305.9              31.2              58.8           427
-core_clk   FF      255.5              25.5              58.8           427
-cal_clk    SS      177.2              5.6               101.7          86
-cal_clk    TT      134.2              4.4               101.7          86
-cal_clk    FF      110.1              3.8               101.7          86
+core_clk   SS      345.7              52.8              58.8           427
+core_clk   TT      266.9              40.2              58.8           427
+core_clk   FF      222.5              33.6              58.8           427
+cal_clk    SS      173.8              4.4               101.7          86
+cal_clk    TT      131.4              3.4               101.7          86
+cal_clk    FF      107.6              3.6               101.7          86
 =========  ======  =================  ================  =============  ==========
 
 Each clock pin drives one BUFx12f_ASAP7_75t_L at the pin (2.2 um from
@@ -193,9 +193,11 @@ core_clk's, 1.4 um from cal_clk's), placed before the tree is built
 (``flow/clock_ports.tcl``), so the chip's clock driver sees one input: the
 Liberty models give core_clk 2.36, 2.54, 2.82 fF and cal_clk 2.42, 2.60, 2.88 fF at SS, TT
 and FF. Inside the block the clock paths are held to a transition of 100 ps
-at every corner (both modes' SDC). Route-10 misses that limit on the nine
-loads of one gated net, ``u_weight_mem/g_bank[1].read_clk`` (223.8 ps at SS,
-170.1 ps at FF, ``make clock-report``); every other clock pin is within it.
+at every corner (both modes' SDC). Route-12 misses that limit on 5 of its
+12,589 clock-path pins, in both modes: the input of one split leaf buffer,
+``clkleaf_split_111148`` (106.5 ps at SS, 113.9 ps at FF), and the inputs of
+four buffers of ``u_weight_mem/wdata_clk``'s subtree (up to 113.4 ps at FF,
+``make clock-slew``); every other clock pin is within it.
 
 The skew limit is 5% of each clock's period. The two clocks are
 asynchronous, every crossing between them passes a synchronizer inside the
@@ -258,7 +260,7 @@ by 4 fF. Setup uncertainty is 35.3 ps on core_clk, 61.1 ps on cal_clk and
 derates (10% on the macros).
 
 The block's hold margin at each input interface is the worst hold slack of
-any path from its inputs in route-11's sign-off database (``make input-hold``;
+any path from its inputs in route-12's sign-off database (``make input-hold``;
 functional mode, minimum input
 delay 0, the hold uncertainty and derates above), listed below in ps. A chip
 whose inputs change earlier after the clock than the budget's minimum uses up
@@ -267,11 +269,11 @@ this margin.
 =================  ======  ======  ======  ==========================
 Inputs             SS      TT      FF      Worst input at FF
 =================  ======  ======  ======  ==========================
-layer stream       50.8    30.1    11.8    ``layer_tdata[9]``
-weight stream      68.6    42.0    19.1    ``weight_tdata[62]``
-capture stream     43.1    26.2    12.8    ``capture_tdata[24]``
-antenna_tready     88.8    47.1    20.1    ``antenna_tready``
-scan_in            49.3    29.4    13.2    ``scan_in[6]``
+layer stream       38.5    21.7    8.2     ``layer_tdata[31]``
+weight stream      52.9    28.7    11.4    ``weight_tvalid``
+capture stream     44.2    27.3    14.4    ``capture_tdata[47]``
+antenna_tready     95.3    49.6    22.4    ``antenna_tready``
+scan_in            38.8    27.6    18.8    ``scan_in[9]``
 =================  ======  ======  ======  ==========================
 
 The reset pins are asynchronous inputs into synchronizers, bounded to one
@@ -297,7 +299,7 @@ The ASAP7 scan flip-flop has only an inverted output (QN), and each flop's
 QN drives the next flop's scan input, through inverters and buffers where
 the stitch or repair put them. Whether a chain delivers at ``scan_out`` the
 bits that entered at ``scan_in`` or their complement therefore depends on the
-chain. The chains of route-11's final netlist are listed below, as the
+chain. The chains of route-12's final netlist are listed below, as the
 project's scan shift simulation traced them through their buffers and
 inverters and shifted 256 bits through each without a mismatch.
 
@@ -312,8 +314,8 @@ Chain     Clock     Flops  Inverting
 5         core_clk  623    yes
 6         core_clk  641    yes
 7         core_clk  629    yes
-8         core_clk  628    no
-9         core_clk  635    yes
+8         core_clk  629    yes
+9         core_clk  634    no
 10        core_clk  629    yes
 11        core_clk  634    no
 12        core_clk  634    no
@@ -369,19 +371,20 @@ Bits      Meaning                                                     Pass value
 [18]      fail, fakeregfile_128x64 (capture buffer)                   0
 ========  ==========================================================  ============
 
-The testbench's BIST run passed on route-11's final netlist in the sign-off,
+The testbench's BIST run passed on route-12's final netlist in the sign-off,
 from three random starts and from all ones.
 
 10 Caveats
 ==========
 
-* The block is signed off (SIGNOFF PASS on run route-11), but hold at FF is
-  met by +0.6 ps at a write data pin of ``u_weight_mem/g_bank[1].u_high``, and
-  setup at SS by +11.8 ps inside lane 6's accumulator, so a top that times the block flat should leave margin
+* The block has SIGNOFF PASS on run route-12, but 5 clock-path pins exceed
+  the constraints' 100 ps transition (section 5), hold at FF is met by +7.7 ps
+  at the capture buffer's read address, and setup at SS by +34.0 ps, so a top
+  that times the block flat should leave margin
   for the spread between its timing and the block's. The input hold margins
   of section 7 are the block's own. The SS Liberty model's port slack agrees
   with flat timing within 5 ps on every port's setup and hold check
-  outside the model's limits (route-11, ``make check-views``), but the models carry
+  outside the model's limits (route-12, ``make check-views``), but the models carry
   no on-chip variation and their output hold arcs are the late clock-to-output
   arcs: time the block's ports on its netlist and SPEF where
   that matters.

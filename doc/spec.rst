@@ -681,7 +681,8 @@ in the build's views folder. On run route-11, OpenSTA's ``read_saif`` takes the
 activity of 360,874 of the netlist's 360,874 pins from this file (100%).
 
 Power was computed by OpenSTA from each run's activity on the final netlist of
-run route-11 (built from commit ``0b46ab3``, the ECO stage's database), with the flow's
+run route-12 (the layout built from commit ``105a691``, the ECO stage's database of
+commit ``7242842``), with the flow's
 extracted parasitics
 (``6_final.spef``) and the SS Liberty files. The standard-cell power is split
 into four parts that add up to it: switching and internal power of the
@@ -704,17 +705,17 @@ The split is listed below in mW.
 ==================  =========  ===========  =======
 Component           Virus      Sustained    Ratio
 ==================  =========  ===========  =======
-switching, logic    11.32      7.02         1.61
-internal, logic     14.58      9.87         1.48
-clock tree          10.06      7.71         1.31
-leakage             0.80       0.92         0.86
-standard cells      36.76      25.52        1.440
+switching, logic    11.33      7.04         1.61
+internal, logic     14.72      10.00        1.47
+clock tree          9.38       7.11         1.32
+leakage             0.85       0.98         0.86
+standard cells      36.28      25.12        1.444
 macros, estimate    5.53       3.80         1.46
-total               42.29      29.32        1.44
+total               41.81      28.92        1.45
 ==================  =========  ===========  =======
 
 The specification requires the standard-cell power under the virus to exceed
-the sustained workload's by at least 15%. It does so by 44.0%, and the script
+the sustained workload's by at least 15%. It does so by 44.4%, and the script
 fails below a ratio of 1.15.
 
 The virus raises all three dynamic parts. Switching power charges the load of
@@ -725,8 +726,8 @@ section 2.1). Both follow the toggle rate, which the virus raises because its
 full-scale random operands reach every bit of the multipliers while the write
 path and the RLS engine run as well. Internal power rises less than switching
 power, because part of it is drawn at the clock pins of the flip-flops, which
-toggle in every clocked cycle of either run (sequential internal power 1.44
-times, combinational 1.52 times).
+toggle in every clocked cycle of either run (on run route-11, sequential
+internal power 1.44 times, combinational 1.52 times).
 
 The clock tree rises least. Its root and its ungated branches, which include
 the macros' clocks and the clock inputs of the gates, toggle in every cycle of
@@ -740,7 +741,7 @@ does not run.
 Leakage does not rise. It is static power (same document, section 2.2), set
 by the logic state at each cell's inputs and not by the toggle rate, and the
 states that the virus leaves behind leak 14% less than those of the sustained
-run. It is 2.2% of the standard-cell power under the virus and 3.6% in the
+run. It is 2.3% of the standard-cell power under the virus and 3.9% in the
 sustained run.
 
 The macro row is an estimate. Under the virus each weight macro sees 0.24
@@ -756,15 +757,15 @@ in all, and this is the macro power that the IR analysis carries.
 
 The sign-off's IR check feeds each supply net at the sources under its eight
 bumps and loads the grid with the power of the sign-off's power check, counted
-over the virus window (signoff/precoder.toml): 84.6 mW at SS in run route-11,
+over the virus window (signoff/precoder.toml): 84.2 mW at SS in run route-12,
 of which 47.8 mW is the macros' estimate. The IR case is the signed-off
-database of run route-11 (the ECO stage's output), and the same sign-off run
+database of run route-12 (the ECO stage's output), and the same sign-off run
 meets setup and hold on it in both modes at SS, TT and FF.
 
 The specification's limit is 3% per rail at 1.25 times the virus power.
 Static drop scales with current, so the measured worst drop times 1.25 is
 held against 3% (18.9 mV), which is the same as the 2.4% (15.1 mV) of
-section 9.2 at the virus power. The worst drops of run route-11 are listed
+section 9.2 at the virus power. The worst drops of run route-12 are listed
 below (estimates, as they rest on the macros' power estimate).
 
 =====  ===============  ================  =====  ===================================
@@ -785,7 +786,7 @@ macros and the keep-out). ``scripts/ir_map.py`` generates both pictures
 build's views folder.
 
 .. image:: img/precoder_ir_vdd.png
-   :alt: Static drop of VDD under the virus at SS, run route-11
+   :alt: Static drop of VDD under the virus at SS, run route-12
 
 .. image:: img/precoder_ir_vss.png
-   :alt: Static drop of VSS under the virus at SS, run route-11
+   :alt: Static drop of VSS under the virus at SS, run route-12
