@@ -26,7 +26,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(DONT_USE)' $(EXTRA)
 
 .PHONY: synth floorplan gp place cts route final check-floorplan picture picture-routed \
-        bumps early test-checks scan-shift vt-mix clock-slew bist-bound figures input-hold signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
+        bumps early test-checks scan-shift vt-mix clock-slew bist-bound bench-faults figures input-hold signoff signoff-run eco eco-run clean model bench ci fourstate power-ratio
 
 # ---------------------------------------------------------------- stages
 
@@ -140,6 +140,15 @@ fourstate:
 	scripts/sim_fourstate.sh --out $(BUILD)/fourstate
 	scripts/sim_fourstate.sh --out $(BUILD)/fourstate_fault \
 	    --fault tests/cases/fourstate_entry_fill_reset.patch | grep -m 3 '^FOURSTATE X at'
+
+# Bench runs that must fail on a one-line fault of the RTL (tests/cases/bad_cases.rst):
+# the BIST that skips March C- elements is caught by its duration in the BIST
+# bench (tb/precoder_bist_tb.sv).
+bench-faults:
+	scripts/bench_fault.sh --out $(BUILD)/bench_fault/bist_element_skip \
+	    --bench tb/precoder_bist_tb.sv --top precoder_bist_tb \
+	    --patch tests/cases/bist_element_skip.patch --test durations \
+	    --expect '^BENCH FAIL .*BIST after reset: BIST_START to its status beat took'
 
 # ---------------------------------------------------------------- checks
 

@@ -453,7 +453,11 @@ stopped from the start. The time-out bounds the BIST, but the capture write
 side does not see a BIST while its clock is stopped. The resulting limit on
 cal_clk, and the BIST's start, hold-off and results, are given in the
 interface specification, section 8. The BIST run of the testbench passes on
-the final netlist.
+the final netlist. With fault-free macros a BIST that leaves elements out
+ends with the same results, so the BIST bench (``tb/precoder_bist_tb.sv``)
+holds each BIST's duration at the ports, from BIST_START to its status beat,
+to 11,000 to 12,000 core cycles with cal_clk running and 2,400 to 2,900 with
+it stopped.
 
 8 Floorplan and clocking
 ========================

@@ -97,6 +97,9 @@ step fourstate make --no-print-directory fourstate
 finish ci-function
 tail -n 3 build/ci/ci-function.log
 
+# The bench's BIST run must fail on the BIST that skips March C- elements.
+step bench-faults make --no-print-directory bench-faults
+
 # ---------------------------------------------------------------- checks at global placement
 if finish gp; then
     begin ci-early signoff run signoff/precoder.toml -j "$flow_threads" --out build/signoff/ci-early \

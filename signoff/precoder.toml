@@ -26,6 +26,16 @@ model = ["tb/macros/fakeram_256x64.v"]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# ---------------------------------------------------------------- benches
+
+# The BIST's duration and hold-off at the ports (tb/precoder_bist_tb.sv): with
+# fault-free macros, a BIST that leaves March C- elements out shows only in
+# how long it holds the streams.
+[[extra_bench]]
+top      = "precoder_bist_tb"
+files    = ["tb/precoder_bist_tb.sv"]
+plusargs = ["+test=durations"]
+
 # ---------------------------------------------------------------- power
 
 # Power and IR count over the virus window that the bench prints, not over

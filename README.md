@@ -82,7 +82,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the flow through global placement at 8 threads (`make gp`: synthesis, the floorplan, global placement with the scan stitch, `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` and the four-state reset simulation. On the flow's database it runs `signoff run --early`, holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases, and checks that every path from the BIST write address and data into cal_clk is bounded to half a core period (`make bist-bound`, which must fail on the constraints without that bound). A step that fails or cannot run fails CI; only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. CI times are listed in `runs/README.rst`.
+It runs the flow through global placement at 8 threads (`make gp`: synthesis, the floorplan, global placement with the scan stitch, `build/precoder/lvt/gp.odb`). Beside the flow it runs the model's self-check, regenerates the bench vectors and compares them with the committed ones, runs `signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants` at `-j 6` (the bench `tb/precoder_bist_tb.sv`, which times each BIST at the ports against the specification, section 7.3, is an extra bench of that run: it counts for coverage and mutants, but not at a release) and the four-state reset simulation, and shows the BIST bench failing on a BIST that leaves March C- elements out (`make bench-faults`, `scripts/bench_fault.sh` with `tests/cases/bist_element_skip.patch`). On the flow's database it runs `signoff run --early`, holds it to the floorplan and scan targets with `scripts/check_floorplan.py` and its bad cases, and checks that every path from the BIST write address and data into cal_clk is bounded to half a core period (`make bist-bound`, which must fail on the constraints without that bound). A step that fails or cannot run fails CI; only a project check with a row in `signoff/pending` prints OPEN instead, and it fails once it passes until the row is removed. CI times are listed in `runs/README.rst`.
 
 The whole sign-off, which takes hours and runs outside CI, is:
 
