@@ -265,12 +265,21 @@ proc report_leaves {label rows} {
 # limit_ps (SS, placement parasitics) gets a repeater halfway along its wire.
 # The repeater drives one pin, so it is a BUFx12, which has the delay of a
 # BUFx24 into one load at half its internal power. It adds a stage to that
-# branch only. Legalisation moves new buffers, so the pass runs up to three
-# rounds.
-proc repeat_long_clock_inputs {limit_ps} {
+# branch only.
+#
+# Any edit of the netlist drops the estimated parasitics, and a pin read
+# after it shows its slew without its wire (on the tree stage's database of
+# 1169b8b, clkbuf_4_11__f_u_weight_mem/wdata_clk/A read 28.9 ps after one
+# repeater elsewhere and 113.9 ps once estimated again). Each round therefore
+# reads every clock pin first and repeats them after. Legalisation moves the
+# new buffers and a repeater's own input can still be long, so rounds go on
+# until one finds no pin over the limit, up to max_rounds; the pins still
+# over after the last are listed.
+proc repeat_long_clock_inputs {limit_ps {max_rounds 6}} {
     set total 0
     set rounds 0
-    while {$rounds < 3} {
+    set count 0
+    while {$rounds < $max_rounds} {
         incr rounds
         set count [repeat_long_clock_round $limit_ps]
         incr total $count
@@ -281,23 +290,28 @@ proc repeat_long_clock_inputs {limit_ps} {
         detailed_placement
         estimate_parasitics -placement
     }
-    puts "clock_leaves: $total repeaters on long clock inputs in $rounds rounds, $count in the last"
+    set left {}
+    if {$count > 0} {
+        set left [long_clock_inputs $limit_ps]
+    }
+    puts "clock_leaves: $total repeaters on long clock inputs in $rounds rounds, $count in the last,          [llength $left] pins over $limit_ps ps left"
+    foreach entry $left {
+        lassign $entry iterm - slew
+        puts [format "clock_leaves: %s/%s still at %.1f ps" [[$iterm getInst] getName] \
+                  [[$iterm getMTerm] getName] $slew]
+    }
     return $total
 }
 
-proc repeat_long_clock_round {limit_ps} {
+# Clock input pins over limit_ps, read on the parasitics as they stand: a list
+# of {iterm net slew}, in no edit's wake.
+proc long_clock_inputs {limit_ps} {
     set block [ord::get_db_block]
-    set count 0
+    set over {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
             continue
         }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-        lassign [$driver getAvgXY] found driver_x driver_y
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -307,26 +321,37 @@ proc repeat_long_clock_round {limit_ps} {
                 continue
             }
             set slew [get_property $pin slew_max]
-            if {$slew eq "" || $slew <= $limit_ps} {
+            if {$slew eq "" || ![string is double -strict $slew] || abs($slew) >= 1e20 || $slew <= $limit_ps} {
                 continue
             }
-            lassign [$iterm getAvgXY] found x y
-            set name [fresh_clock_name clkrepeat]
-            set repeater [odb::dbInst_create $block $repeater_master $name]
-            set output [odb::dbNet_create $block "${name}_net"]
-            $output setSigType CLOCK
-            $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
-            $repeater setPlacementStatus PLACED
-            $iterm disconnect
-            [$repeater findITerm A] connect $net
-            [$repeater findITerm Y] connect $output
-            $iterm connect $output
-            puts [format "clock_leaves: %s/%s at %.1f ps, repeater %s" [[$iterm getInst] getName] \
-                      [[$iterm getMTerm] getName] $slew $name]
-            incr count
+            lappend over [list $iterm $net $slew]
         }
     }
-    return $count
+    return $over
+}
+
+proc repeat_long_clock_round {limit_ps} {
+    set block [ord::get_db_block]
+    set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set over [long_clock_inputs $limit_ps]
+    foreach entry $over {
+        lassign $entry iterm net slew
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found x y
+        set name [fresh_clock_name clkrepeat]
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+        $repeater setPlacementStatus PLACED
+        $iterm disconnect
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        $iterm connect $output
+        puts [format "clock_leaves: %s/%s at %.1f ps, repeater %s" [[$iterm getInst] getName] \
+                  [[$iterm getMTerm] getName] $slew $name]
+    }
+    return [llength $over]
 }
 
 # ---------------------------------------------------------------- idle buffers

@@ -387,6 +387,9 @@ proc guard_new_leaf_slew {limit_ps} {
         dict lappend by_target [lindex $added 1] $added
     }
     set removed 0
+    # Every target is read before any is edited: an edit drops the estimated
+    # parasitics, and a net read after it shows its slews without its wires.
+    set worst_of [dict create]
     dict for {target_name entries} $by_target {
         set target [$block findNet $target_name]
         set worst [net_worst_slew $target]
@@ -396,6 +399,10 @@ proc guard_new_leaf_slew {limit_ps} {
                 set worst [expr {max($worst, [net_worst_slew $leaf])}]
             }
         }
+        dict set worst_of $target_name $worst
+    }
+    dict for {target_name entries} $by_target {
+        set worst [dict get $worst_of $target_name]
         if {$worst <= $limit_ps} {
             continue
         }
