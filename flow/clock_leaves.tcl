@@ -268,10 +268,9 @@ proc report_leaves {label rows} {
 # branch only.
 #
 # Any edit of the netlist drops the estimated parasitics, and a pin read
-# after it shows its slew without its wire (on the tree stage's database of
-# 1169b8b, clkbuf_4_11__f_u_weight_mem/wdata_clk/A read 28.9 ps after one
-# repeater elsewhere and 113.9 ps once estimated again). Each round therefore
-# reads every clock pin first and repeats them after. Legalisation moves the
+# after it shows its slew without its wire, some 30 ps for a pin that reads
+# over 100 ps once estimated again. Each round therefore reads every clock
+# pin first and repeats them after. Legalisation moves the
 # new buffers and a repeater's own input can still be long, so rounds go on
 # until one finds no pin over the limit, up to max_rounds; the pins still
 # over after the last are listed.

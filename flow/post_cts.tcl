@@ -391,10 +391,10 @@ remove_idle_clock_buffers
 estimate_parasitics -placement
 
 # The gate and macro buffers hang on taps up to twice gate_reach um away,
-# after the leaf pass's repeaters: on the tree stage of 1169b8b their inputs
-# read up to 231 ps here. They are repeated now, so that the port balance
-# works on the tree that goes on, and the gate loop before routing brings
-# back any gate that this moves.
+# after the leaf pass's repeaters, and their inputs can read over 200 ps
+# here. They are repeated now, so that the port balance works on the tree
+# that goes on, and the gate loop before routing brings back any gate that
+# this moves.
 repeat_long_clock_inputs 65
 remove_idle_clock_buffers
 estimate_parasitics -placement
