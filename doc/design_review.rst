@@ -221,7 +221,9 @@ The faults below were found in the signed-off release 1.4 (commit
 ``8b1a011``) on legal input or in its constraints and testbench, and in the layout of their repairs. Each was
 repaired at its cause: run route-10 is the clean build of rows F1 to F4,
 run route-11 of rows F5 and F6, and run route-12 of rows F7 and F8, with its
-ECO stage and sign-off at commit 7242842 for row F9.
+ECO stage and sign-off at commit 7242842 for row F9. Run route-13 signs off
+the layout of row F10, built stage by stage on route-12's placement inputs
+(runs/route-13.rst); row F11 needs no layout.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
@@ -236,3 +238,5 @@ ECO stage and sign-off at commit 7242842 for row F9.
    "F7", "The number of delay buffers taken out ahead of the register tree root is fixed at two. On release 1.4's netlist and placement (trial tap-3) the chain has six, and with two out the four clock gates of u_output find no tap within 80 um early enough: their subtrees stay up to 49.0 ps late and the tree stage ends at setup -42.84 ps. With none out (tap-4) the loop holds that netlist's subtrees within -39.9 to +17.3 ps.", "medium", "Commit 105a691: the cut is read off the netlist at hand. Each cut is set and the tree read at it; the largest at which every gate off the free registers still has a tap that the gate loop's first round would take (within 160 um) is tried, and a gate that ends the loop late on its own net gives one buffer back. Bypassed buffers are removed as idle.", "trial tap-3 fails before the mend; trials cut-2 and cut-6 on release 1.4's netlist and placement (every gate on a tap within reach or within 15 ps; cut 0 of 6 with the first form of the bound, 5 of 6 with the committed one) and cut-5 on route-11's (5 of 7); run route-12 took 5 of 7 (runs/route-12.rst)"
    "F8", "Route-11 stayed behind the figures stated before it: setup +11.8 ps (release 1.4: +22.5), neighbouring leaves 144.0 ps (103.5), clock power 10.21 mW (9.92), FF hold +0.6 ps (route-10: +4.8) and 4,651 hold cells (3,920). Causes in its own reports: setup repair to a 0 ps margin (row R4); a split leaf of lane 0 behind three repeaters in series on a 100 um wire to its parent; 226 one-pin BUFx24 clock buffers (71% of the clock figure is BUFx24 internal power); macro taps chosen by the delay model in two open rounds (-86.3 to +75.7 ps about their aims, 1,330 hold cells on macro pins); an ECO hold margin that its own reroute ate (row R2); and no gate loop after the leaf pass before routing.", "high", "Commit 105a691: global route's setup repair works to 25 ps; a split bin's buffer hangs on the parent or its sibling nearest the bin; gate and macro buffers and clock repeaters are BUFx12; the macro taps are chosen in a closed loop after the gates; the gate loop runs again after the macro taps and before routing; the ECO hold margin is 10 ps.", "run route-12 (SIGNOFF PASS at the ECO stage of 7242842: setup +34.0 ps at SS, clock power 9.51 mW, FF hold +7.7 ps, register insertion 345.7 ps at SS, clock slew at TT 22.9 ps; missed: hold cells 3,982 (377 on macro pins), neighbouring leaves 146.6 ps, latest gated subtree +56.6 ps, and make clock-slew fails on 5 of 12,589 pins (up to 113.9 ps at FF), all listed as open); trial grt-1 (global route at +25.000 ps)"
    "F9", "Run route-12's sign-off as built from commit 105a691 failed: gatesim 15 of 24, equiv 5 of 6 (u_capture.u_buffer.u_macro/rclk differs from the synthesized netlist), rtl 4 of 6 and crossings 5 of 6 (72 unlisted core_clk to cal_clk crossings into the capture buffer's read pins), and power and ir could not run the virus workload. The closed macro loop kept its best tap per macro instance, so the capture buffer's read clock buffer took its write clock's tap (delaynet_0_cal_clk).", "high", "Commit 7242842: the best tap is kept per instance and clock pin; the ECO stage reads each macro clock pin's clock net from the placement database (flow/macro_clock_roots.tcl) and hangs the tap buffer of any pin off its own clock's tree back on that tree, routing the left tap again. A missing list or pin stops the stage.", "route-12's first sign-off (SIGNOFF FAIL, runs/route-12.rst); the ECO stage of 7242842 on route-12's routed database found the one pin and hung it on clknet_leaf_7_clkport_core_clk_net; its sign-off SIGNOFF PASS with gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 and crossings 6 of 6; the tree stage of 7242842 was not run through routing (listed as open)"
+   "F10", "Run route-12's make clock-slew found 5 clock-path pins over the constraints' 100 ps (up to 113.9 ps at FF), loads of one net of u_weight_mem/wdata_clk's subtree. The slew repair read every pin after its first edit of a round without its wire (an edit drops the estimated parasitics: clkbuf_4_11__f_u_weight_mem/wdata_clk/A read 28.9 ps so, 113.9 ps estimated again), and its three rounds left 58 clock pins over its 65 ps aim at the end of the tree stage of 1169b8b, 20 of them over 100 ps, among them gate and macro buffers hung on far taps after it (up to 231.0 ps). The port balance's slew guard read its nets the same way.", "medium", "Commit 826de59: each round reads every clock pin before it repeats any, rounds go on until none is over (six at most) and any left are listed; the repair runs again after the gate and macro loops at the tree stage, before the port balance; the slew guard reads every net before it edits.", "trial rep-1 on 1169b8b's placement (tree stage: no pin over 65 ps, worst 64.5 ps; none left before routing); run route-13, make clock-slew in its project checks (none of 12,729 pins over 100 ps, worst 73.3 ps at SS; SIGNOFF PASS, recorded and release)"
+   "F11", "A one-line fault of the BIST sequencer (prc_bist.sv: past each March C- element's last address, the branch for the last element) passed every run of the bench. With fault-free macros it writes zeros once to each macro and ends with every fail bit clear, about 1,900 core cycles after BIST_START against about 11,500, and no run timed the BIST.", "medium", "Commit 0461031: the BIST bench (tb/precoder_bist_tb.sv), an extra bench of the sign-off configuration, times three BISTs at the ports against the specification's durations (11,000 to 12,000 core cycles with cal_clk running, 2,400 to 2,900 with it stopped) and checks the ready hold-off; the locked testbench is unchanged. The extra bench counts for coverage and mutants, but not at a release, where mutants are drawn against the locked bench alone.", "make bench-faults in CI: the BIST bench fails on tests/cases/bist_element_skip.patch (the BIST after reset at 1,922 cycles) and passes on the RTL (11,484, 2,653 and 11,489 cycles); CI on a clean clone of 826de59, 11 of 11 steps"

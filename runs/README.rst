@@ -8,8 +8,8 @@ route-5 (``release-1.1.rst``), release 1.2 is run route-7
 one ``make signoff`` in an empty build folder) and release 1.4 is run
 route-9 (``release-1.4.rst``, the same); run route-10 (``route-10.rst``) signs off
 the repairs of release 1.4 in the same way, run route-11 (``route-11.rst``)
-their clock tree built again, and run route-12 (``route-12.rst``) the tree
-with its register root cut, macro taps and one-pin buffers; run route-6 (``route-6.rst``) is the first
+their clock tree built again, run route-12 (``route-12.rst``) the tree
+with its register root cut, macro taps and one-pin buffers, and run route-13 (``route-13.rst``) the clock slew repair, its layout built stage by stage; run route-6 (``route-6.rst``) is the first
 signed off from one ``make signoff`` in an empty build folder, and run
 route-7 (``route-7.rst``) redid route-6's ECO stage with each port's cell at
 its pin, with every project check passing. Each run below was made at

@@ -4,58 +4,59 @@
 
 ![Routed layout of the precoder](doc/img/precoder_routed.png)
 
-The picture shows the signed-off database of run route-12 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them (`scripts/picture.py`).
+The picture shows the signed-off database of run route-13 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them (`scripts/picture.py`).
 
 ## Status
 
-The tree work after route-11 has **SIGNOFF PASS** from the `signoff` command on run route-12 (`runs/route-12.rst`), but one project check fails (`make clock-slew`), so the build is not closed. Route-12 is one `make signoff RECORD=1 RELEASE=1 THREADS=12` from an empty build folder in a fresh clone of commit `105a691` beside the locked files, which built the layout to the routed database (18:32:52 to 20:30); its ECO stage and recorded sign-off then failed on one fault of the tree stage (the capture buffer's read clock on cal_clk, review row F9; SIGNOFF FAIL with gatesim, equiv, rtl, crossings, power and ir failing). The clone was brought to commit `7242842`, whose ECO stage checks every macro clock pin's clock net and hung that pin's buffer back on core_clk's tree, and `make eco` and `make signoff-run RECORD=1 RELEASE=1 THREADS=12` ran again on the same routed database (21:32:46 to 22:56:49). That recorded run gave **SIGNOFF PASS** (29 passed, `lock` included), its release run (`--release`) **SIGNOFF PASS** with 30 passed (`lock` 3 of 3 and `record` 18 of 18 included), and the project checks passed 9 of 10 steps: `make clock-slew` fails (5 of 12,589 clock-path pins over 100 ps), so the build is not closed. Every figure below is route-12's unless a row names another run; `runs/signoff.csv` holds them. Main differs from `7242842` in documents only. The tree stage of `7242842` (the macro loop's best tap kept per clock pin) was not run through routing. Run route-11 (commit `0b46ab3`) signed off the clock-path slew repair (review row F5); release 1.4 (run route-9) is tag `v1.4`, commit `8b1a011`, built from `55eff70`.
+Run route-13 (`runs/route-13.rst`) has **SIGNOFF PASS** from the `signoff` command, and all 10 steps of the project checks pass, `make clock-slew` among them (worst clock-path pin 73.3 ps at SS against the constraints' 100 ps). Route-13 is not one `make signoff` from an empty folder: its layout was built stage by stage in a trial folder (trial rep-1) from the tree stage of commit `826de59` on the synthesis, floorplan and placement of a clean build of `1169b8b` (the stages up to placement have the same inputs in both), then routed and finished there; the clone was brought to commit `8c8bc9e` (the same flow but for comments) and ran `make bumps`, `make eco` and `make signoff-run RECORD=1 RELEASE=1 THREADS=12` on that routed layout (08:15:17 to 09:49:18). The recorded run gave **SIGNOFF PASS** (29 passed, `lock` included) and the release run (`--release`) **SIGNOFF PASS** with 30 passed (`lock` 3 of 3 and `record` 18 of 18 included). Every figure below is route-13's unless a row names another run; `runs/signoff.csv` holds them. Main differs from `8c8bc9e` in documents only. Release 1.4 (run route-9) is tag `v1.4`, commit `8b1a011`, built from `55eff70`.
 
-The tree stage reads the number of delay buffers to bypass ahead of core_clk's register tree root off the netlist at hand and confirms it with the gate loop (5 of 7 in route-12; 5 of 6 on release 1.4's netlist and placement, trial cut-6, where every gate found a tap), chooses the macro taps in a closed loop after the gates, runs the gate loop again after the macro taps and before routing, and builds its one-pin clock buffers as BUFx12; global route's setup repair works to a 25 ps margin and the ECO stage's hold repair to 10 ps (review rows F7, F8, R2, R4). Against the figures stated before, route-12 reaches setup (+34.0 ps at SS against release 1.4's +22.5), clock power (9.51 mW against 9.92), FF hold (+7.7 ps against route-10's +4.8), register insertion (345.7 ps at SS against route-11's 394.9) and clock slew at TT (22.9 ps against 23.3), and misses hold cells (3,982 against 3,920), neighbouring leaves (146.6 ps against 103.5), the latest gated subtree (+56.6 ps against route-11's +39.9) and the clock-path slew limit (5 pins over 100 ps, where route-11 had none); each miss is under What is open.
+The clock slew repair of the tree stage now reads every clock pin before it edits any (an edit drops the estimated parasitics, and the repair had read later pins without their wires), runs until no pin is over its 65 ps aim, and runs again after the gate and macro loops (review row F10). A one-line fault of the BIST sequencer that no bench run showed is now caught by the BIST bench, which times each BIST at the ports (review row F11). Against the figures stated before, route-13 reaches setup (+39.8 ps at SS), clock power (9.81 mW against 9.92), FF hold (+10.3 ps against +4.8), the latest gated subtree (+29.1 ps against route-11's +39.9) and the clock-path slew limit, and misses hold cells (4,935 against 3,920), neighbouring leaves (110.2 ps against 103.5), register insertion (410.1 ps at SS against route-12's 345.7) and clock slew at TT (24.4 ps against 23.3); each miss is under What is open.
 
 ## Targets
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.28, clocks at 1.17647 and 2.0345 ns | route-12 sign-off, bench on RTL | met |
-| Bench on RTL, synthesized and final netlists | all runs pass | 16 of 16, 24 of 24 | route-12 sign-off, `bench`, `gatesim` | met |
-| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-12 sign-off, `coverage` | met |
-| Mutants, overall and control | 85% and 70% | 90.0% and 90.0% (route-10's 5 survivors, none visible at the ports, `runs/route-10.rst`) | route-12 sign-off, `mutants` | met |
-| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6; 7 of 7 | route-12 sign-off, `equiv`, `rtl` | met |
-| Synthesized cells | at most 150,000 | 99,868 | route-12 sign-off, `size` | met |
-| Placed cells against the plan | 115,000 within 20% | 110,338 | route-12 sign-off, `placement` | met |
-| Threshold-voltage mix | SLVT at most 32% of cells | 3.45% | route-12 final netlist, `scripts/vt_mix.py` | met |
-| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-12 sign-off, `goals` | met |
-| Setup, every mode and corner | 0 ps | +34.0 ps (func, SS, `antenna_tready` to the enable of `u_output/g_entry[0]`'s gate) | route-12 sign-off, `slack` | met |
-| Hold, every mode and corner | 0 ps | +7.7 ps (FF, the capture buffer's read address), +19.3 ps (TT), +29.4 ps (SS) | route-12 sign-off, `slack` | met |
-| Port register skew, core_clk | 58.8 ps | 52.8 ps (SS), 40.2 (TT), 33.6 (FF) | route-12 sign-off, `clocks` | met |
-| Port register skew, cal_clk | 101.7 ps | 4.4 ps (SS) | route-12 sign-off, `clocks` | met |
-| Clock slew at typical | 60 ps | 22.9 ps | route-12 sign-off, `clocks` | met |
-| Clock-path slew, every clock pin, both modes, every corner (constraints) | 100 ps | 5 of 12,589 pins over: 106.5 ps at SS, 107.6 at TT, 113.9 at FF (`clkleaf_split_111148/A`, four buffers of `u_weight_mem/wdata_clk`) | route-12, `make clock-slew` (fails on route-10: 10 pins over, 223.8 ps; route-11 met it at 77.2 ps) | missed |
-| Slew, capacitance, port buffers | clean | clean, 0 ports without a buffer | route-12 sign-off, `electrical` | met |
-| Routing, router's checker | 0 markers | 0 | route-12 sign-off, `routing` | met |
-| LVS | clean | 7 of 7 items | route-12 sign-off, `lvs` | met |
-| DRC | clean | 0 markers of the judged rules; 58,857 markers of rules that stock blocks break are not judged | route-12 sign-off, `drc` | met |
-| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.54% (9.7 mV), VSS 1.97% (12.4 mV) (estimate, macro power) | route-12 sign-off, `ir` | met |
-| Virus power at SS | | 84.2 mW: macros 47.8 mW (estimate), internal 47.9, switching 14.2, clock tree 9.5, leakage 2.3 mW | route-12 sign-off, `power` | recorded |
-| Virus against sustained cell power | at least 1.15 times | 1.444 | route-12, `scripts/power_ratio.sh` | met |
-| Utilization | 54% at the start | 57.1% routed | route-12 sign-off, `placement` | met |
-| Scan chains | 16 chains, every flop | 16 chains, 9,619 flops, shift simulation passes | route-12, `scripts/scan_shift.py` | met |
-| Four-state reset | no unknown control output | none unknown | route-12, `make fourstate` | met |
-| Hand-off views read back | ports match, model within 5 ps of flat | passed | route-12, `make check-views` | met |
-| Flow time | one clean build to the last check within 6 h | 3 h 27 min at 12 threads (route-11); route-12's build to the routed database took 1 h 57 min, its ECO stage and sign-off at `7242842` 1 h 24 min | route-11, route-12 | met on route-11 |
-| CI time | about 20 min | 10.8 min (646 s), `.ci/run` on a clean clone of `105a691` with an empty HOME, beside route-12's tree stage and global route; CI's own run after route-11 took 634 s | CI | met on the latest run |
+| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.28, clocks at 1.17647 and 2.0345 ns | route-13 sign-off, bench on RTL | met |
+| Bench on RTL, synthesized and final netlists | all runs pass | 16 of 16, 24 of 24 (the locked bench); the BIST bench passes in coverage and mutants | route-13 sign-off, `bench`, `gatesim` | met |
+| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-13 sign-off, `coverage` | met |
+| Mutants, overall and control | 85% and 70% | 90.0% and 90.0% (route-10's 5 survivors, none visible at the ports, `runs/route-10.rst`) | route-13 sign-off, `mutants` | met |
+| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6; 7 of 7 | route-13 sign-off, `equiv`, `rtl` | met |
+| Synthesized cells | at most 150,000 | 99,868 | route-13 sign-off, `size` | met |
+| Placed cells against the plan | 115,000 within 20% | 111,433 | route-13 sign-off, `placement` | met |
+| Threshold-voltage mix | SLVT at most 32% of cells | 3.01% | route-13 final netlist, `scripts/vt_mix.py` | met |
+| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-13 sign-off, `goals` | met |
+| Setup, every mode and corner | 0 ps | +39.8 ps (func, SS, inside lane 6, `g_three.k3_high[0]` to `accumulator_real[30]`) | route-13 sign-off, `slack` | met |
+| Hold, every mode and corner | 0 ps | +9.8 ps (SS, bank 0's macro read data into its read register), +21.1 ps (TT), +10.3 ps (FF, lane 7's output into the output FIFO) | route-13 sign-off, `slack` | met |
+| Port register skew, core_clk | 58.8 ps | 19.9 ps (SS), 21.9 (TT), 22.9 (FF), functional mode | route-13 sign-off, `clocks` | met |
+| Port register skew, cal_clk | 101.7 ps | 4.8 ps (SS) | route-13 sign-off, `clocks` | met |
+| Clock slew at typical | 60 ps | 24.4 ps | route-13 sign-off, `clocks` | met |
+| Clock-path slew, every clock pin, both modes, every corner (constraints) | 100 ps | none of 12,729 pins over: worst 73.3 ps at SS (`u_capture/u_buffer/u_macro/rclk`), 70.1 at TT, 72.9 at FF | route-13, `make clock-slew` (fails on route-12: 5 pins over, 113.9 ps at FF) | met |
+| Slew, capacitance, port buffers | clean | clean, 0 ports without a buffer | route-13 sign-off, `electrical` | met |
+| Routing, router's checker | 0 markers | 0 | route-13 sign-off, `routing` | met |
+| LVS | clean | 7 of 7 items | route-13 sign-off, `lvs` | met |
+| DRC | clean | 0 markers of the judged rules; 58,841 markers of rules that stock blocks break are not judged | route-13 sign-off, `drc` | met |
+| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.54% (9.7 mV), VSS 1.97% (12.4 mV) (estimate, macro power) | route-13 sign-off, `ir` | met |
+| Virus power at SS | | 84.5 mW: macros 47.8 mW (estimate), internal 48.1, switching 14.3, clock tree 9.8, leakage 2.2 mW | route-13 sign-off, `power` | recorded |
+| Virus against sustained cell power | at least 1.15 times | 1.441 | route-13, `scripts/power_ratio.sh` | met |
+| Utilization | 54% at the start | 57.3% routed | route-13 sign-off, `placement` | met |
+| Scan chains | 16 chains, every flop | 16 chains, 9,619 flops, shift simulation passes | route-13, `scripts/scan_shift.py` | met |
+| Four-state reset | no unknown control output | none unknown | route-13, `make fourstate` | met |
+| Hand-off views read back | ports match, model within 5 ps of flat | passed | route-13, `make check-views` | met |
+| Flow time | one clean build to the last check within 6 h | 3 h 27 min at 12 threads (route-11); route-13 was built stage by stage: tree stage 27 min, global route 58 min (6 threads), detailed routing 55 min, ECO stage 56 min and sign-off 38 min | route-11, route-13 | met on route-11 |
+| CI time | about 20 min | 16.3 min (980 s), `.ci/run` on a clean clone of `826de59` with an empty HOME at 3 flow threads and 3 function jobs, beside route-13's global route; CI's own run after route-12 took 977 s | CI | met on the latest run |
 
 ## What is open
 
-- Clock-path slew: `make clock-slew` fails on route-12 in both modes at SS, TT and FF: 5 of 12,589 clock-path pins exceed the constraints' 100 ps (106.5 ps at SS, 113.9 ps at FF), the input of the split leaf buffer `clkleaf_split_111148` and the inputs of four buffers of `u_weight_mem/wdata_clk`'s subtree (`clkbuf_4_8` to `clkbuf_4_11`). Route-11 met the limit (77.2 ps). The cause was not read in this run. This is a failing project check of `make signoff`, so the build is not closed.
-- Figures stated before that route-12 does not reach (review row F8; causes in `runs/route-12.rst`):
-  - Hold cells 3,982 against route-10's 3,920 (aim at most 2,611). Those on macro pins fell from route-11's 1,330 to 377; functional ones rose (2,232 against 1,910 on the two runs' global route databases), with global route's hold repair at 1,010 buffers against 315. The cause is not read; a likely one is the gates' taps far up the tree (up to 160 um away).
-  - Neighbouring leaves up to 146.6 ps apart against release 1.4's 103.5 ps (aim 60): two split leaves of lane 0 (`clkleaf_split_111258` and `111259`) stand 60 to 77 ps after lane 0's mean, beside early leaves of `u_weight_mem/g_bank[4].read_clk`. The split's sibling rule did not move them; their cause was not read in this run.
-  - The latest gated subtree +56.6 ps about the free registers at SS (`u_output/u_output_gate`) against route-11's +39.9 (route-12: -31.3 to +56.6 ps; aim within 25). The gate loop before routing left the subtrees within -27.4 to +46.3 ps on placement parasitics; the routed wires moved this one further, a cause not read further.
-- The tree stage of `7242842`, which keeps the macro loop's best tap per clock pin (review row F9), was not run through routing; route-12's layout carries `105a691`'s tree stage with its ECO repair.
-- The tree aims of release 1.4: register insertion 345.7 ps at SS (aim at most 320; 266.9 ps at TT), gated subtrees within 25 ps, neighbouring leaves within 60 ps.
-- ECO stage with nothing to edit: route-12's ECO stage changed 45 cells (hold buffers, the capture buffer's read clock buffer and one port cell) and rerouted 3,203 nets (aim under 15 min, review row M1). Its hold margin is a margin: hold is not read back after its own reroute (review row R2).
+- Route-13 is not one `make signoff` from an empty folder: its layout was built stage by stage in a trial folder on another clone's placement (`runs/route-13.rst`). A clean `make signoff` of main was not run.
+- Figures stated before that route-13 does not reach (causes in `runs/route-13.rst`):
+  - Hold cells 4,935 against route-10's 3,920 (aim at most 2,611; route-12: 3,982): 1,827 of them on paths launched by a macro. The repair's repeaters after the macro loop move the macro clocks off the aims that the loop chose; global route's hold repair put in 1,589 buffers against route-12's 1,010.
+  - Neighbouring leaves up to 110.2 ps apart at SS against release 1.4's 103.5 ps (aim 60; route-12: 146.6).
+  - Register insertion 410.1 ps at SS (route-12: 345.7; aim at most 320): the repeaters on the clock trunk and on long leaf inputs add stages.
+  - Clock slew at TT 24.4 ps against route-11's 23.3 (limit 60).
+- The tree aims of release 1.4: gated subtrees within 25 ps (route-13: -37.2 to +29.1 ps at SS), neighbouring leaves within 60 ps, insertion at most 320 ps.
+- ECO stage with nothing to edit: route-13's ECO stage changed 30 cells (hold buffers and one port cell) and rerouted 2,165 nets (aim under 15 min, review row M1). Its hold margin is a margin: hold is not read back after its own reroute (review row R2).
 - The global route stage's hold repair stops with ODB-1200 on some inputs (a fault of the repair command, worked round by `flow/hold_guard.tcl`, review row C12); open upstream.
+- The BIST bench is an extra bench of the sign-off configuration: at a release, mutants are drawn against the locked bench alone, which does not time the BIST (review row F11).
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` have nothing to judge.
 
 No ECO script or metal patch outside the flow was written; the flow's own ECO stage, with its macro clock check (`flow/eco.tcl`, `flow/macro_clock_roots.tcl`), is the only one, and it runs in every build.
@@ -66,7 +67,7 @@ No ECO script or metal patch outside the flow was written; the flow's own ECO st
 - The testbench treats a weight or capture set error near a STATUS request as uncertain for the next request only. In a probe, three requests within about 10 cycles of a bad set's `weight_tlast` gave a false failure, since the third may legally show the error; no run of the bench makes that stimulus.
 - The RTL assertions in `prc_weight_write` and `prc_sequencer` are evaluated before reset has acted. Under random initialization, `+test=reset` with seeds 8 and 10 (not in the run list) stopped on them in probes.
 - The locked four-state testbench (`tb/fourstate_tb.sv`) still toggles its clocks at 1 ps precision, so its core_clk runs at 1.176 ns. It checks only the values after reset.
-- Hold at FF is met by +7.7 ps at the capture buffer's read address (`runs/route-12.rst`). A top that times the block flat should keep margin there, and at the layer stream's inputs (8.2 ps at FF, `make input-hold`).
+- Hold is met by +9.8 ps at SS and +10.3 ps at FF (`runs/route-13.rst`). A top that times the block flat should keep margin there, and at the layer stream's inputs (8.2 ps at FF, `make input-hold`).
 - The RLS update pipeline accepts one update every 2 cycles (specification, section 6.4), so each stage's multipliers are idle every second cycle.
 - The Liberty models carry no on-chip variation, and their output hold arcs are the late clock-to-output arcs. The chip should time hold at this block's outputs on its netlist.
 - The macros have typical-only, abstract timing views and no power model; every IR and power figure that includes them is an estimate, and the IR drop is pessimistic on the macros' share (specification, section 9.4).
