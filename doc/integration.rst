@@ -377,9 +377,10 @@ from three random starts and from all ones.
 10 Caveats
 ==========
 
-* The block has SIGNOFF PASS on run route-12, but 5 clock-path pins exceed
-  the constraints' 100 ps transition (section 5), hold at FF is met by +7.7 ps
-  at the capture buffer's read address, and setup at SS by +34.0 ps, so a top
+* The block has SIGNOFF PASS on run route-13, with every clock-path pin
+  within the constraints' 100 ps transition (worst 73.3 ps, section 5); hold
+  is met by +9.8 ps at SS and +10.3 ps at FF, and setup at SS by +39.8 ps. The
+  other figures of this note are route-12's where they name it, so a top
   that times the block flat should leave margin
   for the spread between its timing and the block's. The input hold margins
   of section 7 are the block's own. The SS Liberty model's port slack agrees
