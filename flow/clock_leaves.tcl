@@ -107,22 +107,42 @@ proc net_driver_arrival {net} {
     return $arrival
 }
 
+# Arrival at the driver output of every clock net, as {net_name arrival}.
+# Any edit of the netlist drops the estimated parasitics, and an arrival read
+# after it comes without the wires above it, so a pass that edits reads every
+# arrival it compares with this before its first edit.
+proc clock_driver_arrivals {} {
+    set arrivals [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set arrival [net_driver_arrival $net]
+        if {$arrival ne ""} {
+            dict set arrivals [$net getName] $arrival
+        }
+    }
+    return $arrivals
+}
+
 # The net that a split bin's new leaf buffer hangs on: the leaf's parent or a
 # sibling of it (a buffer's net on the same net above, so at the same depth
 # and under the same clock gates), whichever has its driver nearest the bin,
 # among those whose driver arrival lies within 10 ps of the parent's. A bin
 # hung on a far parent gets a long input wire, which the slew repair then
 # cuts with repeaters in series, each a stage later than its neighbours.
-proc split_parent {parent bin_x bin_y} {
+# Arrivals come from clock_driver_arrivals, read before the pass's first
+# edit; a net made by the pass itself has none there and is not a candidate.
+proc split_parent {parent bin_x bin_y arrivals} {
     set driver [$parent getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
         return $parent
     }
     set above [[[$driver getInst] findITerm A] getNet]
-    set parent_arrival [net_driver_arrival $parent]
-    if {$above eq "NULL" || $parent_arrival eq ""} {
+    if {$above eq "NULL" || ![dict exists $arrivals [$parent getName]]} {
         return $parent
     }
+    set parent_arrival [dict get $arrivals [$parent getName]]
     lassign [$driver getAvgXY] found x y
     set best $parent
     set best_distance [expr {abs($x - $bin_x) + abs($y - $bin_y)}]
@@ -138,8 +158,11 @@ proc split_parent {parent bin_x bin_y} {
         if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
             continue
         }
-        set arrival [net_driver_arrival [$output getNet]]
-        if {$arrival eq "" || abs($arrival - $parent_arrival) > 10.0} {
+        if {![dict exists $arrivals [[$output getNet] getName]]} {
+            continue
+        }
+        set arrival [dict get $arrivals [[$output getNet] getName]]
+        if {abs($arrival - $parent_arrival) > 10.0} {
             continue
         }
         lassign [$output getAvgXY] found x y
@@ -157,19 +180,42 @@ proc split_parent {parent bin_x bin_y} {
 # bins of bin_size um. The bin nearest the buffer stays on it; every other
 # bin gets a copy of the leaf buffer of its own, on the parent net or the
 # sibling nearest the bin (split_parent), so that the split leaves stay at
-# the same depth.
-proc split_leaves {span_limit load_limit bin_size} {
+# the same depth. A leaf whose slowest register clock pin reads over
+# slew_limit ps (SS, placement parasitics; 0 for none) is split as well:
+# sign-off judges the worst register clock pin at typical, and a leaf within
+# the span and load limits can still be slow where its registers are strung
+# along a macro edge. The tree is estimated, and its arrivals and slews read,
+# once before the first split.
+proc split_leaves {span_limit load_limit bin_size {slew_limit 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set arrivals [clock_driver_arrivals]
+    set leaves [clock_leaf_nets]
+    set slow [dict create]
+    if {$slew_limit > 0} {
+        foreach net $leaves {
+            set worst [leaf_register_slew $net]
+            if {$worst > $slew_limit} {
+                dict set slow [$net getName] $worst
+            }
+        }
+    }
     set bin [expr {round($bin_size * $dbu)}]
     set count 0
     set sibling_count 0
-    foreach net [clock_leaf_nets] {
+    set slow_count 0
+    foreach net $leaves {
         set shape [leaf_shape $net]
         set span [dict get $shape span]
         set load [expr {[dict get $shape count] * $span}]
-        if {$span <= $span_limit && $load <= $load_limit} {
+        if {$span <= $span_limit && $load <= $load_limit && ![dict exists $slow [$net getName]]} {
             continue
+        }
+        if {$span <= $span_limit && $load <= $load_limit} {
+            incr slow_count
+            puts [format "clock_leaves: leaf %s reads %.1f ps at its slowest register (limit %.1f ps)" \
+                      [$net getName] [dict get $slow [$net getName]] $slew_limit]
         }
         set driver [[$net getFirstOutput] getInst]
         lassign [$driver getLocation] driver_x driver_y
@@ -221,7 +267,7 @@ proc split_leaves {span_limit load_limit bin_size} {
             $leaf setSigType CLOCK
             $buffer setLocation $bin_x $bin_y
             $buffer setPlacementStatus PLACED
-            set bin_parent [split_parent $parent $bin_x $bin_y]
+            set bin_parent [split_parent $parent $bin_x $bin_y $arrivals]
             if {$bin_parent ne $parent} {
                 incr sibling_count
             }
@@ -235,7 +281,27 @@ proc split_leaves {span_limit load_limit bin_size} {
         puts [format "clock_leaves: leaf %s, %d sinks over %.0f um, split in %d" [$net getName] \
                   [dict get $shape count] $span [dict size $bins]]
     }
-    puts "clock_leaves: $count leaf buffers added, $sibling_count of them on a sibling of their parent"
+    puts "clock_leaves: $count leaf buffers added, $sibling_count of them on a sibling of their parent;\
+          $slow_count leaves split for their register slew alone"
+}
+
+# Worst slew at a leaf's register clock pins (SS, as last estimated), or 0
+proc leaf_register_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || $pin eq "NULL"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && [string is double -strict $slew] && abs($slew) < 1e20 && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
 }
 
 # ---------------------------------------------------------------- report
@@ -259,10 +325,16 @@ proc report_leaves {label rows} {
 
 # ---------------------------------------------------------------- long inputs
 
-# A clock pin whose wire from its driver is long reads a slow edge. Placement
-# estimates of clock slew came out about 0.6 times the extracted values on
-# route-7 (166 against 277 ps at SS on the worst leaf input), so a pin over
-# limit_ps (SS, placement parasitics) gets a repeater halfway along its wire.
+# A clock pin whose wire from its driver is long reads a slow edge, and
+# sign-off holds every clock-path pin to 100 ps at each corner. With clock
+# wires estimated on M5 (set_wire_rc -clock -layer M5), route-13's extracted
+# slews at SS were 0.96 to 1.01 times their placement estimates before global
+# routing, on average in each 10 ps band, and at most 1.16 times for pins
+# estimated over 50 ps (11,340 clock pins matched by name). A pin over
+# limit_ps (SS, placement parasitics) gets a repeater halfway along its wire;
+# the flow's aim of 75 ps so stands for about 87 ps extracted. Each repeater
+# adds a stage to its branch, which every register below it pays in
+# insertion delay.
 # The repeater drives one pin, so it is a BUFx12, which has the delay of a
 # BUFx24 into one load at half its internal power. It adds a stage to that
 # branch only.

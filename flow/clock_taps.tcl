@@ -287,6 +287,10 @@ proc retap_gates {root_names} {
     set gate_entries {}
     set gate_best [dict create]
     set gate_home [dict create]
+    # Every gate's registers, clock pin and the taps are read before the
+    # first gate buffer is made: an edit of the netlist drops the estimated
+    # parasitics, and an arrival read after it comes without its wires.
+    set reads {}
     foreach root_name $root_names {
         set root [$block findNet $root_name]
         if {$root eq "NULL"} {
@@ -301,42 +305,59 @@ proc retap_gates {root_names} {
             if {$gated_mean eq "" || abs($gated_mean - $free_mean) <= $::gate_window} {
                 continue
             }
-            set deviation [expr {$gated_mean - $free_mean}]
-            set clock_pin [$gate findITerm CLK]
-            set clock_net [$clock_pin getNet]
             set arrival [get_property [sta::find_pin "[$gate getName]/CLK"] arrival_max_rise]
-            set driver [$clock_net getFirstOutput]
-            if {[regexp {^gate_clknet_} [$clock_net getName]] && $driver ne "NULL"} {
-                # a gate buffer from an earlier loop: moved, not added
-                set buffer [$driver getInst]
-                set tap_name [[[$buffer findITerm A] getNet] getName]
-                lassign [$buffer getLocation] x y
-                dict set gate_home [$gate getName] [list tap $tap_name $x $y]
-                dict set gate_best [$gate getName] [list $tap_name $x $y $deviation]
-            } else {
-                dict set gate_home [$gate getName] [list net [$clock_net getName]]
-                dict set gate_best [$gate getName] [list "" 0 0 $deviation]
-                while {[$block findInst "gate_clkbuf_$::gate_index"] ne "NULL" || [$block findNet "gate_clknet_$::gate_index"] ne "NULL"} {
-                    incr ::gate_index
-                }
-                set buffer [odb::dbInst_create $block $::buffer_master "gate_clkbuf_$::gate_index"]
-                set new_net [odb::dbNet_create $block "gate_clknet_$::gate_index"]
-                $new_net setSigType CLOCK
-                $clock_pin disconnect
-                [$buffer findITerm Y] connect $new_net
-                $clock_pin connect $new_net
-                incr ::gate_index
-            }
-            puts [format "clock_taps: %s, registers at %.1f ps against %.1f ps free" [$gate getName] $gated_mean $free_mean]
-            lappend gate_entries [list [$gate getName] CLK $root_name $buffer [expr {$arrival - $deviation}] 0.0 0.3]
+            lappend reads [list $gate $root_name $gated_mean $free_mean $arrival]
         }
     }
-    # the taps as they stand
     set gate_taps [dict create]
     foreach root_name $root_names {
         if {[$block findNet $root_name] ne "NULL"} {
             dict set gate_taps $root_name [fresh_taps $root_name]
         }
+    }
+    # a gate that leaves its net for a buffer of its own is no tap on that net
+    set moved_pins [dict create]
+    foreach read $reads {
+        lassign $read gate root_name gated_mean free_mean arrival
+        set deviation [expr {$gated_mean - $free_mean}]
+        set clock_pin [$gate findITerm CLK]
+        set clock_net [$clock_pin getNet]
+        set driver [$clock_net getFirstOutput]
+        if {[regexp {^gate_clknet_} [$clock_net getName]] && $driver ne "NULL"} {
+            # a gate buffer from an earlier loop: moved, not added
+            set buffer [$driver getInst]
+            set tap_name [[[$buffer findITerm A] getNet] getName]
+            lassign [$buffer getLocation] x y
+            dict set gate_home [$gate getName] [list tap $tap_name $x $y]
+            dict set gate_best [$gate getName] [list $tap_name $x $y $deviation]
+        } else {
+            dict set gate_home [$gate getName] [list net [$clock_net getName]]
+            dict set gate_best [$gate getName] [list "" 0 0 $deviation]
+            lassign [$clock_pin getAvgXY] found pin_x pin_y
+            dict set moved_pins "[$clock_net getName] $pin_x $pin_y" 1
+            while {[$block findInst "gate_clkbuf_$::gate_index"] ne "NULL" || [$block findNet "gate_clknet_$::gate_index"] ne "NULL"} {
+                incr ::gate_index
+            }
+            set buffer [odb::dbInst_create $block $::buffer_master "gate_clkbuf_$::gate_index"]
+            set new_net [odb::dbNet_create $block "gate_clknet_$::gate_index"]
+            $new_net setSigType CLOCK
+            $clock_pin disconnect
+            [$buffer findITerm Y] connect $new_net
+            $clock_pin connect $new_net
+            incr ::gate_index
+        }
+        puts [format "clock_taps: %s, registers at %.1f ps against %.1f ps free" [$gate getName] $gated_mean $free_mean]
+        lappend gate_entries [list [$gate getName] CLK $root_name $buffer [expr {$arrival - $deviation}] 0.0 0.3]
+    }
+    dict for {root_name taps} $gate_taps {
+        set kept {}
+        foreach tap $taps {
+            lassign $tap net arrival x y
+            if {![dict exists $moved_pins "[$net getName] $x $y"]} {
+                lappend kept $tap
+            }
+        }
+        dict set gate_taps $root_name $kept
     }
     set gate_open $gate_entries
     for {set round 1} {$round <= $::gate_rounds && [llength $gate_open] > 0} {incr round} {

@@ -77,7 +77,7 @@ lassign [remove_dead_buffers] removed_count removed_inputs
 # stage places it; the tap the buffer leaves is routed again. Route-12's tree
 # stage hung u_capture's read clock buffer on the write clock's tap.
 set ::pc_block $block
-set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 80.0}]
+set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 60.0}]
 set roots_file $::env(RESULTS_DIR)/macro_clock_roots.txt
 if {![file readable $roots_file]} {
     utl::error FLW 970 "no macro clock roots file $roots_file"

@@ -86,7 +86,40 @@ proc pin_arrival {inst pin_name} {
     return $value
 }
 
-proc new_leaf_for {leaf_name group mean} {
+# Arrival at the input of every buffer that drives a clock net, as
+# {inst_name arrival}. Any edit of the netlist drops the estimated
+# parasitics, and an arrival read after it comes without the wires above it,
+# so balance_port_registers reads these before its first move, and
+# new_leaf_for climbs a branch on them.
+proc clock_buffer_input_arrivals {} {
+    set arrivals [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set value [pin_arrival $inst A]
+        if {$value ne ""} {
+            dict set arrivals [$inst getName] $value
+        }
+    }
+    return $arrivals
+}
+
+proc read_input_arrival {arrivals inst} {
+    if {[dict exists $arrivals [$inst getName]]} {
+        return [dict get $arrivals [$inst getName]]
+    }
+    return ""
+}
+
+# Register arrivals in group and the buffer input arrivals in
+# input_arrivals were both read before the round's first edit.
+proc new_leaf_for {leaf_name group mean input_arrivals} {
     set block [ord::get_db_block]
     set leaf [$block findNet $leaf_name]
     set leaf_buffer [[$leaf getFirstOutput] getInst]
@@ -106,7 +139,7 @@ proc new_leaf_for {leaf_name group mean} {
     if {$arrival > $mean} {
         # Climb: a buffer on net N above the leaf gives about N's arrival at
         # the buffer it feeds plus the leaf stage's own delay.
-        set input_arrival [pin_arrival $leaf_buffer A]
+        set input_arrival [read_input_arrival $input_arrivals $leaf_buffer]
         if {$input_arrival eq ""} {
             puts "post_cts: no arrival at [$leaf_buffer getName]/A, $count registers stay late: $names"
             return $count
@@ -122,7 +155,7 @@ proc new_leaf_for {leaf_name group mean} {
                 break
             }
             set stage [$driver getInst]
-            set above [pin_arrival $stage A]
+            set above [read_input_arrival $input_arrivals $stage]
             if {$above eq ""} {
                 break
             }
@@ -244,6 +277,8 @@ proc balance_port_registers {margin reach {span_limit 0} {load_limit 0} {new_lea
         }
         dict incr leaf_count $leaf
     }
+    # every clock buffer's input, read before the first move
+    set input_arrivals [clock_buffer_input_arrivals]
     # leaf nets by branch: {net mean_arrival x y}
     set branches [dict create]
     foreach leaf [lsort [dict keys $leaf_count]] {
@@ -334,7 +369,7 @@ proc balance_port_registers {margin reach {span_limit 0} {load_limit 0} {new_lea
         # its leaf. Without new leaves, they stay where they are.
         dict for {leaf_name group} $stranded {
             if {$new_leaves} {
-                incr missed [new_leaf_for $leaf_name $group $mean]
+                incr missed [new_leaf_for $leaf_name $group $mean $input_arrivals]
             } else {
                 incr missed [llength $group]
             }

@@ -18,7 +18,9 @@ source [file join [file dirname [file normalize [info script]]] clock_taps.tcl]
 # The lead has a window. The macros' read delay (218 ps, typical view only)
 # does not scale with the corner while the tree does, so write hold binds at
 # FF and read hold into the read registers at SS. With a lead of 100 ps, run
-# tree-1 left no hold cell on a macro input but put 1,352 on read paths.
+# tree-1 left no hold cell on a macro input but put 1,352 on read paths; with
+# 80 ps, route-13 had 3 hold cells on macro inputs and 1,827 on paths that a
+# macro launches. The lead is 60 ps.
 #
 # A macro's buffer stands halfway between the tap and the macro's 25 fF clock
 # pin: at the tap it drove up to 120 um of wire at 425 ps of slew (SS,
@@ -176,13 +178,16 @@ proc give_back_register_cut {} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 80.0}]
+set macro_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 60.0}]
 set buffer_master $::buffer_master
 estimate_parasitics -placement
 
+# Every macro's launch registers and every tree's taps are read before the
+# first macro buffer is made: an edit of the netlist drops the estimated
+# parasitics, and an arrival read after it comes without its wires.
 set macro_entries {}
 set tap_lists [dict create]
-set macro_index 0
+set macro_launches [dict create]
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name net_name
     set inst [$block findInst $inst_name]
@@ -192,9 +197,16 @@ foreach entry $::macro_clock_pins {
     if {[llength $launches] == 0} {
         utl::error FLW 960 "no register launches into $inst_name"
     }
+    dict set macro_launches "$inst_name/$pin_name" $launches
     if {![dict exists $tap_lists $net_name]} {
         dict set tap_lists $net_name [fresh_taps $net_name]
     }
+}
+set macro_index 0
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set launches [dict get $macro_launches "$inst_name/$pin_name"]
     set buffer [odb::dbInst_create $block $buffer_master "macro_clkbuf_$macro_index"]
     set clock_net [odb::dbNet_create $block "macro_clknet_$macro_index"]
     $clock_net setSigType CLOCK
@@ -235,16 +247,18 @@ check_macro_clocks $macro_entries
 # Clock slew at the registers is judged at typical against 60 ps. It comes
 # from leaf wires: a leaf buffer far from its registers, or registers spread
 # wide. Buffers move to their registers, and long or heavily loaded leaves are
-# split (flow/clock_leaves.tcl).
+# split, as are leaves whose slowest register reads over 21.5 ps (SS,
+# placement parasitics), which kept the worst register clock pin at about
+# 23 ps at TT on routed layouts (flow/clock_leaves.tcl).
 source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
 
 report_leaves "tree as built" 12
 centre_leaf_drivers 8
-split_leaves 30 500 25
+split_leaves 30 500 25 21.5
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repeat_long_clock_inputs 65
+repeat_long_clock_inputs 75
 estimate_parasitics -placement
 report_leaves "leaves centred and split" 12
 
@@ -395,7 +409,7 @@ estimate_parasitics -placement
 # here. They are repeated now, so that the port balance works on the tree
 # that goes on, and the gate loop before routing brings back any gate that
 # this moves.
-repeat_long_clock_inputs 65
+repeat_long_clock_inputs 75
 remove_idle_clock_buffers
 estimate_parasitics -placement
 report_gated_subtrees [dict keys $tap_lists]

@@ -39,11 +39,11 @@ estimate_parasitics -placement
 source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
 report_leaves "after the tree stage" 12
 centre_leaf_drivers 8
-split_leaves 30 500 25
+split_leaves 30 500 25 21.5
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repeat_long_clock_inputs 65
+repeat_long_clock_inputs 75
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -94,7 +94,7 @@ centre_leaf_drivers 8
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repeat_long_clock_inputs 65
+repeat_long_clock_inputs 75
 remove_idle_clock_buffers
 estimate_parasitics -placement
 report_leaves "before routing" 12
