@@ -223,7 +223,8 @@ repaired at its cause: run route-10 is the clean build of rows F1 to F4,
 run route-11 of rows F5 and F6, and run route-12 of rows F7 and F8, with its
 ECO stage and sign-off at commit 7242842 for row F9. Run route-13 signs off
 the layout of row F10, built stage by stage on route-12's placement inputs
-(runs/route-13.rst); row F11 needs no layout.
+(runs/route-13.rst); row F11 needs no layout. Run route-14 is the clean
+build of row F12 (runs/route-14.rst).
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
@@ -240,3 +241,4 @@ the layout of row F10, built stage by stage on route-12's placement inputs
    "F9", "Run route-12's sign-off as built from commit 105a691 failed: gatesim 15 of 24, equiv 5 of 6 (u_capture.u_buffer.u_macro/rclk differs from the synthesized netlist), rtl 4 of 6 and crossings 5 of 6 (72 unlisted core_clk to cal_clk crossings into the capture buffer's read pins), and power and ir could not run the virus workload. The closed macro loop kept its best tap per macro instance, so the capture buffer's read clock buffer took its write clock's tap (delaynet_0_cal_clk).", "high", "Commit 7242842: the best tap is kept per instance and clock pin; the ECO stage reads each macro clock pin's clock net from the placement database (flow/macro_clock_roots.tcl) and hangs the tap buffer of any pin off its own clock's tree back on that tree, routing the left tap again. A missing list or pin stops the stage.", "route-12's first sign-off (SIGNOFF FAIL, runs/route-12.rst); the ECO stage of 7242842 on route-12's routed database found the one pin and hung it on clknet_leaf_7_clkport_core_clk_net; its sign-off SIGNOFF PASS with gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 and crossings 6 of 6; the tree stage of 7242842 was not run through routing (listed as open)"
    "F10", "Run route-12's make clock-slew found 5 clock-path pins over the constraints' 100 ps (up to 113.9 ps at FF), loads of one net of u_weight_mem/wdata_clk's subtree. The slew repair read every pin after its first edit of a round without its wire (an edit drops the estimated parasitics: clkbuf_4_11__f_u_weight_mem/wdata_clk/A read 28.9 ps so, 113.9 ps estimated again), and its three rounds left 58 clock pins over its 65 ps aim at the end of the tree stage of 1169b8b, 20 of them over 100 ps, among them gate and macro buffers hung on far taps after it (up to 231.0 ps). The port balance's slew guard read its nets the same way.", "medium", "Commit 826de59: each round reads every clock pin before it repeats any, rounds go on until none is over (six at most) and any left are listed; the repair runs again after the gate and macro loops at the tree stage, before the port balance; the slew guard reads every net before it edits.", "trial rep-1 on 1169b8b's placement (tree stage: no pin over 65 ps, worst 64.5 ps; none left before routing); run route-13, make clock-slew in its project checks (none of 12,729 pins over 100 ps, worst 73.3 ps at SS; SIGNOFF PASS, recorded and release)"
    "F11", "A one-line fault of the BIST sequencer (prc_bist.sv: past each March C- element's last address, the branch for the last element) passed every run of the bench. With fault-free macros it writes zeros once to each macro and ends with every fail bit clear, about 1,900 core cycles after BIST_START against about 11,500, and no run timed the BIST.", "medium", "Commit 0461031: the BIST bench (tb/precoder_bist_tb.sv), an extra bench of the sign-off configuration, times three BISTs at the ports against the specification's durations (11,000 to 12,000 core cycles with cal_clk running, 2,400 to 2,900 with it stopped) and checks the ready hold-off; the locked testbench is unchanged. The extra bench counts for coverage and mutants, but not at a release, where mutants are drawn against the locked bench alone.", "make bench-faults in CI: the BIST bench fails on tests/cases/bist_element_skip.patch (the BIST after reset at 1,922 cycles) and passes on the RTL (11,484, 2,653 and 11,489 cycles); CI on a clean clone of 826de59, 11 of 11 steps"
+   "F12", "Route-13 stayed behind figures stated before: neighbouring leaves 110.2 ps apart at SS (release 1.4: 103.5), register insertion 410.1 ps at SS (route-11: 394.9), clock slew at TT 24.4 ps (route-11: 23.3) and 4,935 hold cells (route-10: 3,920), and its layout was not one clean build. Its slew repair aimed at 65 ps on an estimate that route-13's extraction matched to within 1.16 times above 50 ps, and put 158 repeaters in series on branches at the tree stage; its macros hung on the root net with long wires and ended 32 to 125 ps behind their aims, while 1,827 hold cells stood on paths that a macro launches; its worst register clock pin at TT sat on an 18-register leaf inside the split limits. The leaf split, the port balance, the gate loop and the macro taps read arrivals after edits of their own pass.", "medium", "Commit 7c2516c: those four passes read everything they compare before their first edit; the slew repair aims at 75 ps; a leaf whose slowest register reads over 21.5 ps (SS, placement parasitics) is split; macros lead their launch registers by 60 ps (was 80).", "trials A to E on one placement, each mend added in turn (runs/route-14.rst: the tree stage database is unchanged by the read-first mend alone; with all four, register insertion 345.1 against 418.9 ps, neighbouring leaves 100.5 against 141.7 ps and 1,759 against 2,173 hold buffers at the tree stage); run route-14, one make signoff from an empty folder: SIGNOFF PASS, recorded and release, with gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 and make clock-slew among the 10 project checks (worst clock-path pin 92.4 ps); register insertion 330.5 ps at SS, clock slew at TT 20.4 ps, 2,986 hold cells, clock power 9.56 mW, FF hold +7.5 ps; missed, listed as open: neighbouring leaves 138.0 ps, latest gated subtree +65.0 ps, setup +21.0 ps at SS"

@@ -377,9 +377,10 @@ from three random starts and from all ones.
 10 Caveats
 ==========
 
-* The block has SIGNOFF PASS on run route-13, with every clock-path pin
-  within the constraints' 100 ps transition (worst 73.3 ps, section 5); hold
-  is met by +9.8 ps at SS and +10.3 ps at FF, and setup at SS by +39.8 ps. The
+* The block has SIGNOFF PASS on run route-14, with every clock-path pin
+  within the constraints' 100 ps transition (worst 92.4 ps at FF, section 5);
+  hold is met by +16.2 ps at SS and +7.5 ps at FF, and setup at SS by
+  +21.0 ps, on the input ``antenna_tready`` into a clock gate enable. The
   other figures of this note are route-12's where they name it, so a top
   that times the block flat should leave margin
   for the spread between its timing and the block's. The input hold margins

@@ -9,7 +9,7 @@ one ``make signoff`` in an empty build folder) and release 1.4 is run
 route-9 (``release-1.4.rst``, the same); run route-10 (``route-10.rst``) signs off
 the repairs of release 1.4 in the same way, run route-11 (``route-11.rst``)
 their clock tree built again, run route-12 (``route-12.rst``) the tree
-with its register root cut, macro taps and one-pin buffers, and run route-13 (``route-13.rst``) the clock slew repair, its layout built stage by stage; run route-6 (``route-6.rst``) is the first
+with its register root cut, macro taps and one-pin buffers, run route-13 (``route-13.rst``) the clock slew repair, its layout built stage by stage, and run route-14 (``route-14.rst``) the tree passes that read before they edit, in one ``make signoff`` in an empty build folder; run route-6 (``route-6.rst``) is the first
 signed off from one ``make signoff`` in an empty build folder, and run
 route-7 (``route-7.rst``) redid route-6's ECO stage with each port's cell at
 its pin, with every project check passing. Each run below was made at
@@ -422,8 +422,19 @@ run's own record.
      - 110,338
      - 13,526
      - ``route-12.rst``
+   * - route-14
+     - 7c2516c; clean clone beside the locked files, empty build folder, 12 threads
+     - GDS; ECO stage and sign-off: SIGNOFF PASS (recorded and release, record 18 of 18); project checks 10 of 10
+     - +21.0 (sign-off, func SS)
+     - 0
+     - +7.5 (FF), both modes
+     - 0 (global route)
+     - 0 router markers; deck 0
+     - 109,360
+     - 13,455
+     - ``route-14.rst``
 
 CI times
 ========
 
-The times below were measured on the commits named. ``.ci/run`` on a clean checkout of commit ``de3d942`` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), ``--early`` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that ``c4b30ae`` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of ``d3f65a5``, before these changes, passed in 1,502 s (25.0 min) on the machine alone; ``.ci/run`` on a clean checkout of ``3f32d5e`` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of ``a5883e6``, which runs the same steps as ``de3d942``, passed in 1,220 s (20.3 min), and ``.ci/run`` on a clean checkout of ``5f3cf46`` with an empty HOME in 1,173 s (19.6 min) beside the release 1.2 run, which meets the 20-minute aim (review row H4). CI's own run of ``bddb19d`` passed in 1,101 s (18.4 min). ``.ci/run`` on a clean clone of ``aa26780`` with an empty HOME passed in 1,576 s beside four place-and-route runs (load 18 to 36), a time not comparable with the aim. ``.ci/run`` on a clean clone of ``7581888`` with an empty HOME, which adds ``make bist-bound`` beside the floorplan checks, passed in 955 s (15.9 min) on the otherwise idle machine (global placement step 833 s, ``bist-bound`` 73 s); CI's own run after release 1.4 took 1,365 s, and after route-10 1,025 s. ``.ci/run`` on a clean clone of ``3fb401c`` with an empty HOME passed in 822 s (13.7 min) beside route-11's final and ECO stages. ``.ci/run`` on a clean clone of ``105a691`` with an empty HOME passed in 646 s (10.8 min) beside route-12's tree stage and global route.
+The times below were measured on the commits named. ``.ci/run`` on a clean checkout of commit ``de3d942`` with an empty HOME passed in 1,666 s (27.8 min) with run route-6 at 12 threads and an ECO trial at 4 threads beside it (load 6 to 8): synthesis 6.2 min, floorplan 3.0 min, macro, tap, grid and pin steps 2.6 min, global placement 11.8 min at 8 threads (the placer 10.4 min), ``--early`` 3.2 min, and the functional sign-off 4.9 min beside the flow. From the same input database at 8 threads, the global placement stage took 903 s in that ``c4b30ae`` run, 783 s without the routability passes and 617 s without the metric reports as well (these two beside the single-threaded steps of other runs). CI's own run of ``d3f65a5``, before these changes, passed in 1,502 s (25.0 min) on the machine alone; ``.ci/run`` on a clean checkout of ``3f32d5e`` passed in 1,472 s (24.5 min; global placement step 1,289 s) beside route-6's views and power checks. CI's own run of ``a5883e6``, which runs the same steps as ``de3d942``, passed in 1,220 s (20.3 min), and ``.ci/run`` on a clean checkout of ``5f3cf46`` with an empty HOME in 1,173 s (19.6 min) beside the release 1.2 run, which meets the 20-minute aim (review row H4). CI's own run of ``bddb19d`` passed in 1,101 s (18.4 min). ``.ci/run`` on a clean clone of ``aa26780`` with an empty HOME passed in 1,576 s beside four place-and-route runs (load 18 to 36), a time not comparable with the aim. ``.ci/run`` on a clean clone of ``7581888`` with an empty HOME, which adds ``make bist-bound`` beside the floorplan checks, passed in 955 s (15.9 min) on the otherwise idle machine (global placement step 833 s, ``bist-bound`` 73 s); CI's own run after release 1.4 took 1,365 s, and after route-10 1,025 s. ``.ci/run`` on a clean clone of ``3fb401c`` with an empty HOME passed in 822 s (13.7 min) beside route-11's final and ECO stages. ``.ci/run`` on a clean clone of ``105a691`` with an empty HOME passed in 646 s (10.8 min) beside route-12's tree stage and global route. ``.ci/run`` on a clean clone of ``7c2516c`` with an empty HOME, at 3 flow threads and 3 function jobs, passed 11 of 11 steps in 846 s (14.1 min) beside route-14's global route.

@@ -4,57 +4,56 @@
 
 ![Routed layout of the precoder](doc/img/precoder_routed.png)
 
-The picture shows the signed-off database of run route-13 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them (`scripts/picture.py`).
+The picture shows the signed-off database of run route-14 (the power-only M8 and M9 mesh left out): the north row of five 256x128 macros, the south row of five 256x64 macros, the capture buffer in the south-west corner, the north-east keep-out, and the routed cells between them (`scripts/picture.py`).
 
 ## Status
 
-Run route-13 (`runs/route-13.rst`) has **SIGNOFF PASS** from the `signoff` command, and all 10 steps of the project checks pass, `make clock-slew` among them (worst clock-path pin 73.3 ps at SS against the constraints' 100 ps). Route-13 is not one `make signoff` from an empty folder: its layout was built stage by stage in a trial folder (trial rep-1) from the tree stage of commit `826de59` on the synthesis, floorplan and placement of a clean build of `1169b8b` (the stages up to placement have the same inputs in both), then routed and finished there; the clone was brought to commit `8c8bc9e` (the same flow but for comments) and ran `make bumps`, `make eco` and `make signoff-run RECORD=1 RELEASE=1 THREADS=12` on that routed layout (08:15:17 to 09:49:18). The recorded run gave **SIGNOFF PASS** (29 passed, `lock` included) and the release run (`--release`) **SIGNOFF PASS** with 30 passed (`lock` 3 of 3 and `record` 18 of 18 included). Every figure below is route-13's unless a row names another run; `runs/signoff.csv` holds them. Main differs from `8c8bc9e` in documents only. Release 1.4 (run route-9) is tag `v1.4`, commit `8b1a011`, built from `55eff70`.
+Run route-14 (`runs/route-14.rst`) is one `make signoff RECORD=1 RELEASE=1 THREADS=12` in a fresh clone of commit `7c2516c` with `build/` a link to a new, empty folder (16:16:36 to 19:49:29, 3 h 33 min). The recorded run gave **SIGNOFF PASS** (29 passed, `lock` included) and the release run (`--release`) **SIGNOFF PASS** with 30 passed (`lock` 3 of 3 and `record` 18 of 18 included). All 10 steps of the project checks pass, `make clock-slew` among them (worst clock-path pin 92.4 ps at FF against the constraints' 100 ps). Every figure below is route-14's unless a row names another run; `runs/signoff.csv` holds them. Main differs from `7c2516c` in documents only. Release 1.4 (run route-9) is tag `v1.4`, commit `8b1a011`, built from `55eff70`.
 
-The clock slew repair of the tree stage now reads every clock pin before it edits any (an edit drops the estimated parasitics, and the repair had read later pins without their wires), runs until no pin is over its 65 ps aim, and runs again after the gate and macro loops (review row F10). A one-line fault of the BIST sequencer that no bench run showed is now caught by the BIST bench, which times each BIST at the ports (review row F11). Against the figures stated before, route-13 reaches setup (+39.8 ps at SS), clock power (9.81 mW against 9.92), FF hold (+10.3 ps against +4.8), the latest gated subtree (+29.1 ps against route-11's +39.9) and the clock-path slew limit, and misses hold cells (4,935 against 3,920), neighbouring leaves (110.2 ps against 103.5), register insertion (410.1 ps at SS against route-12's 345.7) and clock slew at TT (24.4 ps against 23.3); each miss is under What is open.
+The tree stage's leaf split, port balance, gate loop and macro taps read everything they compare before their first edit; the clock slew repair aims at 75 ps, the ratio of route-13's extracted to estimated clock slew allowing it; a leaf whose slowest register reads over 21.5 ps is split; and macros lead their launch registers by 60 ps (review row F12). Against the figures stated before, route-14 reaches register insertion (330.5 ps at SS against 394.9), clock slew at TT (20.4 ps against 23.3), hold cells (2,986 against 3,920), clock power (9.56 mW against 9.92), FF hold (+7.5 ps against +4.8) and the clock-path slew limit, and misses neighbouring leaves (138.0 ps against 103.5), the latest gated subtree (+65.0 ps against 39.9) and setup (+21.0 ps against +22.5); each miss is under What is open.
 
 ## Targets
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.28, clocks at 1.17647 and 2.0345 ns | route-13 sign-off, bench on RTL | met |
-| Bench on RTL, synthesized and final netlists | all runs pass | 16 of 16, 24 of 24 (the locked bench); the BIST bench passes in coverage and mutants | route-13 sign-off, `bench`, `gatesim` | met |
-| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-13 sign-off, `coverage` | met |
-| Mutants, overall and control | 85% and 70% | 90.0% and 90.0% (route-10's 5 survivors, none visible at the ports, `runs/route-10.rst`) | route-13 sign-off, `mutants` | met |
-| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6; 7 of 7 | route-13 sign-off, `equiv`, `rtl` | met |
-| Synthesized cells | at most 150,000 | 99,868 | route-13 sign-off, `size` | met |
-| Placed cells against the plan | 115,000 within 20% | 111,433 | route-13 sign-off, `placement` | met |
-| Threshold-voltage mix | SLVT at most 32% of cells | 3.01% | route-13 final netlist, `scripts/vt_mix.py` | met |
-| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-13 sign-off, `goals` | met |
-| Setup, every mode and corner | 0 ps | +39.8 ps (func, SS, inside lane 6, `g_three.k3_high[0]` to `accumulator_real[30]`) | route-13 sign-off, `slack` | met |
-| Hold, every mode and corner | 0 ps | +9.8 ps (SS, bank 0's macro read data into its read register), +21.1 ps (TT), +10.3 ps (FF, lane 7's output into the output FIFO) | route-13 sign-off, `slack` | met |
-| Port register skew, core_clk | 58.8 ps | 19.9 ps (SS), 21.9 (TT), 22.9 (FF), functional mode | route-13 sign-off, `clocks` | met |
-| Port register skew, cal_clk | 101.7 ps | 4.8 ps (SS) | route-13 sign-off, `clocks` | met |
-| Clock slew at typical | 60 ps | 24.4 ps | route-13 sign-off, `clocks` | met |
-| Clock-path slew, every clock pin, both modes, every corner (constraints) | 100 ps | none of 12,729 pins over: worst 73.3 ps at SS (`u_capture/u_buffer/u_macro/rclk`), 70.1 at TT, 72.9 at FF | route-13, `make clock-slew` (fails on route-12: 5 pins over, 113.9 ps at FF) | met |
-| Slew, capacitance, port buffers | clean | clean, 0 ports without a buffer | route-13 sign-off, `electrical` | met |
-| Routing, router's checker | 0 markers | 0 | route-13 sign-off, `routing` | met |
-| LVS | clean | 7 of 7 items | route-13 sign-off, `lvs` | met |
-| DRC | clean | 0 markers of the judged rules; 58,841 markers of rules that stock blocks break are not judged | route-13 sign-off, `drc` | met |
-| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.54% (9.7 mV), VSS 1.97% (12.4 mV) (estimate, macro power) | route-13 sign-off, `ir` | met |
-| Virus power at SS | | 84.5 mW: macros 47.8 mW (estimate), internal 48.1, switching 14.3, clock tree 9.8, leakage 2.2 mW | route-13 sign-off, `power` | recorded |
-| Virus against sustained cell power | at least 1.15 times | 1.441 | route-13, `scripts/power_ratio.sh` | met |
-| Utilization | 54% at the start | 57.3% routed | route-13 sign-off, `placement` | met |
-| Scan chains | 16 chains, every flop | 16 chains, 9,619 flops, shift simulation passes | route-13, `scripts/scan_shift.py` | met |
-| Four-state reset | no unknown control output | none unknown | route-13, `make fourstate` | met |
-| Hand-off views read back | ports match, model within 5 ps of flat | passed | route-13, `make check-views` | met |
-| Flow time | one clean build to the last check within 6 h | 3 h 27 min at 12 threads (route-11); route-13 was built stage by stage: tree stage 27 min, global route 58 min (6 threads), detailed routing 55 min, ECO stage 56 min and sign-off 38 min | route-11, route-13 | met on route-11 |
-| CI time | about 20 min | 16.3 min (980 s), `.ci/run` on a clean clone of `826de59` with an empty HOME at 3 flow threads and 3 function jobs, beside route-13's global route; CI's own run after route-12 took 977 s | CI | met on the latest run |
+| Throughput, `bench_subcarriers_per_us` | at least 106.0 | 106.28, clocks at 1.17647 and 2.0345 ns | route-14 sign-off, bench on RTL | met |
+| Bench on RTL, synthesized and final netlists | all runs pass | 16 of 16, 24 of 24 (the locked bench); the BIST bench passes in coverage and mutants | route-14 sign-off, `bench`, `gatesim` | met |
+| Coverage, lines and branches | 90% each | 98.6% and 98.0% | route-14 sign-off, `coverage` | met |
+| Mutants, overall and control | 85% and 70% | 90.0% and 90.0% (route-10's 5 survivors, none visible at the ports, `runs/route-10.rst`) | route-14 sign-off, `mutants` | met |
+| Equivalence, final netlist to synthesis and to RTL | proved | 6 of 6; 7 of 7 | route-14 sign-off, `equiv`, `rtl` | met |
+| Synthesized cells | at most 150,000 | 99,868 | route-14 sign-off, `size` | met |
+| Placed cells against the plan | 115,000 within 20% | 109,360 | route-14 sign-off, `placement` | met |
+| Threshold-voltage mix | SLVT at most 32% of cells | 2.85% | route-14 final netlist, `scripts/vt_mix.py` | met |
+| Outline | at most 44,114.0 um2 | 44,113.9 um2 | route-14 sign-off, `goals` | met |
+| Setup, every mode and corner | 0 ps | +21.0 ps (func, SS, `antenna_tready` to the clock gate enable of output entry 0; stated before: +22.5) | route-14 sign-off, `slack` | met |
+| Hold, every mode and corner | 0 ps | +16.2 ps (SS, bank 4's macro read data into its read register), +19.6 ps (TT), +7.5 ps (FF, an RLS coefficient into the weight write snapshot) | route-14 sign-off, `slack` | met |
+| Port register skew, core_clk | 58.8 ps | 38.0 ps (SS), 35.8 (TT), 35.6 (FF), functional mode | route-14 sign-off, `clocks` | met |
+| Port register skew, cal_clk | 101.7 ps | 6.5 ps (SS) | route-14 sign-off, `clocks` | met |
+| Clock slew at typical | 60 ps | 20.4 ps | route-14 sign-off, `clocks` | met |
+| Clock-path slew, every clock pin, both modes, every corner (constraints) | 100 ps | none of 12,595 pins over: worst 91.2 ps at SS, 89.9 at TT, 92.4 at FF (`clkrepeat_114231/A`) | route-14, `make clock-slew` | met |
+| Slew, capacitance, port buffers | clean | clean, 0 ports without a buffer | route-14 sign-off, `electrical` | met |
+| Routing, router's checker | 0 markers | 0 | route-14 sign-off, `routing` | met |
+| LVS | clean | 7 of 7 items | route-14 sign-off, `lvs` | met |
+| DRC | clean | 0 markers of the judged rules; 58,813 markers of rules that stock blocks break are not judged | route-14 sign-off, `drc` | met |
+| Static IR drop, virus window at SS | at most 2.4% (15.1 mV) | VDD 1.54% (9.7 mV), VSS 1.96% (12.4 mV) (estimate, macro power) | route-14 sign-off, `ir` | met |
+| Virus power at SS | | 84.1 mW: macros 47.8 mW (estimate), internal 47.8, switching 14.2, clock tree 9.6, leakage 2.2 mW | route-14 sign-off, `power` | recorded |
+| Virus against sustained cell power | at least 1.15 times | 1.442 | route-14, `scripts/power_ratio.sh` | met |
+| Utilization | 54% at the start | 56.9% routed | route-14 sign-off, `placement` | met |
+| Scan chains | 16 chains, every flop | 16 chains, 9,619 flops, shift simulation passes | route-14, `scripts/scan_shift.py` | met |
+| Four-state reset | no unknown control output | none unknown | route-14, `make fourstate` | met |
+| Hand-off views read back | ports match, model within 5 ps of flat | passed | route-14, `make check-views` | met |
+| Flow time | one clean build to the last check within 6 h | 3 h 33 min at 12 threads: synthesis to placement 31 min, tree stage 24 min, global route 36 min, detailed routing 40 min, ECO stage 38 min, sign-off and project checks 37 min | route-14 | met |
+| CI time | about 20 min | 14.1 min (846 s), `.ci/run` on a clean clone of `7c2516c` with an empty HOME at 3 flow threads and 3 function jobs, beside route-14's global route; CI's own run after route-13 took 641 s | CI | met on the latest run |
 
 ## What is open
 
-- Route-13 is not one `make signoff` from an empty folder: its layout was built stage by stage in a trial folder on another clone's placement (`runs/route-13.rst`). A clean `make signoff` of main was not run.
-- Figures stated before that route-13 does not reach (causes in `runs/route-13.rst`):
-  - Hold cells 4,935 against route-10's 3,920 (aim at most 2,611; route-12: 3,982): 1,827 of them on paths launched by a macro. The repair's repeaters after the macro loop move the macro clocks off the aims that the loop chose; global route's hold repair put in 1,589 buffers against route-12's 1,010.
-  - Neighbouring leaves up to 110.2 ps apart at SS against release 1.4's 103.5 ps (aim 60; route-12: 146.6).
-  - Register insertion 410.1 ps at SS (route-12: 345.7; aim at most 320): the repeaters on the clock trunk and on long leaf inputs add stages.
-  - Clock slew at TT 24.4 ps against route-11's 23.3 (limit 60).
-- The tree aims of release 1.4: gated subtrees within 25 ps (route-13: -37.2 to +29.1 ps at SS), neighbouring leaves within 60 ps, insertion at most 320 ps.
-- ECO stage with nothing to edit: route-13's ECO stage changed 30 cells (hold buffers and one port cell) and rerouted 2,165 nets (aim under 15 min, review row M1). Its hold margin is a margin: hold is not read back after its own reroute (review row R2).
+- Figures stated before that route-14 does not reach (causes as far as read in `runs/route-14.rst`):
+  - Neighbouring leaves up to 138.0 ps apart at SS against release 1.4's 103.5 ps (route-13: 110.2; aim 60): a two-register split bin of the `u_rls` pipe gate (297.0 ps) beside a bank 4 read clock leaf behind a repeater (435.0 ps). A mend tried on the same placement, no buffer of its own for a split bin under four registers (trial F), read 83.1 ps before routing; it was not built through routing or committed.
+  - The latest gated subtree +65.0 ps from the free registers at SS (lane 2; route-13: +29.1, asked within 39.9). Before routing it read +38.1 ps; on the routed wires the free registers came out 26 ps earlier than estimated and the lane gates did not. The cause was not read further.
+  - Setup +21.0 ps at SS against +22.5 stated before, on the input `antenna_tready` into output entry 0's clock gate enable; the ECO stage repairs setup only below 0 ps.
+- The tree aims of release 1.4: gated subtrees within 25 ps (route-14: -8.5 to +65.0 ps at SS), neighbouring leaves within 60 ps, insertion at most 320 ps (route-14: 330.5 ps).
+- Hold cells 2,986 against the aim of at most 2,611.
+- ECO stage with nothing to edit: route-14's ECO stage changed 19 cells (18 hold buffers and one port cell) and rerouted 2,263 nets in 38 minutes (aim under 15 min, review row M1). Its hold margin is a margin: hold is not read back after its own reroute (review row R2).
 - The global route stage's hold repair stops with ODB-1200 on some inputs (a fault of the repair command, worked round by `flow/hold_guard.tcl`, review row C12); open upstream.
 - The BIST bench is an extra bench of the sign-off configuration: at a release, mutants are drawn against the locked bench alone, which does not time the BIST (review row F11).
 - No hardened block, fault case or frozen table applies, so `levels`, `faults` and `frozen` have nothing to judge.
@@ -67,7 +66,7 @@ No ECO script or metal patch outside the flow was written; the flow's own ECO st
 - The testbench treats a weight or capture set error near a STATUS request as uncertain for the next request only. In a probe, three requests within about 10 cycles of a bad set's `weight_tlast` gave a false failure, since the third may legally show the error; no run of the bench makes that stimulus.
 - The RTL assertions in `prc_weight_write` and `prc_sequencer` are evaluated before reset has acted. Under random initialization, `+test=reset` with seeds 8 and 10 (not in the run list) stopped on them in probes.
 - The locked four-state testbench (`tb/fourstate_tb.sv`) still toggles its clocks at 1 ps precision, so its core_clk runs at 1.176 ns. It checks only the values after reset.
-- Hold is met by +9.8 ps at SS and +10.3 ps at FF (`runs/route-13.rst`). A top that times the block flat should keep margin there, and at the layer stream's inputs (8.2 ps at FF, `make input-hold`).
+- Hold is met by +16.2 ps at SS and +7.5 ps at FF (`runs/route-14.rst`). A top that times the block flat should keep margin there, and at the layer stream's inputs (12.8 ps at FF, `make input-hold`).
 - The RLS update pipeline accepts one update every 2 cycles (specification, section 6.4), so each stage's multipliers are idle every second cycle.
 - The Liberty models carry no on-chip variation, and their output hold arcs are the late clock-to-output arcs. The chip should time hold at this block's outputs on its netlist.
 - The macros have typical-only, abstract timing views and no power model; every IR and power figure that includes them is an estimate, and the IR drop is pessimistic on the macros' share (specification, section 9.4).
